@@ -1,0 +1,409 @@
+Derbylite-RA interface
+======================
+
+Derbylite-RA has four ports: the fail stream from the fail-capture block, the
+must-repair flags back to it, the solution stream to the host DMA, and an
+AXI4-Lite slave for configuration and status. Every output is driven from a
+flip-flop. The repair rules that decide the flag and solution contents are in
+the Derbylite-RA specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.176 ns
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``fail_valid``
+     - in
+     - 1
+     - ``clk``
+     - fail word valid
+   * - ``fail_ready``
+     - out
+     - 1
+     - ``clk``
+     - fail word ready
+   * - ``fail_data``
+     - in
+     - 96
+     - ``clk``
+     - fail word
+   * - ``mrf_valid``
+     - out
+     - 1
+     - ``clk``
+     - flag word valid, no ready
+   * - ``mrf_data``
+     - out
+     - 83
+     - ``clk``
+     - flag word
+   * - ``sol_valid``
+     - out
+     - 1
+     - ``clk``
+     - solution word valid
+   * - ``sol_ready``
+     - in
+     - 1
+     - ``clk``
+     - solution word ready
+   * - ``sol_data``
+     - out
+     - 64
+     - ``clk``
+     - solution word
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``awprot`` and
+       ``arprot`` ignored
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+Cycles below are ``clk`` cycles, and edge *t* is the rising edge of ``clk``
+numbered from any reference. A transfer on a valid/ready port happens at an
+edge where both are high.
+
+Fail stream
+-----------
+
+The source follows the usual valid/ready rule: once ``fail_valid`` is high, it
+stays high and ``fail_data`` stays unchanged until the word is accepted.
+
+.. list-table:: Fail word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``mask``
+     - one bit for each DQ that failed
+   * - 67:64
+     - ``column``
+     - column address, 0 to 15
+   * - 77:68
+     - ``row``
+     - row, 0 to 1023
+   * - 81:78
+     - ``region``
+     - repair region, 0 to 15
+   * - 82
+     - ``last``
+     - closes the region after this word
+   * - 95:83
+     - reserved
+     - must be zero
+
+A bit-column is the pair {``column``, DQ}, a 10-bit number with the column
+address in its upper four bits. A word with a zero mask carries no fail, and is
+used to close a region with ``last``.
+
+``fail_ready`` is registered. It is high for one cycle at a time, at most every
+other cycle, and only in a cycle that follows a cycle in which ``fail_valid``
+was already high. A word is therefore accepted at most every two cycles. The
+engine raises ``fail_ready`` for a presented word only when all of these hold:
+
+* the core is out of reset and the counter initialization after reset is done
+  (``STATUS.INIT_DONE``),
+* ``CTRL.ENABLE`` is set,
+* the word's region is open (see region close and reopen in the
+  specification),
+* the list write queues have room for three words' worst case.
+
+The acceptance rule is the same for every word, including a word with reserved
+bits set. Such a word is accepted and discarded: it changes no counter or
+region, produces no flag word, and increments ``FIELD_ERRORS``.
+
+Must-repair flags
+-----------------
+
+For every accepted word with zero reserved bits, ``mrf_valid`` is high for
+exactly one cycle, and the receiver samples it at the fifth edge after the
+edge that accepted the word. Flag words leave in the order of their fail
+words. ``mrf_data`` is zero while ``mrf_valid`` is low. The port has no ready
+and the receiver must take every word.
+
+.. list-table:: Flag word
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``column_flags``
+     - bit *d* set when bit-column {``column``, *d*} became must-repair with
+       this word
+   * - 67:64
+     - ``column``
+     - the fail word's column address
+   * - 77:68
+     - ``row``
+     - the fail word's row
+   * - 81:78
+     - ``region``
+     - the fail word's region
+   * - 82
+     - ``row_flag``
+     - the row became must-repair with this word
+
+Solutions
+---------
+
+Solution words leave on ``sol_*`` with the usual valid/ready rule:
+``sol_valid`` stays high and ``sol_data`` unchanged until the word is taken.
+``sol_data`` is zero while ``sol_valid`` is low. All words of one repair
+session (one region from its first word to its ``last`` word) leave together,
+and sessions leave in the order in which their ``last`` words were accepted.
+
+.. list-table:: Solution word, both kinds
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``region``
+     - the session's region
+   * - 11:4
+     - ``sequence``
+     - the session's close number, counted from 0 after a core reset and
+       wrapping at 256
+   * - 12
+     - ``kind``
+     - 0 assignment, 1 status
+
+.. list-table:: Assignment word, ``kind`` = 0
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13
+     - ``direction``
+     - 0 spare row, 1 spare column
+   * - 23:14
+     - ``line``
+     - the row, or the bit-column, that the spare replaces
+   * - 26:24
+     - ``spare``
+     - spare index, 0 to 3 for rows and 0 to 7 for columns
+   * - 28:27
+     - ``reason``
+     - 1 must-repair, 2 most fails, 3 single
+   * - 63:29
+     - 
+     - zero
+
+.. list-table:: Status word, ``kind`` = 1, the last word of every session
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13
+     - ``repairable``
+     - 1 when the assignments of the session cover every fail
+   * - 16:14
+     - ``cause``
+     - 0 repairable, 1 must-repair rows exceed the spare rows, 2 must-repair
+       columns exceed the spare columns, 3 singles exceed the spares, 4 more
+       than 64 stored fails, 5 spares exhausted while solving
+   * - 19:17
+     - ``rows_used``
+     - spare rows assigned in the session's assignment words
+   * - 23:20
+     - ``columns_used``
+     - spare columns assigned in the session's assignment words
+   * - 30:24
+     - ``stored``
+     - fails stored in the session's lists, 0 to 64
+   * - 63:31
+     - 
+     - zero
+
+AXI4-Lite registers
+-------------------
+
+The slave follows AXI4-Lite. It accepts a write when both its address and its
+data are present, and answers each write with one response and each read with
+one read data beat. Byte strobes apply to the writable registers. Reads and
+writes proceed independently, one outstanding transaction each. A read and a
+write accepted at the same edge to the same register return the value from
+before the write. Unused bits read as zero. Addresses are byte addresses, and
+bits 1:0 of the address are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Contents
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - AXI
+     - bit 0 ``ENABLE`` (reset 1): accept fail words. Bit 1 ``ECC`` is
+       reserved in the base revision, reads 0 and ignores writes.
+   * - 0x004
+     - ``SPARES``
+     - RW
+     - AXI
+     - bits 2:0 ``ROWS`` (reset 4), bits 11:8 ``COLUMNS`` (reset 8). A
+       larger value written is stored as 4 and 8.
+   * - 0x008
+     - ``ID``
+     - RO
+     - AXI
+     - 0x4452_0001
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - core
+     - bit 0 ``INIT_DONE``, bit 1 ``BUSY`` (a region is closed or a solver is
+       working), bits 19:4 ``OPEN`` (bit 4 + *g* set while region *g* is
+       open)
+   * - 0x014
+     - ``WORDS``
+     - RO
+     - core
+     - fail words accepted with zero reserved bits, wrapping
+   * - 0x018
+     - ``SESSIONS``
+     - RO
+     - core
+     - status words sent, wrapping
+   * - 0x01C
+     - ``UNREPAIRABLE``
+     - RO
+     - core
+     - status words sent with ``repairable`` = 0, wrapping
+   * - 0x020
+     - ``FIELD_ERRORS``
+     - RO
+     - core
+     - fail words discarded for reserved bits, wrapping
+
+An access to any other offset, and a write to a read-only register, completes
+with SLVERR (``2'b10``) and changes nothing. A read with SLVERR returns zero.
+Every other access completes with OKAY.
+
+A region latches ``SPARES`` when its first word is accepted. A region whose
+first word is accepted at a later ``clk`` edge than the one at which
+``s_axi_bvalid`` rises for a write to ``SPARES`` uses the new value; one
+accepted at that edge or earlier uses the old value. ``CTRL.ENABLE`` takes
+effect the same way for the ``fail_ready`` decision.
+
+Resets
+------
+
+Each reset input asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. While a domain is in reset, its ready and
+valid outputs are low, from the assertion of the reset input onward, so no
+port accepts or offers a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n`` alone
+     - every region, counter, list, solver and solution word in flight;
+       ``STATUS``, ``WORDS``, ``SESSIONS``, ``UNREPAIRABLE``,
+       ``FIELD_ERRORS``; the session sequence number
+     - ``CTRL`` and ``SPARES``
+   * - ``axi_rst_n`` alone
+     - ``CTRL`` and ``SPARES`` return to their reset values; an AXI
+       transaction in progress is dropped without a response
+     - every region, including the spares that open regions latched, and
+       every core-domain register
+
+After ``rst_n`` is released, the engine writes zero to every counter word,
+which takes 256 cycles, and sets ``INIT_DONE``. ``fail_ready`` stays low until
+then. After ``axi_rst_n`` is released the slave can accept an access in the
+first ``axi_clk`` cycle.
+
+While the core alone is in reset, an AXI access to a core-domain register
+(``STATUS`` to ``FIELD_ERRORS``) completes with SLVERR, returns zero and
+changes nothing, so a long core reset cannot stall the host's bus. Accesses to
+``CTRL``, ``SPARES`` and ``ID`` proceed as usual.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Two words on one counter word (same region, same 16-row group or same
+       column address), accepted two cycles apart
+     - The second word sees every count that the first one wrote, exactly as
+       if they were far apart.
+   * - Two words of one region, accepted two cycles apart
+     - The second word compares against the spares left after the first one.
+   * - A word for a region whose ``last`` word was accepted earlier
+     - Not accepted until the region reopens. It then starts a new session.
+   * - The same region closed twice before the first session's words have
+       left
+     - The two sessions leave in close order and never interleave.
+   * - Classifier list writes and solver list reads on one list macro
+     - Writes win; the solver waits. No entry is lost or reordered.
+   * - AXI read and write to one register at the same edge
+     - The read returns the value from before the write.
+   * - AXI access to a core-domain register during a core reset alone
+     - SLVERR, read data zero, nothing changes.
+   * - ``SPARES`` written while regions are open
+     - Each open region keeps the value that it latched at its first word.

@@ -1,0 +1,253 @@
+Derbylite-RA specification
+==========================
+
+Derbylite-RA is the repair analysis engine for one DRAM device under test. The
+device has 16 repair regions of 1,024 rows by 1,024 bit-columns, and each
+region has up to 4 spare rows and 8 spare columns. The engine takes fail words
+from the fail-capture block, keeps saturating fail counts for every row and
+bit-column, reports lines that must be repaired as soon as they are known, and
+stores the remaining fails in lists. When a region's last word arrives, a
+solver reads the lists and decides which spare replaces which line. The ports,
+word formats and registers are in the Derbylite-RA interface document. The
+approach is the two-stage must-repair and most-repair analysis of "Built-in
+self-repair strategy with must and most redundancy analysis" (sections
+"Notation" and "Proposed BISR architecture"). The list sizes follow its rule 2.
+
+The design is the module ``derbylite_ra`` with one parameter, ``SOLVERS`` (1
+to 3, set to 2). Its outputs do not depend on ``SOLVERS`` except in timing.
+
+Regions and sessions
+--------------------
+
+A region is open, active or closed.
+
+* An open region has no stored state. Its counters are zero.
+* The first accepted word of an open region makes it active. The region then
+  latches ``SPARES.ROWS`` and ``SPARES.COLUMNS`` as its spare rows and spare
+  columns, and sets its spares left to the same values.
+* The accepted word with ``last`` set makes the region closed, at once, so no
+  later word of the region is accepted. A ``last`` word that is also the
+  region's first word makes it active and closes it.
+* A closed region opens again when its counters are cleared and a solver has
+  read its lists.
+
+A session is the span of one region from its first word to its ``last``
+word. Its close number is the count of sessions closed before it since the
+core reset, modulo 256.
+
+Counters
+--------
+
+Each region has a 4-bit count for each of its 1,024 rows and 1,024
+bit-columns. A count of 15 marks a must-repair line. A count below 15 is the
+number of the line's fails that were uncovered when they arrived. A fail is
+covered when its row or its bit-column is must-repair. An unflagged row never
+holds more than 8 and an unflagged column never more than 4, since a line is
+flagged as soon as its count exceeds the spares left across it.
+
+An accepted word (region *g*, row *r*, column *c*, mask *M*) is classified as
+follows, with *R* the count of row *r*, *C(d)* the count of bit-column
+{*c*, *d*}, and *rows_left* and *columns_left* the region's spares left before
+this word.
+
+1. If *R* is 15 the row is must-repair and every bit is covered. Nothing
+   changes and the word flags nothing.
+2. Otherwise the uncovered bits are *U* = {*d* : *M*\ [*d*] = 1 and *C(d)* <
+   15}, and *n* is their number. The new row count is *R'* = min(*R* + *n*,
+   15).
+3. If *R'* > *columns_left*, the row becomes must-repair. Its count is written
+   as 15, ``row_flag`` is set, no column count changes and no column is
+   flagged. The region's must-repair rows grow by one and *rows_left* falls
+   by one. If *rows_left* was already 0, the region becomes unrepairable with
+   cause 1 and *rows_left* stays 0.
+4. Otherwise the row count becomes *R'*. Each bit-column in *U* counts one
+   more fail, *C'(d)* = *C(d)* + 1, and becomes must-repair when *C'(d)* >
+   *rows_left*. A flagged bit-column is written as 15 and its bit is set in
+   ``column_flags``. With *k* columns flagged, *columns_left* falls by *k*. If
+   *k* > *columns_left*, the region becomes unrepairable with cause 2 and
+   *columns_left* becomes 0.
+5. The stored bits *S* are *U* less the columns flagged in step 4 (none in
+   steps 1 and 3).
+
+Every word therefore compares against the spares left as the word before it
+in the same region left them, including a word accepted two cycles later.
+
+Lists
+-----
+
+The stored bits of an active region go to its lists, together with its
+must-repair lines.
+
+* Line list: one entry for each line flagged in steps 3 and 4, the row, or
+  the flagged bit-columns in ascending DQ order. 16 entries a region.
+* Singles list: when *S* has exactly one bit *d*, *U* has one bit, *R* was 0
+  and *C(d)* was 0, the fail is a single. Its row and column had no uncovered
+  fail before it, so no two singles share a row or a column and each needs a
+  spare of its own. 16 entries a region.
+* Cluster list: otherwise, one entry for each group of 16 DQs (0 to 15, 16 to
+  31, 32 to 47, 48 to 63) that holds a bit of *S*, in ascending group order.
+  64 entries a region.
+
+The region's stored fails are the bits in its singles and cluster entries. A
+region becomes unrepairable with cause 3 when a single would bring its singles
+above its spare rows plus its spare columns, and with cause 4 when a word
+would bring its stored fails above 64. A repairable region stores at most 64
+fails, because its fails lie on at most 4 rows and 8 columns, an unflagged row
+stores at most 8 fails and an unflagged column at most 4 (4 x 8 + 8 x 4).
+
+A word that makes its region unrepairable writes none of its entries, and an
+unrepairable region writes no more entries. Its counts, spares left and flags
+go on as above, so every accepted word still gets its flag word. When one word
+raises more than one cause, the region keeps the lowest. A region keeps its
+first cause until its session ends.
+
+Solving
+-------
+
+A closed region is taken by a free solver in close order. A region that is
+unrepairable when it closes gets only its status word. Otherwise the solver
+works in four phases and sends a solution word for each spare that it
+assigns. Spares of each direction are used in index order from 0, and
+*rows_left* and *columns_left* below are the session's spare rows and columns
+less those already assigned.
+
+Load
+  The solver reads the region's stored fails into the matcher, one fail an
+  entry, in this order: the cluster entries in list order, each entry's bits
+  in ascending DQ, then the singles in list order. An entry's index is its
+  place in that order, from 0. Each entry holds a row and a bit-column and is
+  valid until a spare covers it.
+
+Must-repair lines
+  Each line-list entry, in list order, gets the next spare of its direction,
+  with reason 1. Every matcher entry on the line is cleared.
+
+Reclassify
+  The solver repeats this step while it finds a candidate. For every valid
+  entry *e*, in index order, it looks at the row of *e* and then the
+  bit-column of *e*, and counts the valid entries on that line (*n*). A row is
+  must-repair when *n* > *columns_left*, and a column when *n* > *rows_left*.
+  The candidates are every must-repair line, and every other line with *n* of
+  2 or more that has a spare left in its direction. The chosen line is the
+  first candidate, in the order looked at, with the largest pair (must-repair,
+  *n*), must-repair lines ranking above all others. If it is must-repair and
+  its direction has no spare left, the session ends as unrepairable with cause
+  5. Otherwise it gets the next spare of its direction, with reason 1 when it
+  is must-repair and 2 otherwise, and its entries are cleared.
+
+Matching
+  While an entry is valid, the lowest valid entry gets a spare row on its row
+  if one is left, else a spare column on its bit-column, with reason 3. Its
+  line's entries are cleared in the same cycle, and the next entry is
+  selected in the next cycle, so the matcher assigns one spare a cycle. When
+  no spare is left and an entry is still valid, the session ends as
+  unrepairable with cause 5.
+
+The status word closes the session. It gives the cause (0 when repairable),
+the spare rows and columns assigned in the session's assignment words, and
+the fails stored in its lists. Assignment words that were sent before a cause
+5 stand.
+
+The order of words in one session is therefore the must-repair lines in list
+order, the reclassify steps, the matching steps, and the status word.
+
+Performance
+-----------
+
+The engine accepts one fail word every two cycles while regions are open and
+the list queues have room. The flag word of every accepted word is sampled by
+the receiver five cycles after its acceptance, which meets the specified
+maximum of 5 cycles. In the matching phase each solver assigns one spare a
+cycle while ``sol_ready`` is high.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 850 MHz (1.176 ns). ``axi_clk`` is ``clk`` divided by two
+outside the block, with rising edges aligned to every other rising edge of
+``clk``, and is timed as synchronous to it, so a path between the domains has
+one ``clk`` period. In scan shift both clocks run at 100 MHz with ``scan_en``
+high.
+
+Each domain has an active-low reset input, asserted asynchronously and
+released through a two-flop synchronizer. The synchronized reset also gates
+the domain's ready and valid outputs after their last flip-flop, so they fall
+as soon as the reset input falls. Every other flip-flop resets synchronously,
+because the kit has no scan flip-flop with an asynchronous reset. The effect
+of each reset alone is given in the interface document.
+
+Pipeline
+--------
+
+The classifier and the counter banks work on a fixed schedule. A free-running
+phase bit allows acceptance only at even edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 0
+     - the word is accepted into the ingress register; ``last`` closes the
+       region
+   * - 1
+     - the row-counter and column-counter macros of the region's bank read
+       the word's counter words
+   * - 2
+     - the read data is captured beside the macros; a one-entry forwarding
+       register per macro replaces it when the word before wrote the same
+       counter word at edge 4 of its own schedule (this word's edge 2)
+   * - 3
+     - new counts, flags, spares left and write data are registered
+   * - 4
+     - the counters are written back and the flag word is registered; the
+       list entries enter their write queues
+   * - 5
+     - the receiver samples the flag word
+
+Reads fall on odd edges and writes on even edges, so a single-port macro never
+sees both in one cycle. Bank *b* holds the counters and spares left of the
+regions with ``region[1:0]`` = *b*.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 22 52
+
+   * - Use
+     - Count
+     - Macro
+     - Word
+   * - Row counters
+     - 4
+     - ``fakeram_256x64``
+     - bank b; address {``region[3:2]``, ``row[9:4]``}; lane ``row[3:0]``
+       in bits 4 x lane + 3 to 4 x lane
+   * - Column counters
+     - 4
+     - ``fakeram7_64x256``
+     - bank b; address {``region[3:2]``, ``column``}; lane DQ in bits 4 x
+       DQ + 3 to 4 x DQ
+   * - Cluster lists
+     - 4
+     - ``fakeram7_256x32``
+     - bank b; address {``region[3:2]``, index[5:0]}; entry bits 15:0 fail
+       bits of the group, 17:16 group, 21:18 column, 31:22 row
+   * - Singles list
+     - 1
+     - ``fakeram7_256x32``
+     - address {``region``, index[3:0]}; entry bits 5:0 DQ, 9:6 column, 19:10
+       row, 20 ECC candidate (0 in the base revision)
+   * - Line list
+     - 1
+     - ``fakeram7_256x34``
+     - address {``region``, index[3:0]}; entry bits 9:0 row or bit-column,
+       10 direction (1 column)
+
+After a core reset the engine writes zero to all 256 row-counter words and
+all 64 column-counter words of every bank before it accepts a word. A closed
+region's 64 row-counter words and 16 column-counter words are cleared in idle
+slots of its bank after its last word's write-back.
