@@ -69,6 +69,14 @@ this word.
 5. The stored bits *S* are *U* less the columns flagged in step 4 (none in
    steps 1 and 3).
 
+Note that step 3 can flag a row for a word whose bits are all covered, or
+whose mask is zero, when *columns_left* has fallen below the row's count since
+the count was written. Step 4 never flags more columns than *columns_left*,
+because a word with more uncovered bits than that flags its row in step 3.
+Cause 2 therefore never arises from classification. Its code is kept in the
+status word and in the bank's result so that the rule stays checked in the
+RTL.
+
 Every word therefore compares against the spares left as the word before it
 in the same region left them, including a word accepted two cycles later.
 

@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 # sources
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
-DESIGN_FILES ?= $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DESIGN_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SYNTH_HDL_FRONTEND = slang

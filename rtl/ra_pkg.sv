@@ -20,7 +20,7 @@ package ra_pkg;
 
   typedef struct packed {
     logic [3:0] region;
-    logic [7:0] sequence;
+    logic [7:0] sequence_number;
     logic [2:0] spare_rows;
     logic [3:0] spare_columns;
     logic [2:0] cause;

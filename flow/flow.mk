@@ -1,0 +1,99 @@
+FLOW_DIR := build/flow
+FLOW_ORFS := $(FLOW_DIR)/orfs
+FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/derbylite_ra/base
+FLOW_SCRIPTS := flow/scripts
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+# synthesis
+# The platform sets DONT_USE_CELLS with '=', so the list goes on make's
+# command line. DFFHQx4 has no scan twin.
+FLOW_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# floorplan
+FLOW_UTILIZATION := 51
+FLOW_ASPECT_RATIO := 5
+
+# placement
+FLOW_PLACE_DENSITY := 0.65
+
+FLOW_ENV := FLOW_DIR=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	CORE_UTILIZATION=$(FLOW_UTILIZATION) CORE_ASPECT_RATIO=$(FLOW_ASPECT_RATIO) \
+	PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
+FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
+
+FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc
+
+.PHONY: synth floorplan place-global place ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place-global: $(FLOW_DIR)/3_place_global.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# Each stage reruns when the content of its inputs changes, not their dates:
+# a stamp holds the md5 of its settings, its files and the stamp before it,
+# and is rewritten only when that sum changes.
+# $(1) stamp, $(2) settings, $(3) files, $(4) stamp of the stage before
+define flow_stamp
+$(FLOW_DIR)/$(1).md5: $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(2)'; md5sum $(3) $(4); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_DONT_USE),$(FLOW_RTL) flow/config.mk,))
+$(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl pdn.tcl),$(FLOW_DIR)/1_synth.md5))
+$(eval $(call flow_stamp,3_place_global,$(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl scan_stitch.tcl fanout_tree.tcl),$(FLOW_DIR)/2_floorplan.md5))
+$(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_DIR)/3_place_global.md5))
+
+# ORFS judges by file dates, so its results are cleared and it runs whole
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
+	rm -rf $(FLOW_ORFS)
+	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_ORFS)) \
+		NUM_CORES=8 DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' $(abspath $(FLOW_ORFS_RESULTS))/1_2_yosys.v \
+		> $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	cp $(FLOW_ORFS)/reports/asap7/derbylite_ra/base/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.md5 $(FLOW_DIR)/1_synth.v
+	$(call flow_run,floorplan,2_floorplan)
+
+$(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/3_place_global.md5 $(FLOW_DIR)/2_floorplan.odb
+	$(call flow_run,global_place,3_place_global)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.md5 $(FLOW_DIR)/3_place_global.odb
+	$(call flow_run,detail_place,3_place)
+
+# $(1) script, $(2) stage: a stage fails on any error and on SDC warnings
+define flow_run
+	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	rm -f $@
+	$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+	@test -f $@ || { echo "$(2): no $@ written"; exit 1; }
+endef
+
+# ci: synthesis through global placement, then the floorplan and scan targets
+ci-flow: $(FLOW_DIR)/3_place_global.odb
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/3_place_global.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The bad case must fail: a macro turned from its column's orientation and
+# moved off its column, and the core widened past the utilization target.
+check-floorplan-bad: $(FLOW_DIR)/3_place_global.odb
+	mkdir -p build/flow_bad
+	GOOD_ODB=$(FLOW_DIR)/3_place_global.odb BAD_ODB=build/flow_bad/bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl
+	if $(FLOW_ENV) CHECK_ODB=build/flow_bad/bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+		echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

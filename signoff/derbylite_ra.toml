@@ -1,0 +1,42 @@
+include = "signoff/derbylite_ra.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/derbylite_ra.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/derbylite_ra.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sram/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot*", "s_axi_arprot*"]
+reason = "AXI4-Lite protection attributes carry no meaning for this slave"

@@ -1,0 +1,1800 @@
+`timescale 1ns / 1ps
+
+module derbylite_ra_tb;
+  import ra_model::*;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] SPARES = 12'h004;
+  localparam logic [11:0] ID = 12'h008;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [11:0] WORDS = 12'h014;
+  localparam logic [11:0] SESSIONS = 12'h018;
+  localparam logic [11:0] UNREPAIRABLE = 12'h01C;
+  localparam logic [11:0] FIELD_ERRORS = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h4452_0001;
+  localparam logic [31:0] STATUS_IDLE = 32'h000F_FFF1;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int DROPPED = -1;
+  localparam int FLAG_LATENCY = 5;
+  localparam int INIT_CYCLES = 256;
+  localparam int INIT_MARGIN = 24;
+  localparam int REOPEN_CYCLES = 64;
+  localparam int STATUS_SETTLE = 8;
+
+  localparam int STYLE_SPARSE = 0;
+  localparam int STYLE_CLUSTER = 1;
+  localparam int STYLE_ROWS = 2;
+  localparam int STYLE_DENSE = 3;
+  localparam int STYLE_COLUMNS = 4;
+
+  logic        clk;
+  logic        axi_clk;
+  logic        rst_n;
+  logic        axi_rst_n;
+  logic        fail_valid;
+  logic        fail_ready;
+  logic [95:0] fail_data;
+  logic        mrf_valid;
+  logic [82:0] mrf_data;
+  logic        sol_valid;
+  logic        sol_ready;
+  logic [63:0] sol_data;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  derbylite_ra dut (
+    .clk          (clk),
+    .axi_clk      (axi_clk),
+    .rst_n        (rst_n),
+    .axi_rst_n    (axi_rst_n),
+    .fail_valid   (fail_valid),
+    .fail_ready   (fail_ready),
+    .fail_data    (fail_data),
+    .mrf_valid    (mrf_valid),
+    .mrf_data     (mrf_data),
+    .sol_valid    (sol_valid),
+    .sol_ready    (sol_ready),
+    .sol_data     (sol_data),
+    .s_axi_awaddr (s_axi_awaddr),
+    .s_axi_awprot (s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
+    .s_axi_wvalid (s_axi_wvalid),
+    .s_axi_wready (s_axi_wready),
+    .s_axi_bresp  (s_axi_bresp),
+    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bready (s_axi_bready),
+    .s_axi_araddr (s_axi_araddr),
+    .s_axi_arprot (s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata  (s_axi_rdata),
+    .s_axi_rresp  (s_axi_rresp),
+    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rready (s_axi_rready),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string       test;
+  int unsigned seed;
+  int unsigned watchdog_cycles;
+  real         period_ns;
+  int unsigned cycle;
+  realtime     rise_time;
+
+  // clocks, axi_clk rising with every other clk rising edge
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle = 0;
+    rise_time = 0;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk) begin
+        cycle++;
+        rise_time = $realtime;
+      end
+      clk = ~clk;
+      if (clk) axi_clk = ~axi_clk;
+    end
+  end
+
+  // random numbers
+  longint unsigned random_state;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    if (limit == 0) return 0;
+    return 32'((random_state >> 11) % 64'(limit));
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    return {16'(random_below(65536)), 16'(random_below(65536))};
+  endfunction
+
+  // errors and the end of a run
+  int          errors;
+  bit          finished;
+  int unsigned worst_latency;
+
+  function automatic void finish_bench();
+    if (finished) return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  function automatic void report_error(string text);
+    if (finished) return;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    errors++;
+    if (errors >= 20) finish_bench();
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles && !finished) begin
+      report_error($sformatf("watchdog after %0d cycles", watchdog_cycles));
+      finish_bench();
+    end
+  end
+
+  // words and their description
+  function automatic logic [95:0] fail_word(int region, int row, int column, logic [63:0] mask, bit last = 1'b0);
+    logic [95:0] word;
+    word = '0;
+    word[63:0] = mask;
+    word[67:64] = 4'(column);
+    word[77:68] = 10'(row);
+    word[81:78] = 4'(region);
+    word[82] = last;
+    return word;
+  endfunction
+
+  function automatic string flag_text(logic [82:0] flag);
+    return $sformatf("region %0d row %0d column %0d row_flag %0d column_flags %h", flag[81:78], flag[77:68],
+                     flag[67:64], flag[82], flag[63:0]);
+  endfunction
+
+  function automatic string solution_text(logic [63:0] word);
+    if (word[12])
+      return $sformatf("status region %0d sequence %0d repairable %0d cause %0d rows %0d columns %0d stored %0d",
+                       word[3:0], word[11:4], word[13], word[16:14], word[19:17], word[23:20], word[30:24]);
+    return $sformatf("assignment region %0d sequence %0d %s %0d spare %0d reason %0d%s", word[3:0], word[11:4],
+                     word[13] ? "column" : "row", word[23:14], word[26:24], word[28:27],
+                     word[63:29] != '0 ? " (upper bits set)" : "");
+  endfunction
+
+  // registers in the axi domain as the core sees them
+  bit enable_now;
+  bit enable_decided;
+  int spare_rows_now;
+  int spare_columns_now;
+
+  function automatic void registers_to_default();
+    enable_now = 1'b1;
+    enable_decided = 1'b1;
+    spare_rows_now = 4;
+    spare_columns_now = 8;
+  endfunction
+
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    if (address[11:2] == CTRL[11:2]) begin
+      if (strobe[0]) enable_now = data[0];
+    end else if (address[11:2] == SPARES[11:2]) begin
+      if (strobe[0]) spare_rows_now = data[2:0] > 3'd4 ? 4 : int'(data[2:0]);
+      if (strobe[1]) spare_columns_now = data[11:8] > 4'd8 ? 8 : int'(data[11:8]);
+    end
+  endfunction
+
+  function automatic logic [31:0] spares_value();
+    return {20'd0, 4'(spare_columns_now), 5'd0, 3'(spare_rows_now)};
+  endfunction
+
+  // model and scoreboards
+  typedef struct {
+    logic [82:0] data;
+    int unsigned accept_cycle;
+    bit          late;
+  } flag_expect_t;
+
+  repair_model  model;
+  flag_expect_t flag_queue [$];
+  bit           armed;
+  int unsigned  core_release_cycle;
+  int unsigned  axi_release_cycle;
+  int unsigned  edges_after_core_fall;
+  bit           parity_known;
+  bit           parity;
+  int unsigned  close_cycle [16];
+  int unsigned  words_accepted;
+  int unsigned  last_accept_cycle;
+  bit           measure_rate;
+  int unsigned  rate_words;
+  int unsigned  rate_first;
+  int unsigned  rate_last;
+  int unsigned  status_words;
+  logic [63:0]  last_status [16];
+  bit           single_open;
+  int unsigned  single_first;
+  int unsigned  single_last;
+  int unsigned  single_count;
+  int unsigned  assignments_matched;
+  int unsigned  assignment_cycles;
+  int unsigned  sessions_by_cause [8];
+
+  function automatic void accept_word(logic [95:0] word);
+    logic [82:0] flag;
+    bit          has_flag;
+    int          region;
+    bit          clean;
+
+    region = int'(word[81:78]);
+    clean = word[95:83] == '0;
+    if (!enable_decided) report_error($sformatf("word accepted while CTRL.ENABLE is clear: %h", word));
+    if (cycle - core_release_cycle < INIT_CYCLES)
+      report_error($sformatf("word accepted %0d cycles after the core reset, before the counters can be cleared",
+                             cycle - core_release_cycle));
+    if (parity_known && cycle[0] != parity) report_error("words accepted on edges of both phases");
+    parity_known = 1'b1;
+    parity = cycle[0];
+    if (clean && model.state(region) == REGION_CLOSED && cycle - close_cycle[region] < REOPEN_CYCLES)
+      report_error($sformatf("region %0d accepted a word %0d cycles after its last word", region,
+                             cycle - close_cycle[region]));
+
+    has_flag = model.accept(word, spare_rows_now, spare_columns_now, flag);
+    if (model.error_text != "") begin
+      report_error({"model: ", model.error_text});
+      model.error_text = "";
+    end
+    if (has_flag) flag_queue.push_back('{data: flag, accept_cycle: cycle, late: 1'b0});
+    if (clean && word[82]) close_cycle[region] = cycle;
+
+    words_accepted++;
+    last_accept_cycle = cycle;
+    if (measure_rate) begin
+      if (rate_words == 0) rate_first = cycle;
+      rate_last = cycle;
+      rate_words++;
+    end
+  endfunction
+
+  function automatic void take_solution(logic [63:0] word);
+    logic [63:0] expected;
+    if (model.solutions.size() == 0) begin
+      report_error({"solution word with none expected: ", solution_text(word)});
+      return;
+    end
+    expected = model.solutions.pop_front();
+    if (word !== expected)
+      report_error({"solution word ", solution_text(word), ", expected ", solution_text(expected)});
+
+    // matching phase rate
+    if (!word[12] && word[28:27] == 2'd3) begin
+      if (!single_open) begin
+        single_open = 1'b1;
+        single_first = cycle;
+        single_count = 0;
+      end
+      single_last = cycle;
+      single_count++;
+    end
+    if (word[12]) begin
+      if (single_open) begin
+        assignments_matched += single_count;
+        assignment_cycles += single_last - single_first + 1;
+        single_open = 1'b0;
+      end
+      status_words++;
+      last_status[word[3:0]] = word;
+      sessions_by_cause[word[16:14]]++;
+    end
+  endfunction
+
+  // core domain monitor
+  bit          previous_fail_valid;
+  bit          previous_fail_ready;
+  bit          previous_bvalid;
+  bit          sol_held;
+  logic [63:0] sol_held_data;
+
+  always @(posedge clk) begin
+    if (armed && !finished) core_edge();
+  end
+
+  task automatic core_edge();
+    flag_expect_t expected;
+    int unsigned  latency;
+
+    edges_after_core_fall++;
+
+    // a register write is in force from the edge after bvalid rises, and
+    // fail_ready high now was decided at the edge before
+    enable_decided = enable_now;
+    if (axi_rst_n && s_axi_bvalid && !previous_bvalid && s_axi_bresp == 2'b00)
+      apply_write(write_pending.address, write_pending.data, write_pending.strobe);
+    previous_bvalid = axi_rst_n && s_axi_bvalid;
+
+    // fail stream
+    if (fail_ready) begin
+      if (previous_fail_ready) report_error("fail_ready high in two successive cycles");
+      if (!previous_fail_valid) report_error("fail_ready high after a cycle with fail_valid low");
+    end
+    if (fail_valid && fail_ready) accept_word(fail_data);
+    previous_fail_valid = fail_valid;
+    previous_fail_ready = fail_ready;
+
+    // flag words
+    if (mrf_valid) begin
+      if (flag_queue.size() == 0) begin
+        report_error({"flag word with no accepted word: ", flag_text(mrf_data)});
+      end else begin
+        expected = flag_queue.pop_front();
+        latency = cycle - expected.accept_cycle;
+        if (latency > worst_latency) worst_latency = latency;
+        if (mrf_data !== expected.data)
+          report_error({"flag word ", flag_text(mrf_data), ", expected ", flag_text(expected.data)});
+        if (latency != FLAG_LATENCY)
+          report_error($sformatf("flag word sampled %0d edges after acceptance: %s", latency, flag_text(mrf_data)));
+      end
+    end else begin
+      if (mrf_data !== '0 && edges_after_core_fall != 1) report_error("mrf_data not zero while mrf_valid is low");
+      if (flag_queue.size() != 0 && !flag_queue[0].late && cycle - flag_queue[0].accept_cycle >= FLAG_LATENCY) begin
+        report_error({"no flag word at the fifth edge after acceptance, expected ", flag_text(flag_queue[0].data)});
+        flag_queue[0].late = 1'b1;
+      end
+    end
+
+    // solution words
+    if (sol_held && !(sol_valid && sol_data === sol_held_data))
+      report_error("sol_valid or sol_data changed before the word was taken");
+    if (sol_valid && sol_ready) take_solution(sol_data);
+    if (!sol_valid && sol_data !== '0 && edges_after_core_fall != 1)
+      report_error("sol_data not zero while sol_valid is low");
+    sol_held = sol_valid && !sol_ready;
+    sol_held_data = sol_data;
+  endtask
+
+  // ready and valid outputs while a domain is in reset
+  function automatic void check_core_quiet(string when);
+    if (fail_ready || mrf_valid || sol_valid)
+      report_error($sformatf("core ready or valid high in reset (%s): fail_ready %0d mrf_valid %0d sol_valid %0d",
+                             when, fail_ready, mrf_valid, sol_valid));
+  endfunction
+
+  function automatic void check_axi_quiet(string when);
+    if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
+      report_error($sformatf("axi ready or valid high in reset (%s): aw %0d w %0d b %0d ar %0d r %0d", when,
+                             s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+  endfunction
+
+  always @(posedge clk or negedge clk) begin
+    if (armed && !rst_n) check_core_quiet("clock edge");
+  end
+
+  always @(negedge rst_n) begin
+    #0.001;
+    if (armed) check_core_quiet("assertion");
+  end
+
+  always @(posedge axi_clk or negedge axi_clk) begin
+    if (armed && !axi_rst_n) check_axi_quiet("clock edge");
+  end
+
+  always @(negedge axi_rst_n) begin
+    #0.001;
+    if (armed) check_axi_quiet("assertion");
+  end
+
+  // solution stream consumer
+  int sol_ready_percent;
+
+  always @(posedge clk) sol_ready <= random_below(100) < sol_ready_percent;
+
+  // fail stream source
+  bit idle_junk;
+
+  function automatic logic [95:0] idle_data();
+    return idle_junk ? {random_word(), random_word(), random_word()} : '0;
+  endfunction
+
+  // inputs change a tenth of a period after the rising edge. A value written
+  // by a resumed task exactly at the edge can reach the design's flops at
+  // that same edge in Verilator, so it is never written there.
+  task automatic leave_edge();
+    if ($realtime == rise_time) #(period_ns / 10.0);
+  endtask
+
+  // one word after gap idle cycles, returning just after the accepting edge
+  task automatic send(logic [95:0] word, int gap = 0);
+    leave_edge();
+    repeat (gap) begin
+      fail_valid = 1'b0;
+      fail_data = idle_data();
+      @(posedge clk);
+      leave_edge();
+    end
+    fail_valid = 1'b1;
+    fail_data = word;
+    do @(posedge clk); while (!fail_ready);
+    leave_edge();
+    fail_valid = 1'b0;
+    fail_data = idle_data();
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // axi4-lite master, one channel pair each for writes and reads
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          data_delay;
+    int unsigned ticket;
+  } write_request_t;
+
+  typedef struct {
+    logic [11:0] address;
+    int unsigned ticket;
+  } read_request_t;
+
+  write_request_t write_queue [$];
+  write_request_t write_current;
+  write_request_t write_pending;
+  int             write_phase;
+  int             write_address_wait;
+  int             write_data_wait;
+  bit             write_address_shown;
+  bit             write_data_shown;
+  bit             write_address_done;
+  bit             write_data_done;
+  int unsigned    write_tickets;
+  int             write_outcome [int unsigned];
+  int unsigned    write_accept_cycle;
+  bit             b_held;
+  logic [1:0]     b_held_response;
+  int             bready_percent;
+
+  read_request_t  read_queue [$];
+  read_request_t  read_current;
+  int             read_phase;
+  int unsigned    read_tickets;
+  int             read_outcome [int unsigned];
+  logic [31:0]    read_value [int unsigned];
+  int unsigned    read_accept_cycle;
+  bit             r_held;
+  logic [1:0]     r_held_response;
+  logic [31:0]    r_held_data;
+  int             rready_percent;
+
+  task automatic write_channels();
+    if (write_address_shown && s_axi_awready) begin
+      s_axi_awvalid <= 1'b0;
+      write_address_shown = 1'b0;
+      write_address_done = 1'b1;
+    end else if (!write_address_shown && !write_address_done) begin
+      if (write_address_wait == 0) begin
+        s_axi_awvalid <= 1'b1;
+        s_axi_awaddr <= write_current.address;
+        s_axi_awprot <= 3'(random_below(8));
+        write_address_shown = 1'b1;
+      end else begin
+        write_address_wait--;
+      end
+    end
+    if (write_data_shown && s_axi_wready) begin
+      s_axi_wvalid <= 1'b0;
+      write_data_shown = 1'b0;
+      write_data_done = 1'b1;
+    end else if (!write_data_shown && !write_data_done) begin
+      if (write_data_wait == 0) begin
+        s_axi_wvalid <= 1'b1;
+        s_axi_wdata <= write_current.data;
+        s_axi_wstrb <= write_current.strobe;
+        write_data_shown = 1'b1;
+      end else begin
+        write_data_wait--;
+      end
+    end
+    if (write_address_done && write_data_done) begin
+      write_phase = 2;
+      write_pending = write_current;
+      write_accept_cycle = cycle;
+    end
+  endtask
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      if (write_phase != 0) write_outcome[write_current.ticket] = DROPPED;
+      write_phase = 0;
+      write_address_shown = 1'b0;
+      write_data_shown = 1'b0;
+      b_held = 1'b0;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+    end else begin
+      if (armed && s_axi_bvalid && write_phase != 2) report_error("s_axi_bvalid with no write accepted");
+      if (b_held && !(s_axi_bvalid && s_axi_bresp === b_held_response))
+        report_error("s_axi_bvalid or s_axi_bresp changed before the response was taken");
+      b_held = s_axi_bvalid && !s_axi_bready;
+      b_held_response = s_axi_bresp;
+
+      if (write_phase == 2 && s_axi_bvalid && s_axi_bready) begin
+        write_outcome[write_current.ticket] = int'(s_axi_bresp);
+        write_phase = 0;
+      end else if (write_phase == 1) begin
+        write_channels();
+      end
+      if (write_phase == 0 && write_queue.size() != 0) begin
+        write_current = write_queue.pop_front();
+        write_address_wait = write_current.data_delay < 0 ? -write_current.data_delay : 0;
+        write_data_wait = write_current.data_delay > 0 ? write_current.data_delay : 0;
+        write_address_done = 1'b0;
+        write_data_done = 1'b0;
+        write_phase = 1;
+        write_channels();
+      end
+      s_axi_bready <= random_below(100) < bready_percent;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      if (read_phase != 0) read_outcome[read_current.ticket] = DROPPED;
+      read_phase = 0;
+      r_held = 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+    end else begin
+      if (armed && s_axi_rvalid && read_phase != 2) report_error("s_axi_rvalid with no read accepted");
+      if (r_held && !(s_axi_rvalid && s_axi_rresp === r_held_response && s_axi_rdata === r_held_data))
+        report_error("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before the data was taken");
+      r_held = s_axi_rvalid && !s_axi_rready;
+      r_held_response = s_axi_rresp;
+      r_held_data = s_axi_rdata;
+
+      if (read_phase == 2 && s_axi_rvalid && s_axi_rready) begin
+        read_outcome[read_current.ticket] = int'(s_axi_rresp);
+        read_value[read_current.ticket] = s_axi_rdata;
+        read_phase = 0;
+      end else if (read_phase == 1 && s_axi_arready) begin
+        s_axi_arvalid <= 1'b0;
+        read_phase = 2;
+        read_accept_cycle = cycle;
+      end
+      if (read_phase == 0 && read_queue.size() != 0) begin
+        read_current = read_queue.pop_front();
+        s_axi_arvalid <= 1'b1;
+        s_axi_araddr <= read_current.address;
+        s_axi_arprot <= 3'(random_below(8));
+        read_phase = 1;
+      end
+      s_axi_rready <= random_below(100) < rready_percent;
+    end
+  end
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output int response,
+                           input int data_delay = 0);
+    write_request_t request;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.data_delay = data_delay;
+    request.ticket = write_tickets++;
+    write_queue.push_back(request);
+    while (!write_outcome.exists(request.ticket)) @(posedge axi_clk);
+    response = write_outcome[request.ticket];
+    write_outcome.delete(request.ticket);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output int response);
+    read_request_t request;
+    request.address = address;
+    request.ticket = read_tickets++;
+    read_queue.push_back(request);
+    while (!read_outcome.exists(request.ticket)) @(posedge axi_clk);
+    response = read_outcome[request.ticket];
+    data = response == DROPPED ? '0 : read_value[request.ticket];
+    read_outcome.delete(request.ticket);
+    if (read_value.exists(request.ticket)) read_value.delete(request.ticket);
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int response = OKAY,
+                              int data_delay = 0);
+    int got;
+    axi_write(address, data, strobe, got, data_delay);
+    if (got != response)
+      report_error($sformatf("write of %h to %h with strobe %b: response %0d, expected %0d", data, address, strobe,
+                             got, response));
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] value, int response = OKAY);
+    logic [31:0] data;
+    int          got;
+    axi_read(address, data, got);
+    if (got != response || data !== value)
+      report_error($sformatf("read of %h: %h with response %0d, expected %h with response %0d", address, data, got,
+                             value, response));
+  endtask
+
+  // core counters as the model has them, once traffic has drained
+  task automatic expect_core_registers();
+    expect_read(WORDS, model.words);
+    expect_read(SESSIONS, model.sessions);
+    expect_read(UNREPAIRABLE, model.unrepairable);
+    expect_read(FIELD_ERRORS, model.field_errors);
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] value;
+    int          response;
+    int unsigned start;
+    start = cycle;
+    do begin
+      axi_read(STATUS, value, response);
+      if (cycle - start > INIT_CYCLES + 400) begin
+        report_error("STATUS.INIT_DONE never set");
+        finish_bench();
+      end
+    end while (response != OKAY || !value[0]);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_drained(int limit);
+    int unsigned start;
+    start = cycle;
+    @(posedge clk);
+    while (flag_queue.size() != 0 || model.solutions.size() != 0) begin
+      if (cycle - start > limit) begin
+        report_error($sformatf("%0d flag words and %0d solution words still expected after %0d cycles",
+                               flag_queue.size(), model.solutions.size(), limit));
+        finish_bench();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_status_words(int unsigned count, int limit = 20000);
+    int unsigned start;
+    start = cycle;
+    while (status_words < count) begin
+      if (cycle - start > limit) begin
+        report_error($sformatf("status word %0d not seen after %0d cycles", count, limit));
+        finish_bench();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // region use by the traffic generators
+  bit          region_usable [16];
+  bit          plan_active [16];
+  int unsigned plan_close_cycle [16];
+  int unsigned reuse_cycle [16];
+  int          plan_style [16];
+  int          plan_left [16];
+  int          plan_rows [16][4];
+  int          plan_bit_columns [16][8];
+  int          plan_row_count [16];
+  int          plan_column_count [16];
+  bit          polling;
+  bit          poller_running;
+
+  function automatic void regions_fresh();
+    foreach (region_usable[g]) begin
+      region_usable[g] = 1'b1;
+      plan_active[g] = 1'b0;
+      reuse_cycle[g] = 0;
+    end
+  endfunction
+
+  function automatic void start_plan(int region, int style, int length);
+    plan_style[region] = style;
+    plan_left[region] = length;
+    plan_active[region] = 1'b1;
+    plan_row_count[region] = 1 + random_below(4);
+    plan_column_count[region] = 1 + random_below(8);
+    for (int i = 0; i < 4; i++) plan_rows[region][i] = random_below(1024);
+    for (int i = 0; i < 8; i++) plan_bit_columns[region][i] = random_below(1024);
+  endfunction
+
+  function automatic logic [63:0] group_bits(int count);
+    logic [63:0] mask;
+    int          group;
+    group = random_below(4);
+    mask = '0;
+    for (int i = 0; i < count; i++) mask[group * 16 + random_below(16)] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] four_group_bits();
+    logic [63:0] mask;
+    mask = '0;
+    for (int group = 0; group < 4; group++) mask[group * 16 + random_below(16)] = 1'b1;
+    return mask;
+  endfunction
+
+  // next word of a region's session, last set on its final word
+  function automatic logic [95:0] plan_word(int region);
+    int          row;
+    int          column;
+    int          bit_column;
+    int          pick;
+    logic [63:0] mask;
+    bit          last;
+
+    row = random_below(1024);
+    column = random_below(16);
+    mask = 64'(1) << random_below(64);
+    pick = random_below(100);
+    bit_column = plan_bit_columns[region][random_below(plan_column_count[region])];
+    case (plan_style[region])
+      STYLE_CLUSTER: begin
+        if (pick < 35) begin
+          row = plan_rows[region][random_below(plan_row_count[region])];
+          mask = group_bits(1 + random_below(3));
+        end else if (pick < 75) begin
+          column = bit_column / 64;
+          mask = 64'(1) << (bit_column % 64);
+        end else if (pick < 80) begin
+          mask = group_bits(2);
+        end
+      end
+      STYLE_ROWS: begin
+        if (pick < 20) begin
+          row = plan_rows[region][random_below(plan_row_count[region])];
+          mask = pick < 8 ? '1 : {random_word(), random_word()};
+        end else if (pick < 40) begin
+          row = random_below(8);
+          mask = '1;
+        end else if (pick < 70) begin
+          column = bit_column / 64;
+          mask = 64'(1) << (bit_column % 64);
+        end
+      end
+      STYLE_DENSE: begin
+        if (pick < 80) mask = four_group_bits();
+        else mask = group_bits(3);
+      end
+      STYLE_COLUMNS: begin
+        if (pick < 80) begin
+          column = bit_column / 64;
+          mask = 64'(1) << (bit_column % 64);
+          if (pick < 20) mask[random_below(64)] = 1'b1;
+        end
+      end
+      default: begin
+        if (pick < 10) mask = group_bits(2);
+      end
+    endcase
+
+    plan_left[region]--;
+    last = plan_left[region] <= 0;
+    if (last) begin
+      plan_active[region] = 1'b0;
+      if (random_below(2) == 0) mask = '0;
+    end
+    return fail_word(region, row, column, mask, last);
+  endfunction
+
+  function automatic int pick_style(int sparse, int cluster, int rows, int dense, int columns);
+    int pick;
+    pick = random_below(sparse + cluster + rows + dense + columns);
+    if (pick < sparse) return STYLE_SPARSE;
+    pick -= sparse;
+    if (pick < cluster) return STYLE_CLUSTER;
+    pick -= cluster;
+    if (pick < rows) return STYLE_ROWS;
+    pick -= rows;
+    if (pick < dense) return STYLE_DENSE;
+    return STYLE_COLUMNS;
+  endfunction
+
+  // a region that takes words now, or -1
+  function automatic int pick_region(int first, int count);
+    int candidates [$];
+    for (int g = first; g < first + count; g++) begin
+      if (plan_active[g] || (region_usable[g] && cycle >= reuse_cycle[g])) candidates.push_back(g);
+    end
+    if (candidates.size() == 0) return -1;
+    return candidates[random_below(candidates.size())];
+  endfunction
+
+  // generator view of a region after its last word
+  function automatic void note_sent(logic [95:0] word, int reuse_delay);
+    int region;
+    region = int'(word[81:78]);
+    if (word[82] && word[95:83] == '0) begin
+      plan_active[region] = 1'b0;
+      region_usable[region] = 1'b0;
+      plan_close_cycle[region] = cycle;
+      reuse_cycle[region] = cycle + reuse_delay;
+      if (!polling) region_usable[region] = 1'b1;
+    end
+  endfunction
+
+  // closed regions become usable once STATUS shows them open
+  task automatic poll_status();
+    logic [31:0] value;
+    int          response;
+    int unsigned issued;
+    poller_running = 1'b1;
+    while (polling) begin
+      issued = cycle;
+      axi_read(STATUS, value, response);
+      if (response != OKAY) report_error($sformatf("STATUS read answered %0d", response));
+      if (response == OKAY && !value[0]) report_error("STATUS.INIT_DONE clear in traffic");
+      for (int g = 0; g < 16; g++) begin
+        if (region_usable[g] || plan_active[g] || issued < plan_close_cycle[g] + STATUS_SETTLE) continue;
+        if (value[4 + g]) begin
+          region_usable[g] = 1'b1;
+        end else if (issued - plan_close_cycle[g] < REOPEN_CYCLES && !value[1]) begin
+          report_error($sformatf("STATUS.BUSY clear %0d cycles after region %0d closed", issued - plan_close_cycle[g],
+                                 g));
+        end
+      end
+      repeat (2) @(posedge axi_clk);
+    end
+    poller_running = 1'b0;
+  endtask
+
+  task automatic stop_polling();
+    polling = 1'b0;
+    while (poller_running) @(posedge clk);
+  endtask
+
+  // reset sequence at the start of every run
+  task automatic start_up();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    armed = 1'b1;
+    fork
+      first_read();
+    join_none
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    axi_release_cycle = cycle;
+    @(posedge clk);
+  endtask
+
+  // queued while in reset, so it is presented at the first axi_clk edge after release
+  task automatic first_read();
+    logic [31:0] value;
+    int          response;
+    axi_read(ID, value, response);
+    if (response != OKAY || value != ID_VALUE)
+      report_error($sformatf("first read after the axi reset: %h response %0d", value, response));
+    if (read_accept_cycle - axi_release_cycle > 8)
+      $display("note: first read accepted %0d cycles after the axi reset was released",
+               read_accept_cycle - axi_release_cycle);
+  endtask
+
+  // close every region, drain and compare the core registers
+  task automatic finish_run();
+    logic [31:0] value;
+    int          response;
+    int unsigned start;
+
+    stop_polling();
+    sol_ready_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    idle_junk = 1'b0;
+    @(posedge clk);
+    for (int g = 0; g < 16; g++) begin
+      if (model.state(g) == REGION_ACTIVE) send(fail_word(g, 1023, 15, '0, 1'b1));
+    end
+    wait_drained(30000);
+    wait_cycles(16);
+    if (sol_valid) report_error({"solution word left over: ", solution_text(sol_data)});
+
+    start = cycle;
+    do begin
+      axi_read(STATUS, value, response);
+      if (cycle - start > 6000) begin
+        report_error($sformatf("STATUS reads %h, expected %h once idle", value, STATUS_IDLE));
+        break;
+      end
+    end while (response != OKAY || value != STATUS_IDLE);
+    expect_core_registers();
+    $display("sessions by cause: %0d %0d %0d %0d %0d %0d", sessions_by_cause[0], sessions_by_cause[1],
+             sessions_by_cause[2], sessions_by_cause[3], sessions_by_cause[4], sessions_by_cause[5]);
+    finish_bench();
+  endtask
+
+  // a core reset while traffic runs, asserted between edges
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    model.reset();
+    flag_queue.delete();
+    sol_held = 1'b0;
+    single_open = 1'b0;
+    parity_known = 1'b0;
+    previous_fail_ready = 1'b0;
+    edges_after_core_fall = 0;
+    for (int g = 0; g < 16; g++) plan_active[g] = 1'b0;
+    regions_fresh();
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  // traffic of random sessions, one generator at a time
+  bit traffic_on;
+  bit traffic_running;
+  int traffic_first;
+  int traffic_count;
+  int traffic_max_gap;
+
+  task automatic traffic();
+    int          region;
+    logic [95:0] word;
+    int          gap;
+    traffic_running = 1'b1;
+    while (traffic_on) begin
+      region = pick_region(traffic_first, traffic_count);
+      if (region < 0) begin
+        @(posedge clk);
+        continue;
+      end
+      if (!plan_active[region]) start_plan(region, pick_style(3, 6, 1, 1, 1), 4 + random_below(30));
+      word = plan_word(region);
+      gap = traffic_max_gap == 0 ? 0 : random_below(traffic_max_gap + 1);
+      send(word, gap);
+      note_sent(word, 100 + random_below(200));
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    while (traffic_running) @(posedge clk);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    int          region;
+    logic [95:0] word;
+    real         rate;
+
+    wait_init_done();
+    polling = 1'b1;
+    fork
+      poll_status();
+    join_none
+
+    measure_rate = 1'b1;
+    $display("FIGURE traffic_start_ns %0d", int'($realtime));
+    for (int n = 0; n < 2600; n++) begin
+      region = pick_region(0, 16);
+      if (region < 0) begin
+        report_error("no region open for the workload");
+        region = 0;
+      end
+      if (!plan_active[region])
+        start_plan(region, pick_style(10, 70, 8, 4, 8), 12 + random_below(30));
+      word = plan_word(region);
+      send(word);
+      note_sent(word, 0);
+    end
+    measure_rate = 1'b0;
+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
+
+    rate = rate_last > rate_first ? 1000.0 * real'(rate_words - 1) / real'(rate_last - rate_first) : 0.0;
+    $display("FIGURE fail_words_per_kcycle %0.1f", rate);
+    finish_run_with_latency();
+  endtask
+
+  task automatic finish_run_with_latency();
+    // latency over every word of the run, the closing words included
+    stop_polling();
+    sol_ready_percent = 100;
+    @(posedge clk);
+    for (int g = 0; g < 16; g++) begin
+      if (model.state(g) == REGION_ACTIVE) send(fail_word(g, 1023, 15, '0, 1'b1));
+    end
+    wait_drained(30000);
+    $display("FIGURE mrf_latency_cycles %0d", worst_latency);
+    finish_run();
+  endtask
+
+  task automatic test_solo();
+    int unsigned seen;
+    int          singles;
+    int          region;
+    real         rate;
+
+    wait_init_done();
+    seen = status_words;
+    for (int s = 0; s < 24; s++) begin
+      region = (s * 5) % 16;
+      singles = s % 8 == 7 ? 13 : 12;
+      if (s % 6 == 5) singles = 9;
+      for (int i = 0; i < singles; i++) begin
+        send(fail_word(region, 37 * i + s, i % 16, 64'(1) << ((7 * i + s) % 64), s % 3 == 0 && i == singles - 1));
+      end
+      if (s % 3 != 0) send(fail_word(region, 1000, 15, '0, 1'b1));
+      seen++;
+      wait_status_words(seen);
+    end
+
+    rate = assignment_cycles == 0 ? 0.0 : 1000.0 * real'(assignments_matched) / real'(assignment_cycles);
+    $display("FIGURE assignments_per_kcycle %0.1f", rate);
+    finish_run();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int          response;
+    int unsigned first_words;
+
+    // access and word in the first cycle after the start-up reset
+    first_words = words_accepted;
+    fork
+      send(fail_word(0, 1, 2, 64'h4));
+    join_none
+    wait_cycles(60);
+    axi_read(STATUS, value, response);
+    if (response != OKAY || value[0]) report_error($sformatf("STATUS during initialization: %h %0d", value, response));
+    expect_read(WORDS, 0);
+    while (words_accepted == first_words) @(posedge clk);
+    $display("note: first word accepted %0d cycles after the core reset was released",
+             last_accept_cycle - core_release_cycle);
+    if (last_accept_cycle - core_release_cycle > INIT_CYCLES + INIT_MARGIN)
+      report_error("first word after reset accepted late");
+    @(posedge clk);
+
+    // traffic with spares of 3 rows and 6 columns
+    send(fail_word(0, 2, 2, 64'h1) | 96'(1) << 90);
+    expect_write(SPARES, 32'h0000_0603, 4'b0011);
+    traffic_first = 0;
+    traffic_count = 8;
+    traffic_max_gap = 0;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    wait_cycles(800);
+    sol_ready_percent = 0;
+    wait_cycles(100);
+
+    // core reset with a word offered and axi accesses in flight, their
+    // responses held back until the reset is over
+    bready_percent = 0;
+    rready_percent = 0;
+    fork
+      begin
+        expect_write(SPARES, 32'h0000_0502, 4'b1111);
+      end
+      begin
+        axi_read(STATUS, value, response);
+        if (!(response == OKAY || (response == SLVERR && value == '0)))
+          report_error($sformatf("STATUS read across the core reset: %h response %0d", value, response));
+      end
+    join_none
+    while (write_phase != 2 || read_phase != 2) @(posedge clk);
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (!fail_ready);
+    core_reset_begin();
+    if (write_phase == 0 || read_phase == 0) report_error("axi accesses not in flight at the core reset");
+    repeat (8) @(posedge axi_clk);
+    bready_percent = 100;
+    rready_percent = 100;
+    sol_ready_percent = 100;
+    expect_read(STATUS, 0, SLVERR);
+    expect_read(WORDS, 0, SLVERR);
+    expect_read(SESSIONS, 0, SLVERR);
+    expect_read(UNREPAIRABLE, 0, SLVERR);
+    expect_read(FIELD_ERRORS, 0, SLVERR);
+    expect_write(STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_write(WORDS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_read(ID, ID_VALUE);
+    expect_read(CTRL, 1);
+    expect_read(SPARES, 32'h0000_0502);
+    expect_write(SPARES, 32'h0000_0501, 4'b0001);
+    expect_read(SPARES, 32'h0000_0501);
+    wait_cycles(20);
+    #(period_ns / 3.0);
+    core_reset_end();
+    @(posedge clk);
+    wait_cycles(80);
+    axi_read(STATUS, value, response);
+    if (response != OKAY || value[0]) report_error($sformatf("STATUS after the core reset: %h %0d", value, response));
+    expect_read(WORDS, 0);
+    expect_read(SESSIONS, 0);
+    expect_read(CTRL, 1);
+    first_words = words_accepted;
+    while (words_accepted == first_words) @(posedge clk);
+    $display("note: first word after the core reset accepted %0d cycles after release",
+             last_accept_cycle - core_release_cycle);
+    if (last_accept_cycle - core_release_cycle > INIT_CYCLES + INIT_MARGIN)
+      report_error("first word after the core reset accepted late");
+    wait_cycles(700);
+    stop_traffic();
+
+    // axi reset with open regions that latched 2 rows and 3 columns
+    finish_sessions(0, 16);
+    expect_write(SPARES, 32'h0000_0302, 4'b0011);
+    for (int g = 8; g < 12; g++) send(fail_word(g, 10, 3, 64'h1));
+    rready_percent = 0;
+    bready_percent = 0;
+    fork
+      begin
+        axi_read(ID, value, response);
+        if (response != DROPPED) report_error($sformatf("read across the axi reset answered %0d", response));
+      end
+      begin
+        int got;
+        axi_write(CTRL, 32'h1, 4'h1, got);
+        if (got != DROPPED) report_error($sformatf("write across the axi reset answered %0d", got));
+      end
+    join_none
+    repeat (4) @(posedge axi_clk);
+    fork
+      begin
+        for (int i = 0; i < 40; i++) begin
+          send(fail_word(8 + i % 4, 20 + i, 3, 64'h1 << (i % 3)), random_below(2));
+        end
+      end
+      begin
+        #(period_ns / 3.0);
+        axi_rst_n = 1'b0;
+        registers_to_default();
+        repeat (12) @(posedge axi_clk);
+        rready_percent = 100;
+        bready_percent = 100;
+        fork
+          first_read();
+        join_none
+        #(period_ns / 3.0);
+        axi_rst_n = 1'b1;
+        axi_release_cycle = cycle;
+      end
+    join
+    wait_cycles(8);
+    expect_read(CTRL, 1);
+    expect_read(SPARES, 32'h0000_0804);
+    for (int g = 8; g < 12; g++) begin
+      send(fail_word(g, 900, 3, 64'h20));
+      send(fail_word(g, 901, 3, 64'h20));
+      send(fail_word(g, 902, 3, 64'h20, 1'b1));
+    end
+    for (int r = 0; r < 3; r++) send(fail_word(12, 700 + r, 3, 64'h1, r == 2));
+    wait_drained(20000);
+    wait_cycles(40);
+    expect_core_registers();
+    finish_run();
+  endtask
+
+  // close the regions that the model holds active
+  task automatic finish_sessions(int first, int count);
+    @(posedge clk);
+    for (int g = first; g < first + count; g++) begin
+      if (model.state(g) == REGION_ACTIVE) send(fail_word(g, 1023, 15, '0, 1'b1));
+    end
+  endtask
+
+  task automatic test_review_flags();
+    wait_init_done();
+
+    // three dead rows at column 0 against three spare rows
+    expect_write(SPARES, 32'h0000_0803, 4'b0011);
+    send(fail_word(0, 10, 0, '1));
+    send(fail_word(0, 20, 0, '1));
+    send(fail_word(0, 30, 0, '1, 1'b1));
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+    wait_status_words(1);
+    if (last_status[0][13] !== 1'b1) report_error("three dead rows with three spare rows not repairable");
+
+    // five must-repair rows beside a neighbour partition in use
+    for (int r = 0; r < 5; r++) begin
+      send(fail_word(1, 100 + r, r, '1));
+      send(fail_word(2, 200 + r, 0, 64'h1 << r));
+    end
+    send(fail_word(2, 300, 4, '1));
+    send(fail_word(1, 0, 0, '0, 1'b1));
+    send(fail_word(2, 0, 0, '0, 1'b1));
+
+    // nine must-repair columns, the ninth only by rows, beside region 4
+    for (int r = 0; r < 5; r++) begin
+      send(fail_word(3, 400 + r, 7, 64'hFF));
+      send(fail_word(4, 400 + r, 7, 64'h3));
+    end
+    for (int r = 0; r < 5; r++) send(fail_word(3, 500 + r, 7, 64'h100));
+    send(fail_word(3, 0, 0, '0, 1'b1));
+    send(fail_word(4, 0, 0, '0, 1'b1));
+
+    // words A and B two cycles apart, in one region and across one bank
+    for (int r = 100; r < 103; r++) begin
+      send(fail_word(6, r, 0, 64'h1));
+      send(fail_word(10, r, 0, 64'h1));
+    end
+    send(fail_word(6, 200, 0, '1));
+    send(fail_word(6, 103, 0, 64'h1));
+    send(fail_word(6, 201, 0, '1));
+    send(fail_word(10, 103, 0, 64'h1));
+    send(fail_word(14, 103, 0, 64'h1));
+    send(fail_word(6, 0, 1, '0, 1'b1));
+    send(fail_word(10, 0, 1, '0, 1'b1));
+    send(fail_word(14, 0, 1, '0, 1'b1));
+
+    // one counter word under random gaps, regions 3, 7 and 11 share bank 3
+    for (int n = 0; n < 160; n++) begin
+      int region;
+      int row;
+      int column;
+      region = n % 5 == 4 ? 3 : (random_below(2) == 0 ? 7 : 11);
+      row = 32 + random_below(16);
+      column = random_below(4) == 0 ? 6 : 5;
+      send(fail_word(region, row, column, 64'(1) << random_below(6) | (random_below(3) == 0 ? 64'h2 : 64'h0)),
+           random_below(4));
+      if (n % 40 == 39) begin
+        send(fail_word(7, row, column, 64'h1, 1'b1), random_below(4));
+        send(fail_word(11, row, column, 64'h1, 1'b1), random_below(4));
+        send(fail_word(3, row, column, 64'h1, 1'b1), random_below(4));
+      end
+    end
+
+    // first word after a reopen, on the counters of the last word
+    send(fail_word(7, 40, 5, 64'h1), 0);
+    send(fail_word(7, 40, 5, 64'h2, 1'b1), 0);
+    send(fail_word(7, 40, 5, 64'h1), 0);
+    send(fail_word(7, 41, 5, 64'h1, 1'b1), 0);
+    finish_run();
+  endtask
+
+  task automatic test_review_lists();
+    int unsigned start;
+    bit          reopened;
+
+    wait_init_done();
+
+    // sustained four-group words into the cluster list of bank 0
+    for (int n = 0; n < 65; n++) begin
+      int region;
+      region = n == 64 ? 0 : 4 * (n % 4);
+      send(fail_word(region, 16 * (n / 4) + region, random_below(16), four_group_bits()));
+    end
+    for (int g = 0; g < 16; g += 4) send(fail_word(g, 1000, 0, '0, 1'b1));
+
+    // a word of the region two cycles after its last word
+    for (int i = 0; i < 5; i++) send(fail_word(1, 60 + i, i, 64'h1 << i));
+    send(fail_word(1, 70, 1, 64'h2, 1'b1));
+    send(fail_word(1, 70, 1, 64'h2));
+    send(fail_word(1, 71, 1, 64'h4));
+    send(fail_word(1, 72, 2, 64'h4, 1'b1));
+
+    // the last word is itself a single
+    send(fail_word(2, 80, 0, 64'h3));
+    for (int i = 1; i < 5; i++) send(fail_word(2, 80 + 3 * i, i, 64'h1 << (2 * i)));
+    send(fail_word(2, 99, 9, 64'h100, 1'b1));
+
+    // the counter clear against the last write-back
+    send(fail_word(3, 40, 2, 64'h0F0F));
+    send(fail_word(3, 40, 2, '1, 1'b1));
+    send(fail_word(3, 40, 2, 64'h1));
+    send(fail_word(3, 41, 2, 64'h1));
+    send(fail_word(3, 40, 2, 64'h100, 1'b1));
+
+    // a four-group last word followed by a word of the same bank
+    send(fail_word(7, 5, 5, 64'h0001_0002_0004_0008));
+    send(fail_word(7, 6, 5, 64'h0001_0002_0004_0008, 1'b1));
+    send(fail_word(11, 5, 5, 64'h0001_0002_0004_0008));
+    send(fail_word(11, 6, 5, 64'h1, 1'b1));
+    wait_drained(20000);
+
+    // two sessions of region 5 while sol_ready is low
+    sol_ready_percent = 0;
+    wait_cycles(4);
+    for (int i = 0; i < 6; i++) send(fail_word(5, 10 * i, i, 64'h1 << (3 * i)));
+    send(fail_word(5, 10, 7, 64'h1));
+    send(fail_word(5, 0, 0, 64'h3, 1'b1));
+    send(fail_word(9, 3, 3, 64'h10));
+    start = cycle;
+    reopened = 1'b0;
+    fork
+      begin
+        while (!reopened && cycle - start < 4000) @(posedge clk);
+        if (!reopened) begin
+          report_error("region 5 did not reopen while sol_ready was low");
+          sol_ready_percent = 100;
+        end
+      end
+    join_none
+    send(fail_word(5, 20, 1, 64'h1));
+    reopened = 1'b1;
+    send(fail_word(5, 21, 2, 64'h2));
+    send(fail_word(9, 4, 4, 64'h20, 1'b1));
+    send(fail_word(5, 22, 3, 64'h4, 1'b1));
+    wait_cycles(300);
+    sol_ready_percent = 100;
+    wait_drained(20000);
+
+    // random sol_ready stalls over the solution stream
+    sol_ready_percent = 40;
+    for (int s = 0; s < 12; s++) begin
+      int region;
+      region = (3 * s) % 16;
+      for (int i = 0; i < 8; i++) send(fail_word(region, 50 * i + s, (i + s) % 16, 64'h1 << ((5 * i) % 64)));
+      send(fail_word(region, 1000, 0, '0, 1'b1));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_solver();
+    wait_init_done();
+
+    // the model's own cases
+    expect_write(SPARES, 32'h0000_0803, 4'b0011);
+    send(fail_word(2, 10, 0, '1));
+    send(fail_word(2, 20, 0, '1));
+    send(fail_word(2, 30, 0, '1, 1'b1));
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+    send(fail_word(1, 5, 3, 64'h80, 1'b1));
+    for (int r = 100; r < 105; r++) send(fail_word(3, r, 2, 64'h20, r == 104));
+    expect_write(SPARES, 32'h0000_0101, 4'b0011);
+    send(fail_word(4, 1, 0, 64'h1));
+    send(fail_word(4, 2, 1, 64'h2));
+    send(fail_word(4, 3, 2, 64'h4, 1'b1));
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+    for (int r = 0; r < 17; r++) send(fail_word(5, r, r % 16, 64'h0001_0001_0001_0001, r == 16));
+    send(fail_word(6, 1, 0, 64'hC00));
+    send(fail_word(6, 2, 0, 64'h400, 1'b1));
+    expect_write(SPARES, 32'h0000_0204, 4'b0011);
+    send(fail_word(7, 10, 1, 64'h10_0000_0000));
+    send(fail_word(7, 11, 1, 64'h10_0000_0000));
+    send(fail_word(7, 12, 1, 64'h10_0000_0000));
+    send(fail_word(7, 20, 3, 64'h100));
+    send(fail_word(7, 21, 3, 64'h100));
+    send(fail_word(7, 22, 3, 64'h100));
+    send(fail_word(7, 30, 4, 64'h3000_0000_0000, 1'b1));
+    expect_write(SPARES, 32'h0000_0201, 4'b0011);
+    send(fail_word(8, 5, 0, 64'hC00));
+    send(fail_word(8, 6, 0, 64'h30_0000));
+    send(fail_word(8, 7, 0, 64'hC000_0000, 1'b1));
+    expect_write(SPARES, 32'h0000_0202, 4'b0011);
+    send(fail_word(9, 1, 0, 64'h2));
+    send(fail_word(9, 2, 0, 64'h4));
+    send(fail_word(9, 3, 0, 64'h8));
+    send(fail_word(9, 4, 0, 64'h10));
+    send(fail_word(9, 1, 0, 64'h20));
+    send(fail_word(9, 5, 0, 64'h20, 1'b1));
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+    for (int r = 0; r < 5; r++) send(fail_word(10, r, 0, '1, r == 4));
+    send(fail_word(12, 50, 0, 64'h7));
+    for (int r = 0; r < 5; r++) send(fail_word(12, 60 + r, 1, 64'h3F));
+    send(fail_word(12, 50, 5, '0, 1'b1));
+
+    // 64 stored fails on 4 rows and 8 columns, then one more
+    for (int pass = 0; pass < 2; pass++) begin
+      int region;
+      region = 13 + pass;
+      for (int r = 0; r < 4; r++) send(fail_word(region, 100 + r, r, 64'hFF << (8 * r)));
+      for (int r = 0; r < 4; r++) send(fail_word(region, 200 + r, 9, 64'hFF00_0000_0000_0000));
+      if (pass == 1) send(fail_word(region, 300, 11, 64'h1));
+      send(fail_word(region, 0, 15, '0, 1'b1));
+    end
+
+    // spares of zero in one or both directions
+    expect_write(SPARES, 32'h0000_0000, 4'b0011);
+    send(fail_word(15, 7, 7, 64'h1, 1'b1));
+    expect_write(SPARES, 32'h0000_0004, 4'b0011);
+    send(fail_word(11, 7, 7, 64'h1));
+    send(fail_word(11, 8, 7, 64'h6));
+    send(fail_word(11, 9, 8, 64'h1, 1'b1));
+    expect_write(SPARES, 32'h0000_0800, 4'b0011);
+    send(fail_word(0, 7, 7, 64'h1));
+    send(fail_word(0, 8, 7, 64'h3));
+    send(fail_word(0, 9, 8, 64'h1, 1'b1));
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+
+    // reclassify ties between rows and columns
+    for (int s = 0; s < 6; s++) begin
+      int region;
+      region = 4 + s;
+      send(fail_word(region, 10, 0, 64'h3 << s));
+      send(fail_word(region, 11, 0, 64'h1 << s));
+      send(fail_word(region, 12, 1, 64'h5));
+      send(fail_word(region, 13, 1, 64'h1));
+      send(fail_word(region, 14, 1, 64'h4));
+      if (s % 2 == 1) send(fail_word(region, 20, 3, 64'h1));
+      send(fail_word(region, 15, 2, 64'h8 << s, 1'b1));
+    end
+    wait_drained(20000);
+
+    // sessions past the wrap of the close number
+    for (int n = 0; n < 280; n++) begin
+      send(fail_word(n % 16, n, n % 16, 64'(1) << (n % 64), 1'b1));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    int          response;
+    int          coincide;
+    logic [11:0] unmapped [$];
+
+    expect_read(ID, ID_VALUE);
+    expect_read(CTRL, 1);
+    expect_read(SPARES, 32'h0000_0804);
+    wait_init_done();
+    expect_read(STATUS, STATUS_IDLE);
+    expect_core_registers();
+
+    // CTRL
+    expect_write(CTRL, 32'hFFFF_FFFF, 4'hF);
+    expect_read(CTRL, 1);
+    expect_write(CTRL, 32'h0, 4'h0);
+    expect_read(CTRL, 1);
+    expect_write(CTRL, 32'h0, 4'hE);
+    expect_read(CTRL, 1);
+    expect_write(CTRL, 32'h2, 4'h1);
+    expect_read(CTRL, 0);
+    fork
+      send(fail_word(0, 1, 1, 64'h1));
+    join_none
+    wait_cycles(60);
+    if (words_accepted != 0) report_error("word accepted while CTRL.ENABLE is clear");
+    expect_write(CTRL, 32'h1, 4'h1);
+    expect_read(CTRL, 1);
+    wait_cycles(20);
+
+    // SPARES, strobes and clamping
+    expect_write(SPARES, 32'h0000_0302, 4'hF);
+    expect_read(SPARES, 32'h0000_0302);
+    expect_write(SPARES, 32'hFFFF_FFFF, 4'hF);
+    expect_read(SPARES, 32'h0000_0804);
+    expect_write(SPARES, 32'h0000_0001, 4'b0001);
+    expect_read(SPARES, 32'h0000_0801);
+    expect_write(SPARES, 32'h0000_0905, 4'b0001);
+    expect_read(SPARES, 32'h0000_0804);
+    expect_write(SPARES, 32'h0000_0300, 4'b0010);
+    expect_read(SPARES, 32'h0000_0304);
+    expect_write(SPARES, 32'h0000_0F06, 4'b0010);
+    expect_read(SPARES, 32'h0000_0804);
+    expect_write(SPARES, 32'h0000_0000, 4'b1100);
+    expect_read(SPARES, 32'h0000_0804);
+    expect_write(SPARES, 32'h0000_0007, 4'b0011);
+    expect_read(SPARES, 32'h0000_0004);
+    expect_write(SPARES, 32'h0000_0000, 4'hF);
+    expect_read(SPARES, 32'h0000_0000);
+    expect_write(12'h005, 32'h0000_0702, 4'hF);
+    expect_read(12'h007, 32'h0000_0702);
+    expect_read(12'h006, 32'h0000_0702);
+    expect_write(SPARES, 32'h0000_0804, 4'hF, OKAY, 2);
+    expect_read(SPARES, 32'h0000_0804);
+    expect_write(CTRL, 32'h0000_0001, 4'hF, OKAY, -2);
+    expect_read(CTRL, 1);
+
+    // read-only and unmapped offsets
+    expect_write(ID, 32'h0, 4'hF, SLVERR);
+    expect_read(ID, ID_VALUE);
+    expect_write(STATUS, 32'h0, 4'hF, SLVERR);
+    expect_write(WORDS, 32'h0, 4'hF, SLVERR);
+    expect_write(SESSIONS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_write(UNREPAIRABLE, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_write(FIELD_ERRORS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    unmapped = '{12'h00C, 12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h00E};
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 0, SLVERR);
+      expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    expect_read(CTRL, 1);
+    expect_read(SPARES, 32'h0000_0804);
+
+    // response stalls
+    bready_percent = 30;
+    rready_percent = 30;
+    for (int i = 0; i < 12; i++) begin
+      expect_write(SPARES, 32'h0000_0001 | (i % 8) << 8, 4'b0010, OKAY, int'(random_below(5)) - 2);
+      expect_read(SPARES, {20'd0, 4'(i % 8), 8'd4});
+      expect_read(ID, ID_VALUE);
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+    expect_write(SPARES, 32'h0000_0804, 4'hF);
+
+    // read and write of one register at one edge
+    coincide = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] written;
+      int          got;
+      int          wrote;
+      written = i % 2 == 0 ? 32'h0000_0502 : 32'h0000_0804;
+      old_value = spares_value();
+      fork
+        axi_write(SPARES, written, 4'hF, wrote, i / 2 % 2);
+        axi_read(SPARES, value, got);
+      join
+      if (wrote != OKAY || got != OKAY) report_error("read and write of SPARES not answered OKAY");
+      if (read_accept_cycle == write_accept_cycle) begin
+        coincide++;
+        if (value != old_value)
+          report_error($sformatf("read at the edge of a write returned %h, expected the old value %h", value,
+                                 old_value));
+      end else if (read_accept_cycle < write_accept_cycle && value != old_value) begin
+        report_error($sformatf("read old_value a write returned %h, expected %h", value, old_value));
+      end
+    end
+    if (coincide == 0) report_error("a read and a write were never accepted at one edge");
+    expect_write(SPARES, 32'h0000_0804, 4'hF);
+
+    // SPARES latched at each region's first word, with writes landing in between
+    for (int round = 0; round < 3; round++) begin
+      fork
+        begin
+          for (int i = 0; i < 12; i++) begin
+            expect_write(SPARES, i % 2 == 0 ? 32'h0000_0800 : 32'h0000_0804, 4'h1);
+            repeat (random_below(3)) @(posedge axi_clk);
+          end
+        end
+        begin
+          for (int g = 0; g < 16; g++) send(fail_word(g, 10 * round + g, g, 64'(1) << (g + round), 1'b0),
+                                            random_below(2));
+        end
+      join
+      for (int g = 0; g < 16; g++) send(fail_word(g, 1000, 0, '0, 1'b1));
+    end
+    expect_write(SPARES, 32'h0000_0804, 4'hF);
+
+    // CTRL.ENABLE toggled under traffic
+    fork
+      begin
+        for (int i = 0; i < 16; i++) begin
+          expect_write(CTRL, i % 2 == 0 ? 32'h0 : 32'h1, 4'h1);
+          repeat (random_below(6)) @(posedge axi_clk);
+        end
+        expect_write(CTRL, 32'h1, 4'h1);
+      end
+      begin
+        for (int i = 0; i < 60; i++) send(fail_word(i % 16, 500 + i, 3, 64'h1 << (i % 8)));
+      end
+    join
+
+    // words with reserved bits, one of them with last set
+    send(fail_word(2, 3, 3, 64'h1) | 96'(1) << 83);
+    send(fail_word(2, 3, 3, 64'h1, 1'b1) | 96'(1) << 95);
+    send(fail_word(2, 4, 3, 64'h1));
+    send(fail_word(2, 5, 3, 64'h1) | 96'h1F << 88);
+
+    // STATUS while a region is closed
+    finish_sessions(0, 16);
+    wait_drained(20000);
+    wait_cycles(300);
+    send(fail_word(6, 9, 9, 64'h1));
+    wait_cycles(8);
+    axi_read(STATUS, value, response);
+    $display("note: STATUS with region 6 active reads %h", value);
+    send(fail_word(6, 10, 9, 64'h1, 1'b1));
+    wait_cycles(STATUS_SETTLE);
+    axi_read(STATUS, value, response);
+    if (response != OKAY || value[0] != 1'b1 || value[1] != 1'b1 || value[4 + 6] != 1'b0)
+      report_error($sformatf("STATUS just after region 6 closed: %h", value));
+    finish_run();
+  endtask
+
+  task automatic spares_writer();
+    logic [31:0] value;
+    while (traffic_on) begin
+      repeat (100 + random_below(400)) @(posedge axi_clk);
+      value = random_word();
+      if (random_below(2) == 0) value[11:8] = 4'(random_below(9));
+      if (random_below(2) == 0) value[2:0] = 3'(random_below(5));
+      expect_write(SPARES, value, 4'(random_below(16)), OKAY, int'(random_below(5)) - 2);
+    end
+  endtask
+
+  task automatic sol_ready_shaper();
+    while (traffic_on) begin
+      case (random_below(4))
+        0: sol_ready_percent = 0;
+        1: sol_ready_percent = 50;
+        default: sol_ready_percent = 100;
+      endcase
+      wait_cycles(50 + random_below(250));
+    end
+  endtask
+
+  task automatic test_random();
+    int          region;
+    logic [95:0] word;
+    int          gap;
+
+    idle_junk = 1'b1;
+    bready_percent = 70;
+    rready_percent = 70;
+    wait_init_done();
+    traffic_on = 1'b1;
+    fork
+      spares_writer();
+      sol_ready_shaper();
+    join_none
+
+    for (int n = 0; n < 1500; n++) begin
+      region = pick_region(0, 16);
+      if (region < 0) begin
+        @(posedge clk);
+        continue;
+      end
+      if (!plan_active[region])
+        start_plan(region, pick_style(3, 4, 2, 2, 2), 2 + random_below(36));
+      if (random_below(100) == 0) begin
+        word = fail_word(region, random_below(1024), random_below(16), {random_word(), random_word()},
+                         random_below(2) == 0);
+        word[83 + random_below(13)] = 1'b1;
+        send(word, random_below(3));
+      end
+      word = plan_word(region);
+      gap = random_below(10) < 6 ? 0 : random_below(4);
+      if (random_below(50) == 0) gap = 10 + random_below(40);
+      send(word, gap);
+      note_sent(word, random_below(8) == 0 ? 0 : 40 + random_below(300));
+    end
+    traffic_on = 1'b0;
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  // main
+
+  initial begin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    fail_valid = 1'b0;
+    fail_data = '0;
+    sol_ready = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_awprot = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arprot = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    errors = 0;
+    finished = 1'b0;
+    armed = 1'b0;
+    worst_latency = 0;
+    core_release_cycle = 0;
+    axi_release_cycle = 0;
+    edges_after_core_fall = 1000;
+    parity_known = 1'b0;
+    parity = 1'b0;
+    words_accepted = 0;
+    last_accept_cycle = 0;
+    measure_rate = 1'b0;
+    rate_words = 0;
+    rate_first = 0;
+    rate_last = 0;
+    status_words = 0;
+    single_open = 1'b0;
+    single_first = 0;
+    single_last = 0;
+    single_count = 0;
+    assignments_matched = 0;
+    assignment_cycles = 0;
+    foreach (sessions_by_cause[i]) sessions_by_cause[i] = 0;
+    foreach (close_cycle[g]) close_cycle[g] = 0;
+    foreach (last_status[g]) last_status[g] = '0;
+    foreach (plan_close_cycle[g]) plan_close_cycle[g] = 0;
+    foreach (plan_style[g]) plan_style[g] = STYLE_SPARSE;
+    foreach (plan_left[g]) plan_left[g] = 0;
+    foreach (plan_row_count[g]) plan_row_count[g] = 1;
+    foreach (plan_column_count[g]) plan_column_count[g] = 1;
+    regions_fresh();
+    previous_fail_valid = 1'b0;
+    previous_fail_ready = 1'b0;
+    previous_bvalid = 1'b0;
+    sol_held = 1'b0;
+    sol_held_data = '0;
+    write_phase = 0;
+    write_tickets = 0;
+    write_accept_cycle = 0;
+    write_address_shown = 1'b0;
+    write_data_shown = 1'b0;
+    write_address_done = 1'b0;
+    write_data_done = 1'b0;
+    write_address_wait = 0;
+    write_data_wait = 0;
+    write_pending = '{address: '0, data: '0, strobe: '0, data_delay: 0, ticket: 0};
+    write_current = write_pending;
+    b_held = 1'b0;
+    b_held_response = '0;
+    read_phase = 0;
+    read_tickets = 0;
+    read_accept_cycle = 0;
+    read_current = '{address: '0, ticket: 0};
+    r_held = 1'b0;
+    r_held_response = '0;
+    r_held_data = '0;
+    bready_percent = 100;
+    rready_percent = 100;
+    sol_ready_percent = 100;
+    idle_junk = 1'b0;
+    polling = 1'b0;
+    poller_running = 1'b0;
+    traffic_on = 1'b0;
+    traffic_running = 1'b0;
+    traffic_first = 0;
+    traffic_count = 16;
+    traffic_max_gap = 0;
+    registers_to_default();
+    model = new();
+
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
+    for (int i = 0; i < 8; i++) void'(random_below(2));
+    watchdog_cycles = 60000;
+
+    @(posedge clk);
+    start_up();
+    case (test)
+      "workload": test_workload();
+      "solo": test_solo();
+      "resets": test_resets();
+      "review_flags": test_review_flags();
+      "review_lists": test_review_lists();
+      "solver": test_solver();
+      "axi": test_axi();
+      "random": test_random();
+      default: begin
+        report_error({"unknown test ", test});
+        finish_bench();
+      end
+    endcase
+  end
+
+endmodule

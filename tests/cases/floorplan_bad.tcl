@@ -1,0 +1,30 @@
+# A placed database spoiled on purpose, for check_floorplan to reject: one
+# west-column macro turned back to the drawn orientation, with its pins to the
+# die edge, and fail_valid moved from the west edge to the north edge.
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "floorplan_bad: [$inst getName] turned to R0"
+    break
+  }
+}
+
+set bpin [lindex [[$block findBTerm fail_valid] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M5] [expr {$x - 12}] [expr {[$die yMax] - 192}] [expr {$x + 12}] [$die yMax]
+puts "floorplan_bad: fail_valid moved to the north edge"
+
+write_db $::env(BAD_ODB)
