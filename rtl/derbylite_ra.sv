@@ -1,5 +1,5 @@
 module derbylite_ra #(
-  parameter int SOLVERS = 2
+  parameter int SOLVERS = 1
 ) (
   input  logic         clk,
   input  logic         axi_clk,

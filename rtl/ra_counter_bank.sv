@@ -363,8 +363,9 @@ module ra_counter_bank (
   assign row_lane_next = column_update ? row_sum : 4'hf;
 
   always_comb begin
-    row_word_next = row_word;
-    row_word_next[4 * held_row[3:0] +: 4] = row_lane_next;
+    for (int lane = 0; lane < 16; lane++) begin
+      row_word_next[4 * lane +: 4] = (held_row[3:0] == 4'(lane)) ? row_lane_next : row_word[4 * lane +: 4];
+    end
   end
 
   // write-back registers

@@ -1,6 +1,4 @@
-# Holds a placed database, and the settings it was made with, to the
-# floorplan and scan targets. Usage, from the project root:
-#   CHECK_ODB=build/flow/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# usage: CHECK_ODB=build/flow/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # targets
 set target_utilization 0.51
@@ -106,6 +104,7 @@ if {abs($aspect - $target_aspect_ratio) > $aspect_tolerance} {
 # edge.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set columns {west {} east {}}
+set before $failures
 if {[llength $macros] != 14} {
   fail "[llength $macros] macros, expected 14"
 }
@@ -143,8 +142,10 @@ foreach west [dict get $columns west] {
     }
   }
 }
-pass [format "macros: %d west mirrored, %d east as drawn, narrowest spine %.2f um" \
-  [llength [dict get $columns west]] [llength [dict get $columns east]] $narrowest]
+if {$failures == $before} {
+  pass [format "macros: %d west mirrored, %d east as drawn, narrowest spine %.2f um" \
+    [llength [dict get $columns west]] [llength [dict get $columns east]] $narrowest]
+}
 
 # keep-outs
 # No row, and no legalized cell, stands within the halo of a macro. Each
@@ -220,6 +221,7 @@ if {$intruders} {
 pass [format "pin-side strips at most %.0f%% full" $strip_worst]
 
 # pins
+set before $failures
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
 set sides {west 0 east 0 north 0}
@@ -268,7 +270,9 @@ foreach bterm [$block getBTerms] {
   }
   dict incr sides $expected
 }
-pass "pins: [dict get $sides west] west, [dict get $sides east] east, [dict get $sides north] north"
+if {$failures == $before} {
+  pass "pins: [dict get $sides west] west, [dict get $sides east] east, [dict get $sides north] north"
+}
 
 # routing layers
 set tech [ord::get_db_tech]

@@ -40,3 +40,8 @@ reason = "scan flip-flops are swapped in after the floorplan and chains stitched
 what = "unread_input"
 names = ["s_axi_awprot*", "s_axi_arprot*"]
 reason = "AXI4-Lite protection attributes carry no meaning for this slave"
+
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

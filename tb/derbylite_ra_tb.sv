@@ -1012,7 +1012,7 @@ module derbylite_ra_tb;
         region = 0;
       end
       if (!plan_active[region])
-        start_plan(region, pick_style(10, 70, 8, 4, 8), 12 + random_below(30));
+        start_plan(region, pick_style(10, 70, 8, 4, 8), 150 + random_below(200));
       word = plan_word(region);
       send(word);
       note_sent(word, 0);
@@ -1117,6 +1117,7 @@ module derbylite_ra_tb;
       @(posedge clk);
       #(period_ns / 4.0);
     end while (!fail_ready);
+    if (model.solutions.size() == 0) report_error("no solution words in flight at the core reset");
     core_reset_begin();
     if (write_phase == 0 || read_phase == 0) report_error("axi accesses not in flight at the core reset");
     repeat (8) @(posedge axi_clk);

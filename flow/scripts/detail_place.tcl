@@ -17,6 +17,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+check_supplies
 
 write_db $flow_dir/3_place.odb
 report_stage 3_place

@@ -24,6 +24,7 @@ check_constraints 3_place_global
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 report_floating_nets
+check_supplies -floorplanning
 
 write_db $flow_dir/3_place_global.odb
 report_stage 3_place_global

@@ -99,3 +99,23 @@ proc check_constraints {stage} {
     error "$stage: unconstrained paths remain"
   }
 }
+
+# Fails on a supply pin left off VDD or VSS, and on a grid that does not
+# reach every cell. Before legalization the cells are judged by net alone.
+proc check_supplies {args} {
+  global_connect
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins unconnected, first [lindex $loose 0]"
+  }
+}

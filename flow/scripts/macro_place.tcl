@@ -62,15 +62,28 @@ proc macro_height {role} {
 }
 
 # north band
-# The axi4-lite slave and the reset synchronizers sit above bank 0, in a band
-# sized from their own cell area at the core utilization.
+# The axi4-lite slave and the reset synchronizers sit above bank 0. Only
+# their flops keep unit names after flat synthesis, so the band is sized from
+# their flop area, scaled by the design's ratio of cell area to flop area, at
+# the core utilization.
 set axi_area 0
+set flop_area 0
+set all_area 0
 foreach inst [$block getInsts] {
-  if {[string match *axi_regs* [$inst getName]] || [string match *reset_sync* [$inst getName]]} {
-    set master [$inst getMaster]
-    set axi_area [expr {$axi_area + double([$master getWidth]) * [$master getHeight]}]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set all_area [expr {$all_area + $area}]
+  if {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set flop_area [expr {$flop_area + $area}]
+    if {[string match *axi_regs* [$inst getName]] || [string match *reset_sync* [$inst getName]]} {
+      set axi_area [expr {$axi_area + $area}]
+    }
   }
 }
+set axi_area [expr {$axi_area * $all_area / max($flop_area, 1.0)}]
 set band_pitch [um 2.16]
 set north_band [expr {int(ceil($axi_area / $utilization / ($core_right - $core_left) / $band_pitch)) * $band_pitch}]
 set north_band [expr {max($north_band, $band_pitch)}]

@@ -32,19 +32,4 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# every supply pin must reach the grid
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
-set block [ord::get_db_block]
-set loose {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $loose]} {
-  error "pdn: [llength $loose] supply pins unconnected, first [lindex $loose 0]"
-}
+check_supplies -floorplanning

@@ -1,8 +1,6 @@
-# Stitch the scan flops into eight chains of balanced length by placement.
-# The strip is cut into eight bands of equal flop count from north to south,
-# and each band is walked in rows of alternating direction. A chain takes its
-# clk flops first and its axi_clk flops after a lockup latch, so it changes
-# clock domain at most once.
+# Each chain is a band of the strip with an equal share of the flops, walked
+# in rows of alternating direction. A chain takes its clk flops first and its
+# axi_clk flops after a lockup latch, so it changes clock at most once.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
