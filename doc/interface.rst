@@ -149,7 +149,7 @@ engine raises ``fail_ready`` for a presented word only when all of these hold:
 * the core is out of reset and the counter initialization after reset is done
   (``STATUS.INIT_DONE``),
 * ``CTRL.ENABLE`` is set,
-* the word's region is open (see region close and reopen in the
+* the word's region is not closed (see regions and sessions in the
   specification),
 * the list write queues have room for three words' worst case.
 
@@ -311,7 +311,7 @@ bits 1:0 of the address are ignored.
      - core
      - bit 0 ``INIT_DONE``, bit 1 ``BUSY`` (a region is closed or a solver is
        working), bits 19:4 ``OPEN`` (bit 4 + *g* set while region *g* is
-       open)
+       open, that is, has no session; an active region reads 0)
    * - 0x014
      - ``WORDS``
      - RO
@@ -341,7 +341,8 @@ A region latches ``SPARES`` when its first word is accepted. A region whose
 first word is accepted at a later ``clk`` edge than the one at which
 ``s_axi_bvalid`` rises for a write to ``SPARES`` uses the new value; one
 accepted at that edge or earlier uses the old value. ``CTRL.ENABLE`` takes
-effect the same way for the ``fail_ready`` decision.
+effect the same way for the ``fail_ready`` decision: a decision edge later
+than the one at which ``s_axi_bvalid`` rises uses the new value.
 
 Resets
 ------
@@ -366,13 +367,14 @@ port accepts or offers a transfer while the logic behind it is in reset.
    * - ``axi_rst_n`` alone
      - ``CTRL`` and ``SPARES`` return to their reset values; an AXI
        transaction in progress is dropped without a response
-     - every region, including the spares that open regions latched, and
+     - every region, including the spares that active regions latched, and
        every core-domain register
 
 After ``rst_n`` is released, the engine writes zero to every counter word,
 which takes 256 cycles, and sets ``INIT_DONE``. ``fail_ready`` stays low until
-then. After ``axi_rst_n`` is released the slave can accept an access in the
-first ``axi_clk`` cycle.
+then. After ``axi_rst_n`` is released, an access offered in the first
+``axi_clk`` cycle is accepted at the second rising edge of ``axi_clk``, because
+the ready outputs are registered.
 
 While the core alone is in reset, an AXI access to a core-domain register
 (``STATUS`` to ``FIELD_ERRORS``) completes with SLVERR, returns zero and
@@ -405,5 +407,5 @@ Where requests meet
      - The read returns the value from before the write.
    * - AXI access to a core-domain register during a core reset alone
      - SLVERR, read data zero, nothing changes.
-   * - ``SPARES`` written while regions are open
-     - Each open region keeps the value that it latched at its first word.
+   * - ``SPARES`` written while regions are active
+     - Each active region keeps the value that it latched at its first word.

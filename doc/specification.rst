@@ -13,8 +13,10 @@ approach is the two-stage must-repair and most-repair analysis of "Built-in
 self-repair strategy with must and most redundancy analysis" (sections
 "Notation" and "Proposed BISR architecture"). The list sizes follow its rule 2.
 
-The design is the module ``derbylite_ra`` with one parameter, ``SOLVERS`` (1
-to 3, set to 2). Its outputs do not depend on ``SOLVERS`` except in timing.
+The design is the module ``derbylite_ra`` with one parameter, ``SOLVERS``,
+the number of solvers (1 to 3). It is set to 1, the value whose placed cell
+count comes nearest the planned 49,000 cells. The outputs do not depend on
+``SOLVERS`` except in timing.
 
 Regions and sessions
 --------------------
@@ -163,7 +165,13 @@ Performance
 -----------
 
 The engine accepts one fail word every two cycles while regions are open and
-the list queues have room. The flag word of every accepted word is sampled by
+the list queues have room. A closed region reopens only after a solver has
+read its lists, and a solver reads a session's lists only after it has
+finished the session before. A reclassify step takes about as many cycles as
+the session has valid entries, so a session with many stored fails can keep
+one solver busy for several hundred cycles. With one solver, sessions must
+therefore close less often than that on average, or words for closed regions
+wait at the port. The flag word of every accepted word is sampled by
 the receiver five cycles after its acceptance, which meets the specified
 maximum of 5 cycles. In the matching phase each solver assigns one spare a
 cycle while ``sol_ready`` is high.
