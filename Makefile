@@ -1,12 +1,13 @@
 CONFIG := signoff/derbylite_ra.toml
 JOBS ?= 8
 
-.PHONY: all test ci bench mutants early check-floorplan signoff model clean
+.PHONY: all test bench mutants coverage early picture signoff
 
-all: test
+all: place
 
-# lock, design and bench, then mutants, the placed flow and its checks
-test ci: bench mutants ci-flow early check-floorplan
+# the test command: lock, design and bench, mutants, the placed flow with the
+# floorplan check and its bad case, and the early sign-off on the placed database
+test: bench mutants check-floorplan check-floorplan-bad early
 
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
@@ -14,10 +15,18 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+
 early: build/flow/3_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_place.odb --out build/signoff/early
+
+# placement picture for the README and the run records
+picture: build/flow/3_place.odb
+	PICTURE_ODB=build/flow/3_place.odb PICTURE_TXT=build/flow/reports/3_place_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/flow/reports/3_place_boxes.txt build/flow/reports/3_place.png
 
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
 
--include flow/flow.mk
+include flow/flow.mk

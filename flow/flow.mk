@@ -23,7 +23,7 @@ FLOW_ENV := FLOW_DIR=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(F
 	PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
 FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
 
-FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc
+FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
 .PHONY: synth floorplan place-global place ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
 
@@ -82,8 +82,8 @@ ci-flow: $(FLOW_DIR)/3_place_global.odb
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The bad case must fail: a macro turned from its column's orientation and
-# moved off its column, and the core widened past the utilization target.
+# The bad case must fail: a west-column macro turned back to the drawn
+# orientation, and fail_valid moved from the west edge to the north edge.
 check-floorplan-bad: $(FLOW_DIR)/3_place_global.odb
 	mkdir -p build/flow_bad
 	GOOD_ODB=$(FLOW_DIR)/3_place_global.odb BAD_ODB=build/flow_bad/bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl

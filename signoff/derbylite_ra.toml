@@ -45,3 +45,38 @@ reason = "AXI4-Lite protection attributes carry no meaning for this slave"
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# scan ports at the functional clocks
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# every data port during scan shift, held by the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk flops to the axi_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through the two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs; the synchronizer flops stay out of the scan chains"

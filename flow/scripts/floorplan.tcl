@@ -9,6 +9,7 @@ link_design $design
 source $script_dir/scan_swap.tcl
 
 read_constraints $func_sdc
+read_constraints $flow_sdc
 set_flow_rc
 
 # outline

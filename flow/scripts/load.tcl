@@ -3,6 +3,7 @@ set project_root $::env(PROJECT_ROOT)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set design derbylite_ra
 set func_sdc $project_root/flow/sdc/derbylite_ra.func.sdc
+set flow_sdc $project_root/flow/sdc/derbylite_ra.flow.sdc
 set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram7_256x32 fakeram7_256x34}
 set_thread_count 8
 
@@ -70,10 +71,11 @@ proc set_flow_dont_use {} {
 }
 
 proc load_design {odb} {
-  global func_sdc
+  global func_sdc flow_sdc
   read_libraries
   read_db $odb
   read_constraints $func_sdc
+  read_constraints $flow_sdc
   set_flow_rc
   set_flow_dont_use
 }

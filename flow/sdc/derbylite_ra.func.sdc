@@ -52,20 +52,14 @@ set_output_delay {*}$axi -max 1180 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan, north
-# scan_en stays free here, so the chains are timed and hold-repaired at the
-# functional clocks. The tester changes scan ports only between patterns.
+# scan_en is low in functional operation. Shift is timed in its own mode,
+# and the flow frees scan_en to time the change between shift and capture.
+set_case_analysis 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max 470 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# scan_en changes only while the clocks are stopped between the last shift
-# and the capture, so its paths to the scan flops, clock gates and sram chip
-# enables get two core periods.
-set_multicycle_path 2 -setup -start -from [get_ports scan_en]
-# the hold check of scan_en stays on the launching edge
-set_multicycle_path 1 -hold -start -from [get_ports scan_en]
-
 # resets, north
 # rst_n asserts asynchronously and only clears the two-flop synchronizer of
 # the core domain. One core period bounds its path, and its release is timed

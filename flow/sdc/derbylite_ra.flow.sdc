@@ -1,0 +1,11 @@
+# The flow reads this after the functional constraints. It frees scan_en,
+# so the scan enable tree, the scan flops and the shift paths are timed and
+# hold-repaired at the functional clocks.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only while the clocks are stopped between the last shift and
+# the capture, so its paths to the scan flops, clock gates and sram chip
+# enables get two core periods in the flow.
+set_multicycle_path 2 -setup -start -from [get_ports scan_en]
+# the hold check of scan_en stays on the launching edge
+set_multicycle_path 1 -hold -start -from [get_ports scan_en]
