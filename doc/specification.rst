@@ -267,3 +267,51 @@ After a core reset the engine writes zero to all 256 row-counter words and
 all 64 column-counter words of every bank before it accepts a word. A closed
 region's 64 row-counter words and 16 column-counter words are cleared in idle
 slots of its bank after its last word's write-back.
+
+Floorplan
+---------
+
+The block stands in a column between the fail-capture block to the west and
+the host DMA to the east, so its outline is five times taller than wide. The
+core area is the scan-inserted standard-cell area divided by the base
+utilization of 51%, plus the macro area of 11,164 um2. At the floorplan of run
+003 the standard cells (scan flip-flops swapped in) take 8,097 um2, which
+gives a core of 73.55 by 367.74 um and a die of 77.87 by 372.06 um, with a
+margin of 2.16 um (a whole number of rows, sites and M4 and M5 tracks). The
+outline is fixed at RTL freeze, and the revision with ECC allowance keeps it.
+
+The 14 SRAMs stand in two columns along the west and east edges, with their
+pin edges (all pins on the macro's left edge, on M4) facing a central spine of
+logic. West macros are mirrored about the y axis and east macros keep the
+drawn orientation. The wide column-counter macros alternate sides from bank to
+bank, so that each faces a row-counter macro across the spine and the spine
+stays at least 23.6 um wide. From north to south the strip holds the AXI4-Lite
+slave and the reset synchronizers, banks 0 and 1, the centre section with the
+six list macros above and below a window at mid-height, and banks 3 and 2. The
+fail and flag pins enter the west window, the solution pins the east window,
+and the AXI4-Lite, clock, reset and scan pins the north edge. The classifier
+and ingress sit in the centre beside the west window and the solver beside
+the east window, so no solver path reaches a far bank.
+
+Every macro keeps a halo of 1.08 um free of rows for pin access, and a strip
+beside its pins is held at half density for the hold buffers that its inputs
+will need. The core reset synchronizer is fixed at the centre of the spine,
+because it gates the ready and valid outputs on both long edges.
+
+Signals route on M2 to M7 with M1 for pin access, and clocks on M4 to M7. The
+power grid has M1 rails doubled on M2, M5 straps every 5.4 um, M6 straps every
+5.4 um and M7 straps every 10.8 um, which are the block's supply pins. A macro
+grid of M5 straps every 2.16 um over each SRAM picks up its M4 supply bars.
+
+Clocking
+--------
+
+``clk`` and ``axi_clk`` enter on the north edge. Port budgets are taken from
+the mean clock arrival at the port registers. The clock tree, with the SRAM
+clock pins hung on the register tree and each SRAM clocked about 50 ps ahead
+of its input registers for hold, is not built yet. Clock gating uses the
+kit's ICG cell behind ``ra_clock_gate``, with its test enable tied to
+``scan_en``. Full scan uses 8 chains of 1,399 or 1,400 flip-flops, stitched
+by location after global placement, with a lockup latch where a chain passes
+from ``clk`` to ``axi_clk`` flip-flops. The four reset synchronizer flip-flops
+are the only ones left out of the chains.

@@ -1,0 +1,83 @@
+Derbylite-RA integration notes
+==============================
+
+Derbylite-RA is delivered as a hard block, ``derbylite_ra``, 77.87 by
+372.06 um, for the column between the fail-capture block (west) and the host
+DMA (east). The fail processor carries eight copies, one for each device
+under test.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - West, mid-height window
+     - ``fail_valid``, ``fail_ready``, ``fail_data[95:0]``, ``mrf_valid``,
+       ``mrf_data[82:0]``
+     - 182
+   * - East, mid-height window
+     - ``sol_valid``, ``sol_ready``, ``sol_data[63:0]``
+     - 66
+   * - North
+     - AXI4-Lite slave, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 133
+
+Pins are placed by script from the interface table, so their order follows
+the bus bit order from north to south (west and east) and from west to east
+(north).
+
+Timing budgets
+--------------
+
+Each budget is an external delay counted from the mean clock arrival at the
+block's port registers, with a BUFx2 driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``fail_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``mrf_*``
+     - ``clk``
+     -
+     - 470 ps
+   * - ``sol_*``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,180 ps
+     - 1,180 ps
+
+``axi_clk`` must be ``clk`` divided by two with its rising edges aligned to
+every other ``clk`` rising edge, because paths between the two domains are
+timed as one ``clk`` period. Every output is registered, so no path runs from
+an input port to an output port. ``rst_n`` and ``axi_rst_n`` are asynchronous
+and may be driven from any source.
+
+Test
+----
+
+``scan_en`` high selects shift on both clocks at up to 100 MHz. ``scan_en``
+must change only while the clocks are stopped between shift and capture. The
+SRAM chip enables are held low while ``scan_en`` is high.
+
+Power
+-----
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS``, 0.544 um wide and
+10.8 um apart. The chip's grid must meet them along their length. The
+block's static drop has not been analysed yet, so its share of the chip's
+IR-drop budget is not given here.

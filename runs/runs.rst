@@ -1,0 +1,42 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+   * - 001 synthesis, SOLVERS 1 to 3
+     - 2872a6d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 18,242 (one solver, macros included)
+   * - 002 flow bring-up, two solvers
+     - 2872a6d
+     - detailed placement
+     - +13.9
+     - 0
+     - -12.2
+     - not routed
+     - not routed
+     - 10,616 cells
+   * - 003 placement, one solver
+     - 83bd9ef
+     - detailed placement
+     - +13.9
+     - 0
+     - -12.1
+     - not routed
+     - not routed
+     - 8,552 cells, die 28,971
