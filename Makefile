@@ -7,7 +7,15 @@ all: place
 
 # the test command: lock, design and bench, mutants, the placed flow with the
 # floorplan check and its bad case, and the early sign-off on the placed database
-test: bench mutants check-floorplan check-floorplan-bad early
+TEST_STEPS := bench mutants check-floorplan check-floorplan-bad early
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
