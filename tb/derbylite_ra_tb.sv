@@ -1217,6 +1217,108 @@ module derbylite_ra_tb;
     end
   endtask
 
+  // count bits placed from offset upward, wrapping inside a block of DQs
+  function automatic logic [63:0] block_bits(int base, int width, int count, int offset);
+    logic [63:0] mask;
+    mask = '0;
+    for (int i = 0; i < count; i++) mask[base + (offset + i) % width] = 1'b1;
+    return mask;
+  endfunction
+
+  // row flags at the edge of columns_left, every bank
+  // Each SPARES.COLUMNS value from 0 to 8 gets fresh rows whose uncovered
+  // bits end just below and just above it, split every way between DQs 0 to
+  // 31 and 32 to 63. The words below the edge come first, while every spare
+  // row is left, so that none of them flags a column and moves the edge.
+  task automatic row_count_edges();
+    for (int spare = 0; spare <= 8; spare++) begin
+      expect_write(SPARES, {20'd0, 4'(spare), 8'h04}, 4'b0011);
+      for (int bank = 0; bank < 4; bank++) begin
+        int region;
+        int word;
+        region = 4 * (spare % 4) + bank;
+        word = 0;
+        for (int low = 0; low <= spare; low += spare < 4 ? 1 : spare / 2) begin
+          send(fail_word(region, word, word, block_bits(0, 32, low, word) | block_bits(32, 32, spare - low, 3 * word)));
+          word++;
+        end
+        for (int low = 0; low <= spare + 1; low++) begin
+          send(fail_word(region, word, word % 16,
+                         block_bits(0, 32, low, 5 * word) | block_bits(32, 32, spare + 1 - low, 7 * word)));
+          word++;
+        end
+        send(fail_word(region, word, 0, 64'hFFFF_FFFF));
+        send(fail_word(region, word + 1, 1, 64'hFFFF_FFFF_0000_0000));
+        send(fail_word(region, word + 2, 2, '1));
+        send(fail_word(region, word + 3, 3, '0, 1'b1));
+      end
+    end
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+  endtask
+
+  // columns flagged by one word, every bank
+  // With no spare row every uncovered bit flags its column. Each word puts
+  // one pair of counts, summing to 8 or less, in the two halves of a 16-DQ
+  // group, and the words of a session take exactly the eight spare columns,
+  // so the one-bit word after them must flag its row.
+  typedef struct {
+    int group;
+    int low;
+    int high;
+  } count_pair_t;
+
+  task automatic column_count_edges();
+    count_pair_t pairs [$];
+    count_pair_t plan [$][$];
+    int          fill [$];
+
+    for (int n = 8; n >= 1; n--) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int low = 0; low <= n; low++) pairs.push_back('{group: group, low: low, high: n - low});
+      end
+    end
+    while (pairs.size() != 0) begin
+      count_pair_t session [$];
+      int          left;
+      int          pick;
+      left = 8;
+      do begin
+        pick = -1;
+        foreach (pairs[i]) begin
+          if (pick < 0 && pairs[i].low + pairs[i].high <= left) pick = i;
+        end
+        if (pick >= 0) begin
+          session.push_back(pairs[pick]);
+          left -= pairs[pick].low + pairs[pick].high;
+          pairs.delete(pick);
+        end
+      end while (pick >= 0 && left > 0);
+      plan.push_back(session);
+      fill.push_back(left);
+    end
+
+    expect_write(SPARES, 32'h0000_0800, 4'b0011);
+    foreach (plan[s]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int region;
+        int word;
+        region = 4 * (s % 4) + bank;
+        word = 0;
+        foreach (plan[s][i]) begin
+          send(fail_word(region, word, word, block_bits(16 * plan[s][i].group, 8, plan[s][i].low, word + s)
+                                              | block_bits(16 * plan[s][i].group + 8, 8, plan[s][i].high, 3 * word + s)));
+          word++;
+        end
+        if (fill[s] > 0) begin
+          send(fail_word(region, word, word, block_bits(0, 64, fill[s], 13 * s)));
+          word++;
+        end
+        send(fail_word(region, word, 15, 64'h1 << (s % 64), 1'b1));
+      end
+    end
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+  endtask
+
   task automatic test_review_flags();
     wait_init_done();
 
@@ -1283,7 +1385,84 @@ module derbylite_ra_tb;
     send(fail_word(7, 40, 5, 64'h2, 1'b1), 0);
     send(fail_word(7, 40, 5, 64'h1), 0);
     send(fail_word(7, 41, 5, 64'h1, 1'b1), 0);
+
+    // flag edges of the count trees
+    finish_sessions(0, 16);
+    row_count_edges();
+    column_count_edges();
     finish_run();
+  endtask
+
+  // one-bit words on a bit-column that already holds an uncovered fail
+  // The first word of each pair is a single and the second is not, so twelve
+  // pairs leave the singles exactly at the limit of the default spares, and
+  // the fifth must-repair row ends the session with cause 1, not cause 3.
+  task automatic singles_on_used_columns();
+    for (int session = 0; session < 6; session++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int region;
+        region = 4 * (session % 4) + bank;
+        for (int i = 0; i < 12; i++) begin
+          logic [63:0] mask;
+          mask = 64'h1 << ((12 * session + i) % 64);
+          send(fail_word(region, 2 * i, i, mask));
+          send(fail_word(region, 2 * i + 1, i, mask));
+        end
+        for (int r = 0; r < 5; r++) send(fail_word(region, 100 + r, 15, '1, r == 4));
+      end
+    end
+  endtask
+
+  // regions given as a bit set, once STATUS shows them open
+  task automatic wait_regions_open(logic [15:0] regions);
+    logic [31:0] value;
+    int          response;
+    int unsigned start;
+    start = cycle;
+    do begin
+      axi_read(STATUS, value, response);
+      if (cycle - start > 4000) begin
+        report_error($sformatf("regions %h not open after %0d cycles", regions, cycle - start));
+        break;
+      end
+    end while (response != OKAY || (value[19:4] & regions) != regions);
+  endtask
+
+  // a last word whose line entries queue behind those of other regions
+  // Region 6 closes unrepairable in between, which takes the solver for a few
+  // cycles only and leaves the line macro one free cycle. Region 13's
+  // partition still holds the lines of its previous session, so a solver
+  // that reads it in that cycle sends the wrong columns.
+  task automatic line_entries_behind();
+    expect_write(SPARES, 32'h0000_0800, 4'b0011);
+    for (int round = 0; round < 2; round++) begin
+      send(fail_word(13, 1, 3, 64'hFF << (8 * round)));
+      send(fail_word(13, 2, 0, '0, 1'b1));
+      wait_drained(20000);
+      wait_regions_open(16'h2043);
+      for (int g = 0; g <= round; g++) send(fail_word(g, 5, 2, 64'hFF << (8 * g + 32)));
+      send(fail_word(6, round, 0, '1, 1'b1));
+      send(fail_word(13, 3, 7, 64'hFF00_0000_0000_0000 >> (8 * round), 1'b1));
+      wait_drained(20000);
+      finish_sessions(0, 2);
+      wait_drained(20000);
+    end
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+  endtask
+
+  // must-repair lines with the solver's output full
+  // Two sessions of four rows and eight columns each, with sol_ready low,
+  // give more words than the solver's output holds.
+  task automatic must_lines_held();
+    sol_ready_percent = 0;
+    wait_cycles(4);
+    for (int g = 8; g < 16; g += 4) begin
+      for (int r = 0; r < 4; r++) send(fail_word(g, 10 + r, r, '1));
+      send(fail_word(g, 20, 9, 64'hFF00, 1'b1));
+    end
+    wait_cycles(200);
+    sol_ready_percent = 100;
+    wait_drained(20000);
   endtask
 
   task automatic test_review_lists();
@@ -1352,6 +1531,12 @@ module derbylite_ra_tb;
     wait_cycles(300);
     sol_ready_percent = 100;
     wait_drained(20000);
+
+    // list order and completeness at the solver
+    singles_on_used_columns();
+    wait_drained(20000);
+    line_entries_behind();
+    must_lines_held();
 
     // random sol_ready stalls over the solution stream
     sol_ready_percent = 40;
