@@ -40,3 +40,12 @@ Runs
      - not routed
      - not routed
      - 8,552 cells, die 28,971
+   * - 004 mutants and coverage
+     - bfa5b27
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -

@@ -13,9 +13,9 @@ The design is **not signed off**. The flow ends at detailed placement; clock tre
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS | placed slow-corner WNS +13.9 ps, TNS 0, ideal clocks (estimate) | 003, 83bd9ef |
-| Fail word rate | at least 500 a kcycle | 500 | bench `workload`, 74c1d95 |
-| Fail word to must-repair flag | at most 5 cycles | 5 | bench `workload`, 74c1d95 |
-| Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | bench `solo`, 74c1d95 |
+| Fail word rate | at least 500 a kcycle | 500 | bench `workload`, bfa5b27 |
+| Fail word to must-repair flag | at most 5 cycles | 5 | bench `workload`, bfa5b27 |
+| Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | bench `solo`, bfa5b27 |
 | Cells | about 49,000 (ceiling 98,000) | 52,606 synthesized, 58,500 placed | 003, 83bd9ef |
 | Solvers | 1 to 3, nearest 49,000 cells | 1 | 001, 2872a6d |
 | Base utilization | 51% | 50.98% at the floorplan, 53.84% placed | 003, 83bd9ef |
@@ -24,7 +24,8 @@ The design is **not signed off**. The flow ends at detailed placement; clock tre
 | Signal routing | M1 to M7 | not routed | |
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | not analysed | |
 | Setup and hold | every mode, slow and fast corner, extracted | not routed; fast-corner hold -12.1 ps before the clock tree | 003, 83bd9ef |
-| Mutants | 26 of 30 and 14 of 20 | passed, 4 survivors in all and 1 in control logic | `make mutants`, 74c1d95 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 004, bfa5b27 |
+| Coverage | 90% of lines and branches | 99.2% and 98.3% | 004, bfa5b27 |
 
 Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, so they are estimates.
 
@@ -35,13 +36,12 @@ Closed: the specification (`doc/`), the reference model, the full RTL with one s
 Open, each listed in `signoff/pending`:
 - clock tree with useful skew on the SRAMs, hold repair, routing, antenna repair, fill, GDS and the final netlist;
 - the whole `signoff run` and every check that needs the routed database;
-- coverage, which is judged from RTL freeze on;
 - the revision with ECC allowance.
 
 Known weaknesses:
 - One solver overshoots the planned 49,000 cells by about 20% (run 001). With one solver a session with many stored fails keeps the solver busy for several hundred cycles, so the sustained workload uses sessions of 150 to 350 words; closing sessions faster makes words for closed regions wait at the port.
 - Status cause 2 (must-repair columns beyond the spares) cannot arise from the classification rules, so its logic in the banks is never exercised.
-- Mutant survivors in the banks' count trees and the classifier's close marker wait for better bench cases.
+- Two mutants survive in the counter banks (run 004). No input can show either, for the reasons given there.
 - `s_axi_rdata`, `s_axi_rresp` and `s_axi_bresp` have no reset and are unknown in a four-state simulation until the first transfer.
 
 ## Use
