@@ -109,7 +109,9 @@ module ra_axi_regs (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_fire) begin
+    if (!rst_n) begin
+      bresp_q <= RESP_OKAY;
+    end else if (write_fire) begin
       if (write_ctrl || write_spares) begin
         bresp_q <= RESP_OKAY;
       end else begin
@@ -209,14 +211,17 @@ module ra_axi_regs (
 
   ra_clock_gate u_read_gate (
     .clk     (axi_clk),
-    .enable  (read_fire),
+    .enable  (read_fire | ~rst_n),
     .scan_en (scan_en),
     .gclk    (read_clock)
   );
 
   // core registers answer SLVERR and zero while the core is in reset
   always_ff @(posedge read_clock) begin
-    if (!read_known || (read_core && core_in_reset)) begin
+    if (!rst_n) begin
+      rresp_q <= RESP_OKAY;
+      rdata_q <= '0;
+    end else if (!read_known || (read_core && core_in_reset)) begin
       rresp_q <= RESP_SLVERR;
       rdata_q <= '0;
     end else begin

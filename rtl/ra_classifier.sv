@@ -499,36 +499,36 @@ module ra_classifier
   logic             singles_push;
   logic             line_push;
 
-  assign cluster_push_element = '{
-    groups: write_cluster ? stage_groups : 4'd0,
-    stored: stage_stored,
-    row: stage_row,
-    column: stage_column,
-    region_high: stage_region[3:2],
-    base: previous_cluster[5:0],
-    marker: stage_last
-  };
+  always_comb begin
+    cluster_push_element.groups = write_cluster ? stage_groups : 4'd0;
+    cluster_push_element.stored = stage_stored;
+    cluster_push_element.row = stage_row;
+    cluster_push_element.column = stage_column;
+    cluster_push_element.region_high = stage_region[3:2];
+    cluster_push_element.base = previous_cluster[5:0];
+    cluster_push_element.marker = stage_last;
+  end
 
-  assign singles_push_element = '{
-    entry: write_single,
-    dq: single_dq,
-    row: stage_row,
-    column: stage_column,
-    region: stage_region,
-    index: previous_singles[3:0],
-    marker: stage_last
-  };
+  always_comb begin
+    singles_push_element.entry = write_single;
+    singles_push_element.dq = single_dq;
+    singles_push_element.row = stage_row;
+    singles_push_element.column = stage_column;
+    singles_push_element.region = stage_region;
+    singles_push_element.index = previous_singles[3:0];
+    singles_push_element.marker = stage_last;
+  end
 
-  assign line_push_element = '{
-    entries: write_line ? flag_add[3:0] : 4'd0,
-    row_flag: stage_row_flag,
-    column_flags: stage_column_flags,
-    row: stage_row,
-    column: stage_column,
-    region: stage_region,
-    base: previous_line[3:0],
-    marker: stage_last
-  };
+  always_comb begin
+    line_push_element.entries = write_line ? flag_add[3:0] : 4'd0;
+    line_push_element.row_flag = stage_row_flag;
+    line_push_element.column_flags = stage_column_flags;
+    line_push_element.row = stage_row;
+    line_push_element.column = stage_column;
+    line_push_element.region = stage_region;
+    line_push_element.base = previous_line[3:0];
+    line_push_element.marker = stage_last;
+  end
 
   assign cluster_push = {4{stage_valid & (write_cluster | stage_last)}} & stage_bank_select;
   assign singles_push = stage_valid & (write_single | stage_last);
@@ -548,6 +548,7 @@ module ra_classifier
     logic [1:0] offset;
     logic [3:0] pending;
     logic [1:0] group;
+    logic [15:0] group_stored;
     logic [3:0] group_bit;
     logic       draining;
     logic       entry;
@@ -613,9 +614,18 @@ module ra_classifier
       .gclk    (write_clk)
     );
 
+    always_comb begin
+      case (group)
+        2'd0: group_stored = head.stored[15:0];
+        2'd1: group_stored = head.stored[31:16];
+        2'd2: group_stored = head.stored[47:32];
+        default: group_stored = head.stored[63:48];
+      endcase
+    end
+
     always_ff @(posedge write_clk) begin
       cluster_write_address[bank] <= {head.region_high, head.base + 6'(offset)};
-      cluster_write_data[bank] <= {head.row, head.column, group, head.stored[16 * group +: 16]};
+      cluster_write_data[bank] <= {head.row, head.column, group, group_stored};
     end
 
     assign cluster_room[bank] = (4'(count) + 4'(stage_valid)) <= 4'(CLUSTER_DEPTH - RESERVE);

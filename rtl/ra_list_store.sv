@@ -49,17 +49,17 @@ module ra_list_store
   // read arbitration
   // One read a cycle, because the solvers share one data bus. A request
   // waits while its macro takes a queue write.
-  always_comb begin
-    for (int solver = 0; solver < SOLVERS; solver++) begin
-      target[solver] = '0;
+  for (genvar solver = 0; solver < SOLVERS; solver++) begin : gen_target
+    always_comb begin
       case (read_list[solver])
-        LIST_CLUSTER: target[solver][{1'b0, read_bank[solver]}] = 1'b1;
-        LIST_SINGLES: target[solver][SINGLES_MACRO] = 1'b1;
-        LIST_LINE: target[solver][LINE_MACRO] = 1'b1;
+        LIST_CLUSTER: target[solver] = MACROS'(1) << read_bank[solver];
+        LIST_SINGLES: target[solver] = MACROS'(1) << SINGLES_MACRO;
+        LIST_LINE: target[solver] = MACROS'(1) << LINE_MACRO;
         default: target[solver] = '0;
       endcase
-      eligible[solver] = read_request[solver] & (|(target[solver] & ~macro_write));
     end
+
+    assign eligible[solver] = read_request[solver] & (|(target[solver] & ~macro_write));
   end
 
   always_comb begin

@@ -457,6 +457,29 @@ foreach inst $cells {
   }
 }
 
+# slvt share of the standard cells, taps and fill aside
+set slvt_limit 32.0
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match *FILLER* [$master getType]]} {
+    continue
+  }
+  incr counted
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
+if {$counted == 0} {
+  fail "no standard cells to count for the SLVT share"
+} elseif {$slvt_share > $slvt_limit} {
+  fail [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" $slvt_share $counted $slvt_limit]
+} else {
+  pass [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" $slvt_share $counted $slvt_limit]
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures in $::env(CHECK_ODB)"
   exit 1
