@@ -1,8 +1,8 @@
 Derbylite-RA integration notes
 ==============================
 
-Derbylite-RA is delivered as a hard block, ``derbylite_ra``, 77.87 by
-372.06 um, for the column between the fail-capture block (west) and the host
+Derbylite-RA is delivered as a hard block, ``derbylite_ra``, 77.92 by
+372.33 um, for the column between the fail-capture block (west) and the host
 DMA (east). The fail processor carries eight copies, one for each device
 under test.
 

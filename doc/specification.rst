@@ -275,8 +275,8 @@ The block stands in a column between the fail-capture block to the west and
 the host DMA to the east, so its outline is five times taller than wide. The
 core area is the scan-inserted standard-cell area divided by the base
 utilization of 51%, plus the macro area of 11,164 um2. At the floorplan of run
-003 the standard cells (scan flip-flops swapped in) take 8,097 um2, which
-gives a core of 73.55 by 367.74 um and a die of 77.87 by 372.06 um, with a
+005 the standard cells (scan flip-flops swapped in) take 8,120 um2, which
+gives a core of 73.60 by 368.01 um and a die of 77.92 by 372.33 um, with a
 margin of 2.16 um (a whole number of rows, sites and M4 and M5 tracks). The
 outline is fixed at RTL freeze, and the revision with ECC allowance keeps it.
 

@@ -49,3 +49,12 @@ Runs
      -
      -
      -
+   * - 005 placement after the four-state changes
+     - ed3ac73
+     - detailed placement
+     - +20.2
+     - 0
+     - -12.1
+     - not routed
+     - not routed
+     - 8,572 cells, die 29,012

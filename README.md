@@ -2,9 +2,9 @@
 
 Derbylite-RA is the repair analysis engine of one device under test in a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block, keeps saturating fail counts for every row and bit-column of 16 repair regions of 1,024 by 1,024 cells, flags must-repair lines within five cycles, and, when a region closes, assigns its 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions leave on a 64-bit stream to the host DMA. An AXI4-Lite slave holds the spare counts, enables and status. The block is ASAP7 at 850 MHz (SS, 0.63 V, 100 C), implemented flat as `derbylite_ra` with 14 SRAM macros, in a strip about five times taller than wide.
 
-![Placement of run 003](runs/003-place.png)
+![Placement of run 005](runs/005-place.png)
 
-Placement of run 003: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey.
+Placement of run 005: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey.
 
 ## Targets and results
 
@@ -12,20 +12,21 @@ The design is **not signed off**. The flow ends at detailed placement; clock tre
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | placed slow-corner WNS +13.9 ps, TNS 0, ideal clocks (estimate) | 003, 83bd9ef |
+| Core clock | 850 MHz (1.176 ns) at SS | placed slow-corner WNS +20.2 ps, TNS 0, ideal clocks (estimate) | 005, ed3ac73 |
 | Fail word rate | at least 500 a kcycle | 500 | bench `workload`, bfa5b27 |
 | Fail word to must-repair flag | at most 5 cycles | 5 | bench `workload`, bfa5b27 |
 | Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | bench `solo`, bfa5b27 |
-| Cells | about 49,000 (ceiling 98,000) | 52,606 synthesized, 58,500 placed | 003, 83bd9ef |
+| Cells | about 49,000 (ceiling 98,000) | 52,816 synthesized, 58,680 placed | 005, ed3ac73 |
 | Solvers | 1 to 3, nearest 49,000 cells | 1 | 001, 2872a6d |
-| Base utilization | 51% | 50.98% at the floorplan, 53.84% placed | 003, 83bd9ef |
-| Outline | five times taller than wide | core 73.55 x 367.74 um, die 77.87 x 372.06 um | 003, 83bd9ef |
-| SLVT share | at most 32% of cells | 15.1% | 003, 83bd9ef |
+| Base utilization | 51% | 51.00% at the floorplan | 005, ed3ac73 |
+| Outline | five times taller than wide | core 73.60 x 368.01 um, die 77.92 x 372.33 um | 005, ed3ac73 |
+| SLVT share | at most 32% of cells | 15.3% | 005, ed3ac73 |
 | Signal routing | M1 to M7 | not routed | |
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | not analysed | |
-| Setup and hold | every mode, slow and fast corner, extracted | not routed; fast-corner hold -12.1 ps before the clock tree | 003, 83bd9ef |
+| Setup and hold | every mode, slow and fast corner, extracted | not routed; fast-corner hold -12.1 ps before the clock tree | 005, ed3ac73 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 004, bfa5b27 |
 | Coverage | 90% of lines and branches | 99.2% and 98.3% | 004, bfa5b27 |
+| No output unknown after reset | four-state simulation | 300 of 300 cycles | 005, ed3ac73 |
 
 Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, so they are estimates.
 
@@ -42,16 +43,16 @@ Known weaknesses:
 - One solver overshoots the planned 49,000 cells by about 20% (run 001). With one solver a session with many stored fails keeps the solver busy for several hundred cycles, so the sustained workload uses sessions of 150 to 350 words; closing sessions faster makes words for closed regions wait at the port.
 - Status cause 2 (must-repair columns beyond the spares) cannot arise from the classification rules, so its logic in the banks is never exercised.
 - Two mutants survive in the counter banks (run 004). No input can show either, for the reasons given there.
-- `s_axi_rdata`, `s_axi_rresp` and `s_axi_bresp` have no reset and are unknown in a four-state simulation until the first transfer.
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the flow through detailed placement, the floorplan check on the placed database and on a spoiled copy (which it must reject), and `signoff run --early` on the placed database.
+`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database and on a spoiled copy (which it must reject), and `signoff run --early` on the placed database.
 
 | Target | Result |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | those checks alone |
+| `make four-state`, `make four-state-bad` | Icarus run with no output unknown after reset, and the same run without resets, which must fail |
 | `make synth`, `make floorplan`, `make place-global`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place_global.odb`, `3_place.odb` |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets on the placed database, and the spoiled case |
 | `make early` | `signoff run --early` on `build/flow/3_place.odb` |
