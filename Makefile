@@ -1,13 +1,13 @@
 CONFIG := signoff/derbylite_ra.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage four-state four-state-bad early picture signoff
+.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad early picture signoff
 
 all: place
 
 # the test command: lock, design and bench, mutants, the placed flow with the
 # floorplan check and its bad case, and the early sign-off on the placed database
-TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad early
+TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad early
 
 test:
 	@passed=0; failed=0; \
@@ -46,6 +46,41 @@ four-state-bad: build/four_state/reset_x.vvp
 		echo "the four-state check passed a run without resets"; exit 1; \
 	else \
 		echo "the four-state check failed the run without resets, as it must"; \
+	fi
+
+# A shift of every scan chain in the placed netlist, with cell models made from
+# the kit's Liberty at run time, and the same run with scan_en low, which must
+# fail. Instance names that equal a net name get a prefix, which Verilator needs.
+SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,\
+	asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+
+build/scan/cells.v: $(SCAN_LIBS)
+	mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+build/scan/netlist.v: build/flow/3_place.odb scripts/scan_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_ODB=build/flow/3_place.odb SCAN_NETLIST=build/scan/placed.v openroad -no_init -exit scripts/scan_netlist.tcl
+	sed -E 's/^(\s+[A-Za-z0-9_]+ )(fanout_[0-9_]+) \(/\1i_\2 (/' build/scan/placed.v > $@
+
+build/scan/obj/scan: build/scan/cells.v build/scan/netlist.v tb/models/ICGx1_ASAP7_75t_R.v tb/scan_shift_tb.sv
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+		--Mdir build/scan/obj --top-module scan_shift_tb -o scan build/scan/cells.v tb/models/ICGx1_ASAP7_75t_R.v \
+		sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v \
+		build/scan/netlist.v tb/scan_shift_tb.sv > build/scan/build.log 2>&1 || { tail -20 build/scan/build.log; exit 1; }
+
+scan-shift: build/scan/obj/scan
+	build/scan/obj/scan | tee build/scan/shift.log
+	grep -q "scan shift: 8 passed, 0 failed" build/scan/shift.log
+
+scan-shift-bad: build/scan/obj/scan
+	build/scan/obj/scan +scan_en_low | tee build/scan/shift_bad.log
+	if grep -q "scan shift: 8 passed, 0 failed" build/scan/shift_bad.log; then \
+		echo "the scan shift run passed with scan_en low"; exit 1; \
+	else \
+		echo "the scan shift run failed with scan_en low, as it must"; \
 	fi
 
 early: build/flow/3_place.odb

@@ -58,3 +58,12 @@ Runs
      - not routed
      - not routed
      - 8,572 cells, die 29,012
+   * - 006 scan shift
+     - ed3ac73
+     - placed netlist
+     -
+     -
+     -
+     -
+     -
+     -

@@ -27,6 +27,7 @@ The design is **not signed off**. The flow ends at detailed placement; clock tre
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 004, bfa5b27 |
 | Coverage | 90% of lines and branches | 99.2% and 98.3% | 004, bfa5b27 |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles | 005, ed3ac73 |
+| Scan | 8 balanced chains, shifted through | 1,399 and 7 x 1,400 flops, all 8 shift in the placed netlist | 006, ed3ac73 |
 
 Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, so they are estimates.
 
@@ -46,7 +47,7 @@ Known weaknesses:
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database and on a spoiled copy (which it must reject), and `signoff run --early` on the placed database.
+`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the scan shift of the placed netlist and its failing case, the flow through detailed placement, the floorplan check on the placed database and on a spoiled copy (which it must reject), and `signoff run --early` on the placed database.
 
 | Target | Result |
 |---|---|
@@ -54,6 +55,7 @@ Known weaknesses:
 | `make mutants`, `make coverage` | those checks alone |
 | `make four-state`, `make four-state-bad` | Icarus run with no output unknown after reset, and the same run without resets, which must fail |
 | `make synth`, `make floorplan`, `make place-global`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place_global.odb`, `3_place.odb` |
+| `make scan-shift`, `make scan-shift-bad` | every scan chain shifted in the placed netlist, and the same run with `scan_en` low, which must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets on the placed database, and the spoiled case |
 | `make early` | `signoff run --early` on `build/flow/3_place.odb` |
 | `make picture` | `build/flow/reports/3_place.png` |
