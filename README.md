@@ -25,7 +25,7 @@ The design is **not signed off**. The flow ends at detailed placement; clock tre
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | not analysed | |
 | Setup and hold | every mode, slow and fast corner, extracted | not routed; fast-corner hold -12.1 ps before the clock tree | 005, ed3ac73 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 004, bfa5b27 |
-| Coverage | 90% of lines and branches | 99.2% and 98.3% | 004, bfa5b27 |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% | `make coverage`, ee47a34 |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles | 005, ed3ac73 |
 | Scan | 8 balanced chains, shifted through | 1,399 and 7 x 1,400 flops, all 8 shift in the placed netlist | 006, ed3ac73 |
 
