@@ -25,12 +25,16 @@ FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
-.PHONY: synth floorplan place-global place ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts route-global route final ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place-global: $(FLOW_DIR)/3_place_global.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route-global: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes, not their dates:
 # a stamp holds the md5 of its settings, its files and the stamp before it,
@@ -47,6 +51,10 @@ $(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_DONT_USE),$(FLOW_RTL) flow/config.
 $(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl pdn.tcl),$(FLOW_DIR)/1_synth.md5))
 $(eval $(call flow_stamp,3_place_global,$(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl scan_stitch.tcl fanout_tree.tcl),$(FLOW_DIR)/2_floorplan.md5))
 $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_DIR)/3_place_global.md5))
+$(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl,$(FLOW_DIR)/3_place.md5))
+$(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_DIR)/4_cts.md5))
+$(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/5_1_grt.md5))
+$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_2_route.md5))
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
@@ -66,6 +74,40 @@ $(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/3_place_global.md5 $(FLOW_DIR)/2_flo
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.md5 $(FLOW_DIR)/3_place_global.odb
 	$(call flow_run,detail_place,3_place)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.md5 $(FLOW_DIR)/3_place.odb
+	$(call flow_run,clock_tree,4_cts)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.md5 $(FLOW_DIR)/4_cts.odb
+	$(call flow_run,global_route,5_1_grt)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.md5 $(FLOW_DIR)/5_1_grt.odb
+	$(call flow_run,detail_route,5_2_route)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_2_route.odb
+	$(call flow_run,final,6_final)
+
+# gds
+# KLayout streams the final DEF with the platform's LEFs and cell GDS, as the
+# stock flow's final stage does. The technology file lists the LEFs relative
+# to the DEF, so it is written beside it. The SRAMs have no layout and stay
+# empty cells.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach m,fakeram_256x64 fakeram7_64x256 fakeram7_256x32 fakeram7_256x34,$(FLOW_PLATFORM)/lef/$(m).lef)
+FLOW_GDS_FILES := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	rm -f $@
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/6_final.lyt --lef-files $(FLOW_GDS_LEFS) --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=derbylite_ra -rd in_def=$(FLOW_DIR)/6_final.def \
+		-rd in_files='$(FLOW_GDS_FILES)' -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(FLOW_DIR)/6_final.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
+	@if grep -qi 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log; then grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | head; exit 1; fi
+	@test -f $@ || { echo "6_final: no $@ written"; exit 1; }
 
 # $(1) script, $(2) stage: a stage fails on any error and on SDC warnings
 define flow_run

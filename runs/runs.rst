@@ -67,3 +67,12 @@ Runs
      -
      -
      -
+   * - 007 first clock tree
+     - ed3ac73
+     - clock tree, hold repair stopped
+     - -88.3
+     - -6,614
+     - -80.7 slow, -71.4 fast, before repair
+     - not routed
+     - not routed
+     - 61,198 cells

@@ -23,7 +23,7 @@ The design is **not signed off**. The flow ends at detailed placement; clock tre
 | SLVT share | at most 32% of cells | 15.3% | 005, ed3ac73 |
 | Signal routing | M1 to M7 | not routed | |
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | not analysed | |
-| Setup and hold | every mode, slow and fast corner, extracted | not routed; fast-corner hold -12.1 ps before the clock tree | 005, ed3ac73 |
+| Setup and hold | every mode, slow and fast corner, extracted | not routed; after the clock tree, before repair: slow WNS -88.3 ps, hold -80.7 ps slow and -71.4 ps fast | 007, ed3ac73 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 004, bfa5b27 |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | `make coverage`, ee47a34 |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles | 005, ed3ac73 |
@@ -36,7 +36,7 @@ Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, s
 Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (11 runs), mutants, constraints by mode, synthesis, floorplan with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, global and detailed placement with timing repair, the floorplan check and the early sign-off on the placed database.
 
 Open, each listed in `signoff/pending`:
-- clock tree with useful skew on the SRAMs, hold repair, routing, antenna repair, fill, GDS and the final netlist;
+- hold repair after the clock tree, routing, antenna repair, fill, GDS and the final netlist. The clock tree stage (`make cts`) builds the trunks, the register tree and the SRAMs' useful skew (31 to 61 ps ahead of their input registers), but its hold repair did not converge in run 007, mostly on scan links; the later stages (`make route-global`, `make route`, `make final`) are written and have not run;
 - the whole `signoff run` and every check that needs the routed database;
 - the revision with ECC allowance.
 
