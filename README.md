@@ -8,7 +8,7 @@ Placement of run 005: standard cells coloured by unit (counter banks in blues an
 
 ## Targets and results
 
-The design is **not signed off**. The flow ends at detailed placement; clock tree, routing, the power grid's drop and the whole sign-off run are open (`signoff/pending`).
+The design is **not signed off**. The flow is complete through detailed placement; the clock tree has been built once (run 007) but its hold repair did not converge, and routing, the power grid's drop and the whole sign-off run are open (`signoff/pending`). RTL freeze is not declared.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, s
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (11 runs), mutants, constraints by mode, synthesis, floorplan with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, global and detailed placement with timing repair, the floorplan check and the early sign-off on the placed database.
+Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (11 runs), mutants, constraints by mode, synthesis, floorplan with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, global and detailed placement with timing repair, the floorplan check (with the SLVT share), the four-state run after reset, the scan shift through every chain of the placed netlist, coverage, and the early sign-off on the placed database.
 
 Open, each listed in `signoff/pending`:
 - hold repair after the clock tree, routing, antenna repair, fill, GDS and the final netlist. The clock tree stage (`make cts`) builds the trunks, the register tree and the SRAMs' useful skew (31 to 61 ps ahead of their input registers), but its hold repair did not converge in run 007, mostly on scan links; the later stages (`make route-global`, `make route`, `make final`) are written and have not run;
@@ -58,6 +58,7 @@ Known weaknesses:
 | `make scan-shift`, `make scan-shift-bad` | every scan chain shifted in the placed netlist, and the same run with `scan_en` low, which must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets on the placed database, and the spoiled case |
 | `make early` | `signoff run --early` on `build/flow/3_place.odb` |
+| `make cts`, `make route-global`, `make route`, `make final` | `4_cts.odb`, `5_1_grt.odb`, `5_2_route.odb`, `6_final.odb` and `6_final.gds`; not yet run to the end |
 | `make picture` | `build/flow/reports/3_place.png` |
 | `make signoff` | the whole sign-off run |
 
