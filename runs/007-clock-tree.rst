@@ -1,4 +1,4 @@
-Run 007: first clock tree, stopped in hold repair
+Run 007: first clock tree and global route
 =================================================
 
 ``flow/scripts/clock_tree.tcl`` on the placed database of run 005 (commit
@@ -26,18 +26,60 @@ The 14 SRAMs are clocked 31 to 61 ps ahead of their input registers. The
 insertion delay of the free-running registers is about 655 ps at the slow
 corner.
 
-Hold repair then ran past 5,400 inserted buffers with hold TNS still at
--9.6 ns, and the worst endpoints were scan inputs (``SI``) of neighbouring
+Hold repair ran past 5,400 inserted buffers with hold TNS still at -9.6 ns,
+and the worst endpoints were scan inputs (``SI``) of neighbouring
 flip-flops, for example ``u_bank3.rows_left[2]$_DFFE_PP_/SI``. The flow's own
 constraints free ``scan_en``, so every scan link, a direct ``QN`` to ``SI``
 connection between flip-flops stitched by location, is held to the hold
-check under the tree's local skew. The run was stopped because it was not
-converging within the session. The stages after it (global route, detailed
-route, final database and GDS) are written but have not run.
+check under the tree's local skew. That run was stopped. The stage now caps
+hold repair at 6% of the cells in buffers, which is a time limit and not a
+fix, and the capped run gave the figures below.
 
-Next: give each scan link a hold margin where it is built (a delay cell in
-the link when the two flip-flops sit on different tree leaves), so hold repair
-is left with the functional paths, then judge global route.
+.. list-table:: Capped run
+   :header-rows: 1
 
-Not run: hold repair to the end, routing, antennas, GDS, the whole sign-off
-run.
+   * - Stage
+     - Cells
+     - Area um2
+     - Slow WNS / TNS ps
+     - Hold slow / fast ps
+   * - 4_cts, tree before repair
+     - 61,198
+     - 9,029
+     - -88.3 / -6,614
+     - -80.7 / -71.4
+   * - 4_cts, after repair
+     - 64,871
+     - 9,297
+     - +11.6 / 0
+     - -38.8 / -51.9
+   * - global route, before its repair
+     - 64,871
+     - 9,297
+     - -115.3 / -4,769
+     - -43.2 / -61.1
+
+Insertion delay of ``clk`` is 651 ps on average at the slow corner, from 579
+to 703 ps (124 ps of spread), and 341 ps at the fast corner (76 ps of spread).
+``axi_clk`` arrives 11.0 ps after ``clk`` at the slow corner and 17.6 ps at
+the fast corner. The tree holds 100 delay buffers of the tree builder, 103
+delay cells on clock-gate clock pins, 8 at the ``axi_clk`` tap and 11 on SRAM
+clock pins. Hold repair added 3,673 buffers, 544 of them on SRAM inputs, and
+stopped with ``RSZ-0064 Unable to repair all hold checks`` and ``RSZ-0060 Max
+buffer count reached``. SLVT is 13.8% of the cells.
+
+The cause of the hold misses is the spread of the ``clk`` tree: gated
+branches that arrive late leave their scan neighbours on earlier branches
+with negative hold. The gated-branch delay cells only narrow it. Moving late
+clock gates up the tree is the next fix.
+
+Global route finished its first pass with no overflow on any layer, 27.7% of
+the capacity used (M3 53.6%, M2 38.5%), 595,125 um of wire, in about 1.6
+minutes. With its estimated parasitics the worst setup paths are in
+``u_bank0`` (-115 ps) and ``u_bank3`` (-52 ps) at ``result_stored``. The
+stage was stopped in its repair step, so no ``5_1_grt.odb`` was written.
+Timing after global route is not nearly met, so detailed routing has not
+been started.
+
+Not run: the global-route repair to the end, detailed routing, antennas, fill,
+GDS, the final netlist and the whole sign-off run.

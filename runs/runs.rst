@@ -67,12 +67,21 @@ Runs
      -
      -
      -
-   * - 007 first clock tree
+   * - 007 first clock tree, capped hold repair
      - ed3ac73
-     - clock tree, hold repair stopped
-     - -88.3
-     - -6,614
-     - -80.7 slow, -71.4 fast, before repair
+     - clock tree
+     - +11.6
+     - 0
+     - -38.8 slow, -51.9 fast
      - not routed
      - not routed
-     - 61,198 cells
+     - 9,297 cells (64,871)
+   * - 007 global route, first pass
+     - ed3ac73
+     - global route, before repair
+     - -115.3
+     - -4,769
+     - -43.2 slow, -61.1 fast
+     - 0
+     - not routed
+     - 9,297 cells

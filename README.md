@@ -8,7 +8,7 @@ Placement of run 005: standard cells coloured by unit (counter banks in blues an
 
 ## Targets and results
 
-The design is **not signed off**. The flow is complete through detailed placement; the clock tree has been built once (run 007) but its hold repair did not converge, and routing, the power grid's drop and the whole sign-off run are open (`signoff/pending`). RTL freeze is not declared.
+The design is **not signed off**. The flow is complete through detailed placement; the clock tree has been built (run 007) but hold is 52 ps short on scan links, and routing, the power grid's drop and the whole sign-off run are open (`signoff/pending`). RTL freeze is not declared.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -21,9 +21,9 @@ The design is **not signed off**. The flow is complete through detailed placemen
 | Base utilization | 51% | 51.00% at the floorplan | 005, ed3ac73 |
 | Outline | five times taller than wide | core 73.60 x 368.01 um, die 77.92 x 372.33 um | 005, ed3ac73 |
 | SLVT share | at most 32% of cells | 15.3% | 005, ed3ac73 |
-| Signal routing | M1 to M7 | not routed | |
+| Signal routing | M1 to M7 | global route on M2 to M7 with no overflow; detailed routing not run | 007, ed3ac73 |
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | not analysed | |
-| Setup and hold | every mode, slow and fast corner, extracted | not routed; after the clock tree, before repair: slow WNS -88.3 ps, hold -80.7 ps slow and -71.4 ps fast | 007, ed3ac73 |
+| Setup and hold | every mode, slow and fast corner, extracted | not routed; after the clock tree and capped repair: slow WNS +11.6 ps, hold -38.8 ps slow and -51.9 ps fast; after global route -115.3 ps | 007, ed3ac73 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 004, bfa5b27 |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | `make coverage`, ee47a34 |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles | 005, ed3ac73 |
@@ -36,7 +36,7 @@ Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, s
 Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (11 runs), mutants, constraints by mode, synthesis, floorplan with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, global and detailed placement with timing repair, the floorplan check (with the SLVT share), the four-state run after reset, the scan shift through every chain of the placed netlist, coverage, and the early sign-off on the placed database.
 
 Open, each listed in `signoff/pending`:
-- hold repair after the clock tree, routing, antenna repair, fill, GDS and the final netlist. The clock tree stage (`make cts`) builds the trunks, the register tree and the SRAMs' useful skew (31 to 61 ps ahead of their input registers), but its hold repair did not converge in run 007, mostly on scan links; the later stages (`make route-global`, `make route`, `make final`) are written and have not run;
+- hold repair after the clock tree, routing, antenna repair, fill, GDS and the final netlist. The clock tree stage (`make cts`) builds the trunks, the register tree and the SRAMs' useful skew (31 to 61 ps ahead of their input registers), but hold repair stops at its cap with scan links 52 ps short at the fast corner (run 007), and global route ran its first pass with no overflow; the later stages (`make route-global`, `make route`, `make final`) are written and have not run;
 - the whole `signoff run` and every check that needs the routed database;
 - the revision with ECC allowance.
 
