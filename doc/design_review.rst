@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it for ordinary operation, limits and
-mode changes, and budgets. Each finding below was fixed in the plan before the
-RTL was written, and each names the bench case or run that shows the fix. The
+mode changes, and budgets. Findings DR-1 to DR-14 were fixed in the plan
+before the RTL was written. DR-15 to DR-19 come from a second review of the
+plan, made after the RTL was written, and were fixed in the specification, the
+RTL and the bench. Each finding names the bench case or run that shows the
+fix. The
 bench runs are those of the top-level testbench (``+test=`` names).
 
 .. list-table::
@@ -85,9 +88,8 @@ bench runs are those of the top-level testbench (``+test=`` names).
      - In ECC mode, lone fails in one bit-column flag it and many lone fails
        are called unrepairable; the ECC bit read live can change within a
        region.
-     - The ECC bit is latched at the first fail, single-bit words are
-       candidates that count toward no limit until the solver compares
-       codewords, and the rules are reviewed again before that revision.
+     - The ECC bit is latched at the first fail, and a lone bit is decided
+       from its partner word before it is counted (DR-17).
      - Final revision's bench. The base revision reserves the ``ECC`` bit and
        the candidate bit of the singles entry.
    * - DR-10
@@ -132,3 +134,59 @@ bench runs are those of the top-level testbench (``+test=`` names).
      - Every output is registered.
      - Placed timing report lists the leg paths; the constraint check finds no
        port-to-port path.
+   * - DR-15
+     - serious
+     - With 4 spare rows and 8 spare columns, eight bad bit-columns on rows 0
+       to 5 and four dead rows 100 to 103 arrive in row order. Row 4's count
+       still holds the fails that its own word's column flags cover, so its
+       second word flags it against the 4 columns left, and the dead rows
+       then make five must-repair rows. The region is called unrepairable.
+     - A count less the crossing lines flagged is compared with the spares
+       left, which is the count against the spare total. The solver's
+       reclassify step applies the spares left to exact counts. Cause 2 can
+       now arise.
+     - Bench case of this region in ``review_flags``, with the outcome
+       asserted, and a case that reaches cause 2.
+   * - DR-16
+     - serious
+     - Region 0 closes with cluster entries still queued, and empty regions
+       1 and 2 close behind it. Close markers that leave the list queues out
+       of order would let a solver take a later session first, and the
+       output, which sends sessions in close order, would stall.
+     - Closes wait in one queue in the order of their ``last`` words, and
+       only its head is dispatched once every list queue has written its
+       entries. The design had this already.
+     - Bench case of the three closes with a backlog, checking close order
+       and later traffic.
+   * - DR-17
+     - serious
+     - In ECC mode 29 lone bits in 29 codewords fill a 16-entry candidate
+       partition, and the other 13 take spares, so a good device is
+       rejected. A larger list only moves the limit, and the final revision
+       cannot grow the outline.
+     - The source sends both words of a codeword back to back, and the
+       classifier decides a lone bit from its partner word without storing
+       a candidate. The base interface states the order.
+     - Test plan of the revision with ECC allowance in the specification.
+       Not built.
+   * - DR-18
+     - serious
+     - A reset input asserted near a clock edge reaches the synchronous
+       resets, the output gates and the other domain directly, so a register
+       can take a mix of its old and reset bits (``SPARES.ROWS`` read as 7)
+       and a region latches spares that do not exist. Zero-delay simulation
+       and sign-off do not show it.
+     - Reset assertion is synchronized as well as release, and the
+       synchronized reset drives the synchronous resets, the output gates
+       and the reset status read across domains.
+     - ``resets`` run asserts the edge at which each ready and valid output
+       falls, and the case of an AXI reset as a region's first word arrives.
+   * - DR-19
+     - serious
+     - Words that fail DQs in all four groups write four cluster entries
+       each into one bank's macro, which takes one a cycle, so sustained
+       words in regions 0, 4, 8 and 12 halve the fail rate.
+     - A region's cluster entries are striped over the four macros by index,
+       so one word writes at most one entry to each.
+     - Bench case of the four regions interleaved, asserting one accepted
+       word every two cycles.

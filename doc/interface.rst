@@ -141,6 +141,12 @@ A bit-column is the pair {``column``, DQ}, a 10-bit number with the column
 address in its upper four bits. A word with a zero mask carries no fail, and is
 used to close a region with ``last``.
 
+In the revision with ECC allowance, while ``CTRL.ECC`` is set, the source sends
+both words of every 128-bit codeword that holds a fail (one row, column
+addresses 2\ *k* and 2\ *k* + 1) back to back, the even address first and a
+zero mask where a word has no fail, and presents the odd word from the cycle
+after the even word's acceptance. The base revision ignores the order.
+
 ``fail_ready`` is registered. It is high for one cycle at a time, at most every
 other cycle, and only in a cycle that follows a cycle in which ``fail_valid``
 was already high. A word is therefore accepted at most every two cycles. The
@@ -151,7 +157,7 @@ engine raises ``fail_ready`` for a presented word only when all of these hold:
 * ``CTRL.ENABLE`` is set,
 * the word's region is not closed (see regions and sessions in the
   specification),
-* the list write queues have room for three words' worst case.
+* the line-list write queue has room for three words' worst case.
 
 The acceptance rule is the same for every word, including a word with reserved
 bits set. Such a word is accepted and discarded: it changes no counter or
@@ -347,10 +353,14 @@ than the one at which ``s_axi_bvalid`` rises uses the new value.
 Resets
 ------
 
-Each reset input asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. While a domain is in reset, its ready and
-valid outputs are low, from the assertion of the reset input onward, so no
-port accepts or offers a transfer while the logic behind it is in reset.
+Each reset input is synchronized by two flip-flops in its own domain, for
+assertion and release alike. A domain is in reset from the second rising edge
+of its clock that samples its reset input low to the second that samples it
+high, so the input must stay low for at least two cycles of a running clock. A
+transfer at the first or second of those edges is accepted as usual and then
+lost to the reset. While a domain is in reset, its ready and valid outputs are
+low, so no port accepts or offers a transfer while the logic behind it is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +382,11 @@ port accepts or offers a transfer while the logic behind it is in reset.
 
 After ``rst_n`` is released, the engine writes zero to every counter word,
 which takes 256 cycles, and sets ``INIT_DONE``. ``fail_ready`` stays low until
-then. After ``axi_rst_n`` is released, an access offered in the first
+then. After the ``axi_clk`` domain leaves reset, an access offered in the first
 ``axi_clk`` cycle is accepted at the second rising edge of ``axi_clk``, because
-the ready outputs are registered.
+the ready outputs are registered. A region latches the ``SPARES`` value held at
+its first word's acceptance, so a region that opens while the ``axi_clk``
+domain enters reset latches the programmed value or the reset value.
 
 While the core alone is in reset, an AXI access to a core-domain register
 (``STATUS`` to ``FIELD_ERRORS``) completes with SLVERR, returns zero and

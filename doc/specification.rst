@@ -43,9 +43,7 @@ Counters
 Each region has a 4-bit count for each of its 1,024 rows and 1,024
 bit-columns. A count of 15 marks a must-repair line. A count below 15 is the
 number of the line's fails that were uncovered when they arrived. A fail is
-covered when its row or its bit-column is must-repair. An unflagged row never
-holds more than 8 and an unflagged column never more than 4, since a line is
-flagged as soon as its count exceeds the spares left across it.
+covered when its row or its bit-column is must-repair.
 
 An accepted word (region *g*, row *r*, column *c*, mask *M*) is classified as
 follows, with *R* the count of row *r*, *C(d)* the count of bit-column
@@ -57,30 +55,40 @@ this word.
 2. Otherwise the uncovered bits are *U* = {*d* : *M*\ [*d*] = 1 and *C(d)* <
    15}, and *n* is their number. The new row count is *R'* = min(*R* + *n*,
    15).
-3. If *R'* > *columns_left*, the row becomes must-repair. Its count is written
-   as 15, ``row_flag`` is set, no column count changes and no column is
-   flagged. The region's must-repair rows grow by one and *rows_left* falls
-   by one. If *rows_left* was already 0, the region becomes unrepairable with
-   cause 1 and *rows_left* stays 0.
+3. If *R'* is greater than the region's spare columns, the row becomes
+   must-repair. Its count is written as 15, ``row_flag`` is set, no column
+   count changes and no column is flagged. The region's must-repair rows grow
+   by one and *rows_left* falls by one. If *rows_left* was already 0, the
+   region becomes unrepairable with cause 1 and *rows_left* stays 0.
 4. Otherwise the row count becomes *R'*. Each bit-column in *U* counts one
-   more fail, *C'(d)* = *C(d)* + 1, and becomes must-repair when *C'(d)* >
-   *rows_left*. A flagged bit-column is written as 15 and its bit is set in
-   ``column_flags``. With *k* columns flagged, *columns_left* falls by *k*. If
-   *k* > *columns_left*, the region becomes unrepairable with cause 2 and
-   *columns_left* becomes 0.
+   more fail, *C'(d)* = *C(d)* + 1, and becomes must-repair when *C'(d)* is
+   greater than the region's spare rows. A flagged bit-column is written as
+   15 and its bit is set in ``column_flags``. With *k* columns flagged,
+   *columns_left* falls by *k*. If *k* > *columns_left*, the region becomes
+   unrepairable with cause 2 and *columns_left* becomes 0.
 5. The stored bits *S* are *U* less the columns flagged in step 4 (none in
    steps 1 and 3).
 
-Note that step 3 can flag a row for a word whose bits are all covered, or
-whose mask is zero, when *columns_left* has fallen below the row's count since
-the count was written. Step 4 never flags more columns than *columns_left*,
-because a word with more uncovered bits than that flags its row in step 3.
-Cause 2 therefore never arises from classification. Its code is kept in the
-status word and in the bank's result so that the rule stays checked in the
-RTL.
+A count holds the fails that were uncovered when they arrived, and a crossing
+line flagged later covers at most one of them. The uncovered fails of a row
+are therefore at least its count less the region's must-repair columns, and
+the row is must-repair for certain when that number exceeds *columns_left*.
+While the region is repairable, its must-repair columns and *columns_left*
+add up to its spare columns, so the test of step 3 is *R'* against the spare
+columns, and in the same way that of step 4 is *C'(d)* against the spare
+rows. A line whose uncovered fails exceed the spares left only because
+crossing lines took spares after its fails arrived stays unflagged here. The
+solver's reclassify step counts exact uncovered fails and assigns it with
+reason 1.
 
-Every word therefore compares against the spares left as the word before it
-in the same region left them, including a word accepted two cycles later.
+An unflagged row therefore never counts more than 8 fails and an unflagged
+column never more than 4, and a word that leaves its row unflagged has at most
+8 uncovered bits. Step 4 can flag more columns than *columns_left*, when
+columns whose fails arrived on different rows all pass the spare rows in one
+word, and the region is then unrepairable with cause 2.
+
+The causes of steps 3 and 4 use the spares left as the word before it in the
+same region left them, including a word accepted two cycles later.
 
 Lists
 -----
@@ -96,7 +104,9 @@ must-repair lines.
   spare of its own. 16 entries a region.
 * Cluster list: otherwise, one entry for each group of 16 DQs (0 to 15, 16 to
   31, 32 to 47, 48 to 63) that holds a bit of *S*, in ascending group order.
-  64 entries a region.
+  64 entries a region. Entry *i* of a region is held by cluster macro *i*
+  mod 4, so the entries of one word, at most four, go to four different
+  macros.
 
 The region's stored fails are the bits in its singles and cluster entries. A
 region becomes unrepairable with cause 3 when a single would bring its singles
@@ -164,8 +174,14 @@ order, the reclassify steps, the matching steps, and the status word.
 Performance
 -----------
 
-The engine accepts one fail word every two cycles while regions are open and
-the list queues have room. A closed region reopens only after a solver has
+The engine accepts one fail word every two cycles while regions are open. Each
+word writes at most one entry to each cluster macro and to the singles macro,
+through a one-entry write register beside each macro that writes ahead of any
+solver read, so these lists never hold up a word. Only the line list can take
+several entries from one word (a row, or up to 8 flagged bit-columns). Its
+queue holds 6 words' entries and keeps room for three words' worst case, and a
+repairable region writes at most 12 line entries, so it holds up words only
+for a few cycles after such a word. A closed region reopens only after a solver has
 read its lists, and a solver reads a session's lists only after it has
 finished the session before. A reclassify step takes about as many cycles as
 the session has valid entries, so a session with many stored fails can keep
@@ -176,6 +192,53 @@ the receiver five cycles after its acceptance, which meets the specified
 maximum of 5 cycles. In the matching phase each solver assigns one spare a
 cycle while ``sol_ready`` is high.
 
+Revision with ECC allowance
+---------------------------
+
+The revision with ECC allowance is not built yet. Its rules are fixed here
+because they constrain the fail stream of the base revision's interface.
+
+A codeword is the 128 bits of one row at column addresses 2\ *k* and 2\ *k*
++ 1. With ``CTRL.ECC`` set, a fail bit that is the only fail of its codeword is
+corrected by the device, so it changes no count, is stored in no list and
+takes no spare. A region latches ``CTRL.ECC`` at its first word, as it latches
+its spares. The source then sends both words of every codeword that holds a
+fail, back to back, the even column address first and a zero mask where a word
+has no fail. It presents the odd word from the cycle after the even word's
+acceptance.
+
+A word's fail bits here are the set bits of its mask, covered or not. When an
+even word has exactly one fail bit, the classifier reads the word presented at
+edge 2 of the even word's schedule, ahead of its acceptance. If that word is
+the odd word of the same region, row and codeword and its mask is zero, the bit
+is corrected and left out of *U*. An odd word with exactly one fail bit is
+corrected when the word accepted two cycles before it was the even word of the
+same region, row and codeword with a zero mask. A partner word that is
+discarded for reserved bits, or that is not presented or accepted at those
+edges, counts as missing, and the lone bit is then classified as usual, which
+can take a spare but never leaves a fail uncovered. A ``last`` word closes its
+region as usual, even word or not. No candidate is stored, so any number of
+correctable fails fits the base revision's lists and the flag latency stays at
+5 cycles.
+
+The revision's testbench adds these cases, each checked against the reference
+model, which then takes the presented word as an input:
+
+* 29 lone bits in 29 codewords on different rows and columns, 15 in even
+  words and 14 in odd words, with ``SPARES`` at 4 and 8, give a repairable
+  region with no assignment and no stored fail.
+* One codeword with one fail bit in each word stores the first as a single
+  and the second as a cluster entry, and the reclassify step assigns a spare
+  row to the row (reason 2).
+* A lone bit in an even word whose odd word is presented 3 cycles after the
+  even word's acceptance, and a lone bit in an odd word whose even word was
+  accepted 4 cycles before it, are both stored as singles.
+* A lone bit on a must-repair row changes nothing, as with ``CTRL.ECC``
+  clear.
+* 13 lone bits in 13 codewords with ``CTRL.ECC`` clear give cause 3.
+* ``CTRL.ECC`` written during a session changes nothing until the region's
+  next session.
+
 Clocks and resets
 -----------------
 
@@ -185,12 +248,16 @@ outside the block, with rising edges aligned to every other rising edge of
 one ``clk`` period. In scan shift both clocks run at 100 MHz with ``scan_en``
 high.
 
-Each domain has an active-low reset input, asserted asynchronously and
-released through a two-flop synchronizer. The synchronized reset also gates
-the domain's ready and valid outputs after their last flip-flop, so they fall
-as soon as the reset input falls. Every other flip-flop resets synchronously,
-because the kit has no scan flip-flop with an asynchronous reset. The effect
-of each reset alone is given in the interface document.
+Each domain has an active-low reset input, which two flip-flops synchronize
+to the domain's clock, for assertion and release alike. The domain is in
+reset from the second rising edge that samples the input low to the second
+that samples it high. Every flip-flop resets synchronously from the
+synchronized reset, because the kit has no scan flip-flop with an
+asynchronous reset, and the synchronized reset also gates the domain's ready
+and valid outputs after their last flip-flop. The reset status that the other
+domain reads is the same synchronized reset, so no flip-flop samples a reset
+input that changes near its clock edge. The effect of each reset alone is
+given in the interface document.
 
 Pipeline
 --------
@@ -218,7 +285,7 @@ phase bit allows acceptance only at even edges.
      - new counts, flags, spares left and write data are registered
    * - 4
      - the counters are written back and the flag word is registered; the
-       list entries enter their write queues
+       list entries enter their write registers and the line queue
    * - 5
      - the receiver samples the flag word
 
@@ -250,13 +317,13 @@ Memories
    * - Cluster lists
      - 4
      - ``fakeram7_256x32``
-     - bank b; address {``region[3:2]``, index[5:0]}; entry bits 15:0 fail
-       bits of the group, 17:16 group, 21:18 column, 31:22 row
+     - macro index[1:0]; address {``region``, index[5:2]}; entry bits 15:0
+       fail bits of the group, 17:16 group, 21:18 column, 31:22 row
    * - Singles list
      - 1
      - ``fakeram7_256x32``
      - address {``region``, index[3:0]}; entry bits 5:0 DQ, 9:6 column, 19:10
-       row, 20 ECC candidate (0 in the base revision)
+       row, 20 reserved (0)
    * - Line list
      - 1
      - ``fakeram7_256x34``
@@ -275,17 +342,18 @@ The block stands in a column between the fail-capture block to the west and
 the host DMA to the east, so its outline is five times taller than wide. The
 core area is the scan-inserted standard-cell area divided by the base
 utilization of 51%, plus the macro area of 11,164 um2. At the floorplan of run
-005 the standard cells (scan flip-flops swapped in) take 8,120 um2, which
-gives a core of 73.60 by 368.01 um and a die of 77.92 by 372.33 um, with a
-margin of 2.16 um (a whole number of rows, sites and M4 and M5 tracks). The
-outline is fixed at RTL freeze, and the revision with ECC allowance keeps it.
+008 the standard cells (scan flip-flops swapped in) take 6,956 um2, which
+gives a core of 70.47 by 352.08 um and a die of 74.79 by 356.40 um (26,655
+um2), with a margin of 2.16 um (a whole number of rows, sites and M4 and M5
+tracks). The outline is fixed at RTL freeze, and the revision with ECC
+allowance keeps it.
 
 The 14 SRAMs stand in two columns along the west and east edges, with their
 pin edges (all pins on the macro's left edge, on M4) facing a central spine of
 logic. West macros are mirrored about the y axis and east macros keep the
 drawn orientation. The wide column-counter macros alternate sides from bank to
 bank, so that each faces a row-counter macro across the spine and the spine
-stays at least 23.6 um wide. From north to south the strip holds the AXI4-Lite
+stays at least 20.5 um wide. From north to south the strip holds the AXI4-Lite
 slave and the reset synchronizers, banks 0 and 1, the centre section with the
 six list macros above and below a window at mid-height, and banks 3 and 2. The
 fail and flag pins enter the west window, the solution pins the east window,
@@ -311,7 +379,7 @@ the mean clock arrival at the port registers. The clock tree, with the SRAM
 clock pins hung on the register tree and each SRAM clocked about 50 ps ahead
 of its input registers for hold, is not built yet. Clock gating uses the
 kit's ICG cell behind ``ra_clock_gate``, with its test enable tied to
-``scan_en``. Full scan uses 8 chains of 1,399 or 1,400 flip-flops, stitched
+``scan_en``. Full scan uses 8 chains of 1,118 or 1,119 flip-flops, stitched
 by location after global placement, with a lockup latch where a chain passes
 from ``clk`` to ``axi_clk`` flip-flops. The four reset synchronizer flip-flops
 are the only ones left out of the chains.

@@ -213,7 +213,7 @@ package ra_model;
       word_cause = 0;
       flagged_count = 0;
       stored = '0;
-      if (new_row > current.columns_left) begin
+      if (new_row > current.spare_columns) begin
         row_flag = 1'b1;
         current.row_count[row] = 4'(COUNT_MUST);
         if (current.rows_left == 0) word_cause = 1;
@@ -223,7 +223,7 @@ package ra_model;
         for (int d = 0; d < 64; d++) begin
           if (!uncovered[d]) continue;
           count = int'(old_column[d]) + 1;
-          if (count > current.rows_left) begin
+          if (count > current.spare_rows) begin
             column_flags[d] = 1'b1;
             flagged_count++;
             current.column_count[column * 64 + d] = 4'(COUNT_MUST);
@@ -231,8 +231,6 @@ package ra_model;
             current.column_count[column * 64 + d] = 4'(count);
           end
         end
-        // a row with more uncovered bits than columns left is flagged in step 3
-        // first, so this branch cannot be reached from the fail stream
         if (flagged_count > current.columns_left) begin
           word_cause = 2;
           current.columns_left = 0;

@@ -87,8 +87,6 @@ module derbylite_ra #(
   logic        fail_ready_q;
   logic [3:0]  bank_init_done;
   logic [15:0] region_closed;
-  logic [3:0]  cluster_room;
-  logic        singles_room;
   logic        line_room;
   logic [3:0]  word_valid;
   logic [3:0]  word_region;
@@ -113,8 +111,6 @@ module derbylite_ra #(
     .bank_init_done     (bank_init_done),
     .region_open        (status_open),
     .region_closed      (region_closed),
-    .cluster_room       (cluster_room),
-    .singles_room       (singles_room),
     .line_room          (line_room),
     .word_valid         (word_valid),
     .word_region        (word_region),
@@ -185,8 +181,6 @@ module derbylite_ra #(
     .word_spare_rows           (word_spare_rows),
     .word_spare_columns        (word_spare_columns),
     .region_closed             (region_closed),
-    .cluster_room              (cluster_room),
-    .singles_room              (singles_room),
     .line_room                 (line_room),
     .bank_word_valid           (bank_word_valid),
     .bank_word_region_high     (bank_word_region_high),
@@ -451,8 +445,8 @@ module derbylite_ra #(
   );
 
   // port gating
-  // Ready and valid fall with the reset input, ahead of the first edge that
-  // clears their flops. Data is gated with them so that it reads zero
+  // Ready and valid fall with the synchronized reset, one edge ahead of the
+  // flops that it clears. Data is gated with them so that it reads zero
   // whenever its valid is low.
   assign fail_ready = fail_ready_q & core_reset_n;
   assign mrf_valid = mrf_valid_q & core_reset_n;

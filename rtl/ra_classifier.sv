@@ -18,8 +18,6 @@ module ra_classifier
   input  logic [3:0]                 word_spare_columns,
 
   output logic [15:0]                region_closed,
-  output logic [3:0]                 cluster_room,
-  output logic                       singles_room,
   output logic                       line_room,
 
   output logic [3:0]                 bank_word_valid,
@@ -67,37 +65,15 @@ module ra_classifier
   output logic                       status_busy
 );
 
-  // Queue depths in words. The ingress keeps room for three words beyond
-  // the queued and staged ones, because three accepted words can still push
-  // after its decision.
+  // Line queue depth in words. The ingress keeps room for three words
+  // beyond the queued and staged ones, because three accepted words can
+  // still push after its decision.
   localparam int RESERVE = 3;
-  localparam int CLUSTER_DEPTH = 6;
-  localparam int SINGLES_DEPTH = 4;
   localparam int LINE_DEPTH = 6;
 
   localparam logic [1:0] STATE_OPEN = 2'd0;
   localparam logic [1:0] STATE_ACTIVE = 2'd1;
   localparam logic [1:0] STATE_CLOSED = 2'd2;
-
-  typedef struct packed {
-    logic [3:0]  groups;
-    logic [63:0] stored;
-    logic [9:0]  row;
-    logic [3:0]  column;
-    logic [1:0]  region_high;
-    logic [5:0]  base;
-    logic        marker;
-  } cluster_element_t;
-
-  typedef struct packed {
-    logic        entry;
-    logic [5:0]  dq;
-    logic [9:0]  row;
-    logic [3:0]  column;
-    logic [3:0]  region;
-    logic [3:0]  index;
-    logic        marker;
-  } singles_element_t;
 
   typedef struct packed {
     logic [3:0]  entries;
@@ -124,6 +100,19 @@ module ra_classifier
       octet_sum[octet] = 4'(quad_sum[2 * octet]) + 4'(quad_sum[2 * octet + 1]);
     end
     return 5'(octet_sum[0]) + 5'(octet_sum[1]);
+  endfunction
+
+  // the group that holds a word's entry of the given rank, in ascending order
+  function automatic logic [1:0] group_of_rank(input logic [3:0] groups, input logic [1:0] rank);
+    logic [1:0] below;
+    group_of_rank = 2'd0;
+    below = 2'd0;
+    for (int group = 0; group < 4; group++) begin
+      if (groups[group] && below == rank) begin
+        group_of_rank = 2'(group);
+      end
+      below = below + 2'(groups[group]);
+    end
   endfunction
 
   function automatic logic [5:0] lowest_index64(input logic [63:0] bits);
@@ -163,7 +152,6 @@ module ra_classifier
   logic [3:0] bank_select1;
   logic [3:0] bank_select2;
   logic [3:0] bank_select3;
-  logic [3:0] stage_bank_select;
   logic       stage_valid;
 
   assign word_any = |word_valid;
@@ -319,10 +307,8 @@ module ra_classifier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mrf_valid_q <= 1'b0;
-      stage_bank_select <= '0;
     end else begin
       mrf_valid_q <= valid3;
-      stage_bank_select <= bank_select3;
     end
   end
 
@@ -486,38 +472,76 @@ module ra_classifier
     assign close_region[region] = stage_update & stage_last;
   end
 
-  // queue elements, pushed at edge 5
-  // A last word pushes an element into each of its queues even without
-  // entries, and that element carries the close marker behind the session.
-  // Every staged word loads the free slot at the write pointer, which the
-  // reserve keeps free, and only a push moves the pointer. This keeps the
-  // cause logic off the slot clock gate enables.
-  cluster_element_t cluster_push_element;
-  singles_element_t singles_push_element;
-  line_element_t    line_push_element;
-  logic [3:0]       cluster_push;
-  logic             singles_push;
-  logic             line_push;
+  // list writes, from edge 5
+  // A word brings at most one entry to each cluster macro and to the singles
+  // macro, and words are staged at most every other cycle. Each of these
+  // write registers is therefore empty again before the next word, and the
+  // entries are written at edge 6, ahead of any solver read of the session.
+  logic [3:0]      cluster_entry;
+  logic [3:0][1:0] cluster_offset;
+  logic [3:0][1:0] cluster_group;
+  logic [3:0]      cluster_carry;
 
   always_comb begin
-    cluster_push_element.groups = write_cluster ? stage_groups : 4'd0;
-    cluster_push_element.stored = stage_stored;
-    cluster_push_element.row = stage_row;
-    cluster_push_element.column = stage_column;
-    cluster_push_element.region_high = stage_region[3:2];
-    cluster_push_element.base = previous_cluster[5:0];
-    cluster_push_element.marker = stage_last;
+    for (int macro = 0; macro < 4; macro++) begin
+      cluster_offset[macro] = 2'(macro) - previous_cluster[1:0];
+      cluster_entry[macro] = {1'b0, cluster_offset[macro]} < cluster_add;
+      cluster_group[macro] = group_of_rank(stage_groups, cluster_offset[macro]);
+      cluster_carry[macro] = 2'(macro) < previous_cluster[1:0];
+    end
   end
 
-  always_comb begin
-    singles_push_element.entry = write_single;
-    singles_push_element.dq = single_dq;
-    singles_push_element.row = stage_row;
-    singles_push_element.column = stage_column;
-    singles_push_element.region = stage_region;
-    singles_push_element.index = previous_singles[3:0];
-    singles_push_element.marker = stage_last;
+  for (genvar macro = 0; macro < 4; macro++) begin : gen_cluster_write
+    logic        write_clk;
+    logic [15:0] group_stored;
+
+    assign group_stored = stage_stored[16 * cluster_group[macro] +: 16];
+
+    ra_clock_gate u_write_gate (
+      .clk     (clk),
+      .enable  (stage_valid & cluster_entry[macro]),
+      .scan_en (scan_en),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      cluster_write_address[macro] <= {stage_region, previous_cluster[5:2] + 4'(cluster_carry[macro])};
+      cluster_write_data[macro] <= {stage_row, stage_column, cluster_group[macro], group_stored};
+    end
   end
+
+  logic singles_write_clk;
+
+  ra_clock_gate u_singles_write_gate (
+    .clk     (clk),
+    .enable  (stage_valid & stage_single),
+    .scan_en (scan_en),
+    .gclk    (singles_write_clk)
+  );
+
+  always_ff @(posedge singles_write_clk) begin
+    singles_write_address <= {stage_region, previous_singles[3:0]};
+    singles_write_data <= {12'd0, stage_row, stage_column, single_dq};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cluster_write <= '0;
+      singles_write <= 1'b0;
+    end else begin
+      cluster_write <= {4{stage_valid & write_cluster}} & cluster_entry;
+      singles_write <= stage_valid & write_single;
+    end
+  end
+
+  // line queue element, pushed at edge 5
+  // A last word pushes an element even without entries, and that element
+  // carries the close marker behind the session. Every staged word loads the
+  // free slot at the write pointer, which the reserve keeps free, and only a
+  // push moves the pointer. This keeps the cause logic off the slot clock
+  // gate enables.
+  line_element_t line_push_element;
+  logic          line_push;
 
   always_comb begin
     line_push_element.entries = write_line ? flag_add[3:0] : 4'd0;
@@ -530,172 +554,7 @@ module ra_classifier
     line_push_element.marker = stage_last;
   end
 
-  assign cluster_push = {4{stage_valid & (write_cluster | stage_last)}} & stage_bank_select;
-  assign singles_push = stage_valid & (write_single | stage_last);
   assign line_push = stage_valid & (write_line | stage_last);
-
-  // cluster queues, one a bank
-  logic [3:0][2:0] cluster_markers;
-  logic [3:0]      cluster_marker_taken;
-
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_cluster_queue
-    cluster_element_t [CLUSTER_DEPTH-1:0] slot;
-    cluster_element_t head;
-    logic [2:0] write_pointer;
-    logic [2:0] read_pointer;
-    logic [2:0] count;
-    logic [3:0] done;
-    logic [1:0] offset;
-    logic [3:0] pending;
-    logic [1:0] group;
-    logic [15:0] group_stored;
-    logic [3:0] group_bit;
-    logic       draining;
-    logic       entry;
-    logic       pop;
-    logic       write_clk;
-
-    for (genvar index = 0; index < CLUSTER_DEPTH; index++) begin : gen_slot
-      logic slot_clk;
-
-      ra_clock_gate u_slot_gate (
-        .clk     (clk),
-        .enable  (stage_valid && stage_bank_select[bank] && write_pointer == 3'(index)),
-        .scan_en (scan_en),
-        .gclk    (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        slot[index] <= cluster_push_element;
-      end
-    end
-
-    // drain, one entry a cycle in group order
-    assign head = slot[read_pointer];
-    assign draining = count != 3'd0;
-
-    assign pending = head.groups & ~done;
-    assign group = pending[0] ? 2'd0 : pending[1] ? 2'd1 : pending[2] ? 2'd2 : 2'd3;
-    assign group_bit = 4'b0001 << group;
-    assign entry = draining & (|pending);
-    assign pop = draining & ((pending & ~group_bit) == 4'd0);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
-        count <= '0;
-        done <= '0;
-        offset <= '0;
-        cluster_write[bank] <= 1'b0;
-        cluster_markers[bank] <= '0;
-      end else begin
-        if (cluster_push[bank]) begin
-          write_pointer <= (write_pointer == 3'(CLUSTER_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-        end
-        if (pop) begin
-          read_pointer <= (read_pointer == 3'(CLUSTER_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-          done <= '0;
-          offset <= '0;
-        end else if (entry) begin
-          done <= done | group_bit;
-          offset <= offset + 2'd1;
-        end
-        count <= count + 3'(cluster_push[bank]) - 3'(pop);
-        cluster_write[bank] <= entry;
-        cluster_markers[bank] <= cluster_markers[bank] + 3'(pop & head.marker) - 3'(cluster_marker_taken[bank]);
-      end
-    end
-
-    ra_clock_gate u_write_gate (
-      .clk     (clk),
-      .enable  (entry),
-      .scan_en (scan_en),
-      .gclk    (write_clk)
-    );
-
-    always_comb begin
-      case (group)
-        2'd0: group_stored = head.stored[15:0];
-        2'd1: group_stored = head.stored[31:16];
-        2'd2: group_stored = head.stored[47:32];
-        default: group_stored = head.stored[63:48];
-      endcase
-    end
-
-    always_ff @(posedge write_clk) begin
-      cluster_write_address[bank] <= {head.region_high, head.base + 6'(offset)};
-      cluster_write_data[bank] <= {head.row, head.column, group, group_stored};
-    end
-
-    assign cluster_room[bank] = (4'(count) + 4'(stage_valid)) <= 4'(CLUSTER_DEPTH - RESERVE);
-  end
-
-  // singles queue
-  singles_element_t [SINGLES_DEPTH-1:0] singles_slot;
-  singles_element_t singles_head;
-  logic [1:0] singles_write_pointer;
-  logic [1:0] singles_read_pointer;
-  logic [2:0] singles_count;
-  logic       singles_pop;
-  logic       singles_entry;
-  logic [4:0] singles_markers;
-  logic       singles_marker_taken;
-  logic       singles_write_clk;
-
-  for (genvar index = 0; index < SINGLES_DEPTH; index++) begin : gen_singles_slot
-    logic slot_clk;
-
-    ra_clock_gate u_slot_gate (
-      .clk     (clk),
-      .enable  (stage_valid && singles_write_pointer == 2'(index)),
-      .scan_en (scan_en),
-      .gclk    (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      singles_slot[index] <= singles_push_element;
-    end
-  end
-
-  assign singles_head = singles_slot[singles_read_pointer];
-  assign singles_pop = singles_count != 3'd0;
-  assign singles_entry = singles_pop & singles_head.entry;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      singles_write_pointer <= '0;
-      singles_read_pointer <= '0;
-      singles_count <= '0;
-      singles_write <= 1'b0;
-      singles_markers <= '0;
-    end else begin
-      if (singles_push) begin
-        singles_write_pointer <= singles_write_pointer + 2'd1;
-      end
-      if (singles_pop) begin
-        singles_read_pointer <= singles_read_pointer + 2'd1;
-      end
-      singles_count <= singles_count + 3'(singles_push) - 3'(singles_pop);
-      singles_write <= singles_entry;
-      singles_markers <= singles_markers + 5'(singles_pop & singles_head.marker) - 5'(singles_marker_taken);
-    end
-  end
-
-  ra_clock_gate u_singles_write_gate (
-    .clk     (clk),
-    .enable  (singles_entry),
-    .scan_en (scan_en),
-    .gclk    (singles_write_clk)
-  );
-
-  always_ff @(posedge singles_write_clk) begin
-    singles_write_address <= {singles_head.region, singles_head.index};
-    // the ecc candidate bit stays low in the base revision
-    singles_write_data <= {11'd0, 1'b0, singles_head.row, singles_head.column, singles_head.dq};
-  end
-
-  assign singles_room = (4'(singles_count) + 4'(stage_valid)) <= 4'(SINGLES_DEPTH - RESERVE);
 
   // line queue, the row or the flagged bit-columns in ascending DQ
   line_element_t [LINE_DEPTH-1:0] line_slot;
@@ -799,15 +658,16 @@ module ra_classifier
   assign line_room = (4'(line_count) + 4'(stage_valid)) <= 4'(LINE_DEPTH - RESERVE);
 
   // close queue
-  // Sessions wait here in close order until their markers have left every
-  // queue that they used, so all their entries are written. The queue shifts
-  // toward entry 0, so the head region comes straight from a register.
+  // Sessions wait here in close order until their marker has left the line
+  // queue, so all their entries are written. Cluster and singles entries
+  // reach their macros at edge 6, no later than the marker can leave. The
+  // queue shifts toward entry 0, so the head region comes straight from a
+  // register.
   logic [15:0][3:0] close_queue;
   logic [4:0] close_count;
   logic [3:0] close_push_index;
   logic [3:0] close_head;
   logic       close_push;
-  logic [3:0] cluster_marker_ready;
   logic       close_complete;
   logic       dispatch;
   logic [SOLVERS-1:0] solver_choice;
@@ -818,13 +678,7 @@ module ra_classifier
   assign close_push = stage_valid & stage_last;
   assign close_push_index = dispatch ? 4'(close_count - 5'd1) : close_count[3:0];
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      cluster_marker_ready[bank] = cluster_markers[bank] != 3'd0;
-    end
-  end
-
-  assign close_complete = (close_count != 5'd0) & (singles_markers != 5'd0) & (line_markers != 5'd0) & cluster_marker_ready[close_head[1:0]];
+  assign close_complete = (close_count != 5'd0) & (line_markers != 5'd0);
 
   always_comb begin
     solver_choice = '0;
@@ -839,13 +693,7 @@ module ra_classifier
   // a solver still shows idle in the cycle of its start pulse
   assign dispatch = close_complete & (|solver_idle) & ~(|solver_start);
 
-  assign singles_marker_taken = dispatch;
   assign line_marker_taken = dispatch;
-
-  always_comb begin
-    cluster_marker_taken = '0;
-    cluster_marker_taken[close_head[1:0]] = dispatch;
-  end
 
   logic close_queue_clk;
 

@@ -27,8 +27,8 @@ module ra_counter_bank (
 );
 
   // Set bits are counted as an at-least code, saturating at 9: bit k - 1 is
-  // set when at least k bits are set. Spares left never exceed 8, so the
-  // code decides every compare, and its tree is shallower than an adder tree.
+  // set when at least k bits are set. Spares never exceed 8, so the code
+  // decides every compare, and its tree is shallower than an adder tree.
   function automatic logic [8:0] merge_at_least(input logic [8:0] left, input logic [8:0] right);
     logic [9:0] left_code;
     logic [9:0] right_code;
@@ -91,6 +91,10 @@ module ra_counter_bank (
   logic [63:0]  row_word;
   logic [255:0] column_word;
 
+  logic [3:0][2:0] spare_rows_table;
+  logic [3:0][3:0] spare_columns_table;
+  logic [2:0]   spare_rows;
+  logic [3:0]   spare_columns;
   logic [3:0][2:0] rows_left_table;
   logic [3:0][3:0] columns_left_table;
   logic [2:0]   rows_left;
@@ -109,7 +113,6 @@ module ra_counter_bank (
   logic [15:0]  uncovered_above;
   logic [15:0]  reaching_above;
   logic [3:0]   row_headroom;
-  logic         row_over;
   logic [3:0]   row_sum;
   logic         row_full;
   logic         row_must;
@@ -275,7 +278,29 @@ module ra_counter_bank (
     column_word <= column_forward ? write_column_data : column_rdata;
   end
 
-  // spares left of the four regions
+  // session spares of the four regions, latched at the first word
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      if (held_first) begin
+        spare_rows <= held_spare_rows;
+        spare_columns <= held_spare_columns;
+      end else begin
+        spare_rows <= spare_rows_table[held_region];
+        spare_columns <= spare_columns_table[held_region];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int region = 0; region < 4; region++) begin
+      if (read_valid && held_first && held_region == 2'(region)) begin
+        spare_rows_table[region] <= held_spare_rows;
+        spare_columns_table[region] <= held_spare_columns;
+      end
+    end
+  end
+
+  // spares left of the four regions, for causes 1 and 2
   // Each word copies its region's spares left at the capture edge. A first
   // word copies the session's spares instead, and a word that follows one of
   // its own region by two cycles copies that word's update, because the
@@ -312,12 +337,15 @@ module ra_counter_bank (
   end
 
   // classification
+  // A count below 15 never exceeds the session's spares across it, because
+  // the line is flagged as soon as it would. A column therefore reaches its
+  // flag exactly at the spare rows, and a row count needs no test alone.
   assign row_count = row_word[4 * held_row[3:0] +: 4];
 
   always_comb begin
     for (int dq = 0; dq < 64; dq++) begin
       uncovered[dq] = held_mask[dq] & ~(&column_word[4 * dq +: 4]);
-      reaching[dq] = uncovered[dq] & (column_word[4 * dq +: 4] >= {1'b0, rows_left});
+      reaching[dq] = held_mask[dq] & (column_word[4 * dq +: 4] == {1'b0, spare_rows});
       column_nonzero[dq] = |column_word[4 * dq +: 4];
       column_increment[4 * dq +: 4] = reaching[dq] ? 4'hf : column_word[4 * dq +: 4] + 4'(uncovered[dq]);
     end
@@ -343,11 +371,10 @@ module ra_counter_bank (
   assign uncovered_above = {7'd0, uncovered_at_least};
   assign reaching_above = {7'd0, reaching_at_least};
 
-  // R + n > columns_left, with the headroom formed while the bits are counted
+  // R + n > spare columns, with the headroom formed while the bits are counted
   assign row_full = &row_count;
-  assign row_over = row_count > columns_left;
-  assign row_headroom = columns_left - row_count;
-  assign row_must = ~row_full & (row_over | uncovered_above[row_headroom]);
+  assign row_headroom = spare_columns - row_count;
+  assign row_must = ~row_full & uncovered_above[row_headroom];
   assign column_update = ~row_full & ~row_must;
   assign single = column_update & uncovered_at_least[0] & ~uncovered_at_least[1] & ~reaching_at_least[0] & (row_count == 4'd0) & ~(|(uncovered & column_nonzero));
 

@@ -14,8 +14,6 @@ module ra_ingress (
   input  logic [3:0]   bank_init_done,
   input  logic [15:0]  region_open,
   input  logic [15:0]  region_closed,
-  input  logic [3:0]   cluster_room,
-  input  logic         singles_room,
   input  logic         line_room,
 
   output logic [3:0]   word_valid,
@@ -43,7 +41,6 @@ module ra_ingress (
   logic        accept_error;
   logic        error_q;
   logic        closed_now;
-  logic        room_now;
   logic        word_clk;
   logic        words_clk;
   logic        errors_clk;
@@ -60,7 +57,6 @@ module ra_ingress (
   // A last word accepted at the edge before has not reached the region table
   // yet, so the word register stands in for it.
   assign closed_now = region_closed[fail_region] | ((|word_valid) & word_last & (word_region == fail_region));
-  assign room_now = cluster_room[fail_region[1:0]] & singles_room & line_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +65,7 @@ module ra_ingress (
       init_done_q <= 1'b0;
     end else begin
       phase <= ~phase;
-      fail_ready_q <= phase & fail_valid & init_done_q & cfg_enable & ~closed_now & room_now;
+      fail_ready_q <= phase & fail_valid & init_done_q & cfg_enable & ~closed_now & line_room;
       init_done_q <= &bank_init_done;
     end
   end

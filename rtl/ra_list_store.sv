@@ -81,32 +81,32 @@ module ra_list_store
     end
   end
 
-  // macro ports, queue writes first
+  // macro ports, writes first
   always_comb begin
     for (int macro = 0; macro < MACROS; macro++) begin
       macro_ce[macro] = macro_write[macro] | macro_read[macro];
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      macro_address[bank] = cluster_write[bank] ? cluster_write_address[bank] : granted_address;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      macro_address[cluster] = cluster_write[cluster] ? cluster_write_address[cluster] : granted_address;
     end
     macro_address[SINGLES_MACRO] = singles_write ? singles_write_address : granted_address;
     macro_address[LINE_MACRO] = line_write ? line_write_address : granted_address;
   end
 
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_cluster
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : gen_cluster
     logic [31:0] rdata;
 
     ra_sram_256x32 u_cluster_ram (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (macro_ce[bank]),
-      .we      (cluster_write[bank]),
-      .addr    (macro_address[bank]),
-      .wdata   (cluster_write_data[bank]),
+      .ce      (macro_ce[cluster]),
+      .we      (cluster_write[cluster]),
+      .addr    (macro_address[cluster]),
+      .wdata   (cluster_write_data[cluster]),
       .rdata   (rdata)
     );
 
-    assign macro_rdata[bank] = {2'd0, rdata};
+    assign macro_rdata[cluster] = {2'd0, rdata};
   end
 
   logic [31:0] singles_rdata;

@@ -4,18 +4,15 @@ module ra_reset_sync (
   output logic sync_reset_n
 );
 
-  // the only asynchronous flops, left out of scan
+  // Assertion is synchronized as well as release, so no flop downstream sees
+  // the reset input change near its edge. The flow finds these two flops by
+  // name and leaves them out of the scan chains.
   logic stage_q;
   logic sync_q;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      stage_q <= 1'b0;
-      sync_q <= 1'b0;
-    end else begin
-      stage_q <= 1'b1;
-      sync_q <= stage_q;
-    end
+  always_ff @(posedge clk) begin
+    stage_q <= reset_n;
+    sync_q <= stage_q;
   end
 
   assign sync_reset_n = sync_q;

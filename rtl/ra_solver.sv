@@ -114,8 +114,9 @@ module ra_solver
 
   assign read_request = state == STATE_LOAD && issue_list != LIST_DONE && outstanding < 3'(BUFFER_DEPTH);
   assign read_list = issue_list;
-  assign read_bank = info.region[1:0];
-  assign read_address = issue_list == LIST_CLUSTER ? {info.region[3:2], issue_index}
+  // cluster entry i is held by cluster macro i mod 4
+  assign read_bank = issue_index[1:0];
+  assign read_address = issue_list == LIST_CLUSTER ? {info.region, issue_index[5:2]}
                                                    : {info.region, issue_index[3:0]};
   assign grant = read_request && read_grant;
   assign issue_length = list_length(issue_list, info.cluster_count, info.singles_count, info.line_count);

@@ -73,10 +73,10 @@ reason = "lockup latch where a scan chain passes from the clk flops to the axi_c
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released through the two-flop synchronizers"
+reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer for assertion and release"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
-reason = "asynchronous reset inputs; the synchronizer flops stay out of the scan chains"
+reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer that stays out of the scan chains"

@@ -227,6 +227,8 @@ module derbylite_ra_tb;
     logic [82:0] data;
     int unsigned accept_cycle;
     bit          late;
+    bit          deferred;
+    logic [95:0] word;
   } flag_expect_t;
 
   repair_model  model;
@@ -234,7 +236,13 @@ module derbylite_ra_tb;
   bit           armed;
   int unsigned  core_release_cycle;
   int unsigned  axi_release_cycle;
-  int unsigned  edges_after_core_fall;
+  bit           core_in_reset;
+  int unsigned  core_low_edges;
+  int unsigned  core_high_edges;
+  int unsigned  core_first_edge_cycle;
+  bit           axi_in_reset;
+  int unsigned  axi_low_edges;
+  int unsigned  axi_high_edges;
   bit           parity_known;
   bit           parity;
   int unsigned  close_cycle [16];
@@ -253,6 +261,18 @@ module derbylite_ra_tb;
   int unsigned  assignments_matched;
   int unsigned  assignment_cycles;
   int unsigned  sessions_by_cause [8];
+  int unsigned  status_count [16];
+  logic [63:0]  status_log [$];
+  bit           directed_flag_on;
+  logic [82:0]  directed_flag;
+  bit           spares_uncertain;
+  int unsigned  spares_uncertain_end;
+  int           uncertain_rows;
+  int           uncertain_columns;
+  bit           region_deferred [16];
+  int unsigned  latched_programmed;
+  int unsigned  latched_default;
+  logic [7:0]   high_at_drop;
 
   function automatic void accept_word(logic [95:0] word);
     logic [82:0] flag;
@@ -273,12 +293,25 @@ module derbylite_ra_tb;
       report_error($sformatf("region %0d accepted a word %0d cycles after its last word", region,
                              cycle - close_cycle[region]));
 
-    has_flag = model.accept(word, spare_rows_now, spare_columns_now, flag);
-    if (model.error_text != "") begin
-      report_error({"model: ", model.error_text});
-      model.error_text = "";
+    if (clean && region_deferred[region])
+      report_error($sformatf("region %0d took a second word before its latched spares were known", region));
+
+    // a first word near an axi reset may latch either SPARES value, which its flag word decides
+    if (clean && spares_uncertain && cycle <= spares_uncertain_end && model.state(region) != REGION_ACTIVE) begin
+      if (word[82]) report_error("a last word is the first word of a region near the axi reset");
+      region_deferred[region] = 1'b1;
+      flag_queue.push_back('{data: '0, accept_cycle: cycle, late: 1'b0, deferred: 1'b1, word: word});
+    end else begin
+      has_flag = model.accept(word, spare_rows_now, spare_columns_now, flag);
+      if (model.error_text != "") begin
+        report_error({"model: ", model.error_text});
+        model.error_text = "";
+      end
+      if (has_flag) flag_queue.push_back('{data: flag, accept_cycle: cycle, late: 1'b0, deferred: 1'b0, word: word});
+      if (directed_flag_on && flag !== directed_flag)
+        report_error({"model flag word ", flag_text(flag), ", expected ", flag_text(directed_flag)});
     end
-    if (has_flag) flag_queue.push_back('{data: flag, accept_cycle: cycle, late: 1'b0});
+    directed_flag_on = 1'b0;
     if (clean && word[82]) close_cycle[region] = cycle;
 
     words_accepted++;
@@ -317,6 +350,8 @@ module derbylite_ra_tb;
         single_open = 1'b0;
       end
       status_words++;
+      status_count[word[3:0]]++;
+      status_log.push_back(word);
       last_status[word[3:0]] = word;
       sessions_by_cause[word[16:14]]++;
     end
@@ -336,15 +371,32 @@ module derbylite_ra_tb;
   task automatic core_edge();
     flag_expect_t expected;
     int unsigned  latency;
+    bit           sampled;
 
-    edges_after_core_fall++;
+    sampled = rst_n;
 
     // a register write is in force from the edge after bvalid rises, and
     // fail_ready high now was decided at the edge before
     enable_decided = enable_now;
-    if (axi_rst_n && s_axi_bvalid && !previous_bvalid && s_axi_bresp == 2'b00)
+    if (s_axi_bvalid && !previous_bvalid && s_axi_bresp == 2'b00)
       apply_write(write_pending.address, write_pending.data, write_pending.strobe);
-    previous_bvalid = axi_rst_n && s_axi_bvalid;
+    previous_bvalid = s_axi_bvalid;
+
+    // in reset up to the second edge that samples rst_n high
+    if (core_in_reset) begin
+      check_core_quiet("clock edge");
+      if (mrf_data !== '0) report_error("mrf_data not zero in reset");
+      if (sol_data !== '0) report_error("sol_data not zero in reset");
+      previous_fail_valid = fail_valid;
+      previous_fail_ready = 1'b0;
+      core_high_edges = sampled ? core_high_edges + 1 : 0;
+      if (core_high_edges == 2) begin
+        core_in_reset = 1'b0;
+        core_low_edges = 0;
+        core_release_cycle = cycle;
+      end
+      return;
+    end
 
     // fail stream
     if (fail_ready) begin
@@ -363,13 +415,16 @@ module derbylite_ra_tb;
         expected = flag_queue.pop_front();
         latency = cycle - expected.accept_cycle;
         if (latency > worst_latency) worst_latency = latency;
-        if (mrf_data !== expected.data)
+        if (expected.deferred) begin
+          resolve_spares(expected.word, mrf_data);
+        end else if (mrf_data !== expected.data) begin
           report_error({"flag word ", flag_text(mrf_data), ", expected ", flag_text(expected.data)});
+        end
         if (latency != FLAG_LATENCY)
           report_error($sformatf("flag word sampled %0d edges after acceptance: %s", latency, flag_text(mrf_data)));
       end
     end else begin
-      if (mrf_data !== '0 && edges_after_core_fall != 1) report_error("mrf_data not zero while mrf_valid is low");
+      if (mrf_data !== '0) report_error("mrf_data not zero while mrf_valid is low");
       if (flag_queue.size() != 0 && !flag_queue[0].late && cycle - flag_queue[0].accept_cycle >= FLAG_LATENCY) begin
         report_error({"no flag word at the fifth edge after acceptance, expected ", flag_text(flag_queue[0].data)});
         flag_queue[0].late = 1'b1;
@@ -380,11 +435,67 @@ module derbylite_ra_tb;
     if (sol_held && !(sol_valid && sol_data === sol_held_data))
       report_error("sol_valid or sol_data changed before the word was taken");
     if (sol_valid && sol_ready) take_solution(sol_data);
-    if (!sol_valid && sol_data !== '0 && edges_after_core_fall != 1)
-      report_error("sol_data not zero while sol_valid is low");
+    if (!sol_valid && sol_data !== '0) report_error("sol_data not zero while sol_valid is low");
     sol_held = sol_valid && !sol_ready;
     sol_held_data = sol_data;
+
+    // transfers at the first two edges that sample rst_n low count as usual
+    core_low_edges = sampled ? 0 : core_low_edges + 1;
+    if (core_low_edges == 1) core_first_edge_cycle = cycle;
+    if (core_low_edges == 2) core_reset_enter();
   endtask
+
+  // everything in flight is lost once the core is in reset
+  task automatic core_reset_enter();
+    core_in_reset = 1'b1;
+    core_high_edges = 0;
+    model.reset();
+    flag_queue.delete();
+    foreach (region_deferred[g]) region_deferred[g] = 1'b0;
+    sol_held = 1'b0;
+    single_open = 1'b0;
+    parity_known = 1'b0;
+    previous_fail_ready = 1'b0;
+    for (int g = 0; g < 16; g++) plan_active[g] = 1'b0;
+    regions_fresh();
+    fork
+      begin
+        #0.001;
+        check_core_quiet("just after the second edge");
+      end
+    join_none
+  endtask
+
+  // the flag word of a first word near an axi reset tells which spares it latched
+  function automatic void resolve_spares(logic [95:0] word, logic [82:0] flag);
+    repair_model probe;
+    logic [82:0] programmed_flag;
+    logic [82:0] default_flag;
+    logic [82:0] model_flag;
+    int          rows;
+    int          columns;
+    int          region;
+
+    region = int'(word[81:78]);
+    probe = new();
+    void'(probe.accept(word, uncertain_rows, uncertain_columns, programmed_flag));
+    probe = new();
+    void'(probe.accept(word, 4, 8, default_flag));
+    if (programmed_flag == default_flag) report_error("a first word near the axi reset flags alike for both spares");
+    rows = 4;
+    columns = 8;
+    if (flag === programmed_flag) begin
+      rows = uncertain_rows;
+      columns = uncertain_columns;
+      latched_programmed++;
+    end else if (flag === default_flag) begin
+      latched_default++;
+    end else begin
+      report_error({"flag word ", flag_text(flag), " fits neither the programmed nor the default spares"});
+    end
+    void'(model.accept(word, rows, columns, model_flag));
+    region_deferred[region] = 1'b0;
+  endfunction
 
   // ready and valid outputs while a domain is in reset
   function automatic void check_core_quiet(string when);
@@ -399,23 +510,35 @@ module derbylite_ra_tb;
                              s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
   endfunction
 
-  always @(posedge clk or negedge clk) begin
-    if (armed && !rst_n) check_core_quiet("clock edge");
+  always @(negedge clk) begin
+    if (armed && core_in_reset) check_core_quiet("between edges");
   end
 
-  always @(negedge rst_n) begin
+  always @(negedge axi_clk) begin
+    if (armed && axi_in_reset) check_axi_quiet("between edges");
+  end
+
+  // A reset input is dropped between clock edges. The outputs must not follow
+  // it at once, because the domain enters reset only at the second edge.
+  task automatic drop_core_reset();
+    logic [2:0] held_outputs;
+    held_outputs = {fail_ready, mrf_valid, sol_valid};
+    rst_n = 1'b0;
     #0.001;
-    if (armed) check_core_quiet("assertion");
-  end
+    if ({fail_ready, mrf_valid, sol_valid} !== held_outputs)
+      report_error($sformatf("core ready or valid outputs %b fell with rst_n, from %b", {fail_ready, mrf_valid,
+                             sol_valid}, held_outputs));
+  endtask
 
-  always @(posedge axi_clk or negedge axi_clk) begin
-    if (armed && !axi_rst_n) check_axi_quiet("clock edge");
-  end
-
-  always @(negedge axi_rst_n) begin
+  task automatic drop_axi_reset();
+    logic [4:0] held_outputs;
+    held_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+    axi_rst_n = 1'b0;
     #0.001;
-    if (armed) check_axi_quiet("assertion");
-  end
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== held_outputs)
+      report_error($sformatf("axi ready or valid outputs %b fell with axi_rst_n, from %b", {s_axi_awready,
+                             s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}, held_outputs));
+  endtask
 
   // solution stream consumer
   int sol_ready_percent;
@@ -536,76 +659,107 @@ module derbylite_ra_tb;
     end
   endtask
 
-  always @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
-      if (write_phase != 0) write_outcome[write_current.ticket] = DROPPED;
+  task automatic write_edge();
+    if (armed && s_axi_bvalid && write_phase != 2) report_error("s_axi_bvalid with no write accepted");
+    if (b_held && !(s_axi_bvalid && s_axi_bresp === b_held_response))
+      report_error("s_axi_bvalid or s_axi_bresp changed before the response was taken");
+    b_held = s_axi_bvalid && !s_axi_bready;
+    b_held_response = s_axi_bresp;
+
+    if (write_phase == 2 && s_axi_bvalid && s_axi_bready) begin
+      write_outcome[write_current.ticket] = int'(s_axi_bresp);
       write_phase = 0;
-      write_address_shown = 1'b0;
-      write_data_shown = 1'b0;
-      b_held = 1'b0;
-      s_axi_awvalid <= 1'b0;
-      s_axi_wvalid <= 1'b0;
-      s_axi_bready <= 1'b0;
-    end else begin
-      if (armed && s_axi_bvalid && write_phase != 2) report_error("s_axi_bvalid with no write accepted");
-      if (b_held && !(s_axi_bvalid && s_axi_bresp === b_held_response))
-        report_error("s_axi_bvalid or s_axi_bresp changed before the response was taken");
-      b_held = s_axi_bvalid && !s_axi_bready;
-      b_held_response = s_axi_bresp;
-
-      if (write_phase == 2 && s_axi_bvalid && s_axi_bready) begin
-        write_outcome[write_current.ticket] = int'(s_axi_bresp);
-        write_phase = 0;
-      end else if (write_phase == 1) begin
-        write_channels();
-      end
-      if (write_phase == 0 && write_queue.size() != 0) begin
-        write_current = write_queue.pop_front();
-        write_address_wait = write_current.data_delay < 0 ? -write_current.data_delay : 0;
-        write_data_wait = write_current.data_delay > 0 ? write_current.data_delay : 0;
-        write_address_done = 1'b0;
-        write_data_done = 1'b0;
-        write_phase = 1;
-        write_channels();
-      end
-      s_axi_bready <= random_below(100) < bready_percent;
+    end else if (write_phase == 1) begin
+      write_channels();
     end
-  end
+    if (write_phase == 0 && write_queue.size() != 0) begin
+      write_current = write_queue.pop_front();
+      write_address_wait = write_current.data_delay < 0 ? -write_current.data_delay : 0;
+      write_data_wait = write_current.data_delay > 0 ? write_current.data_delay : 0;
+      write_address_done = 1'b0;
+      write_data_done = 1'b0;
+      write_phase = 1;
+      write_channels();
+    end
+    s_axi_bready <= random_below(100) < bready_percent;
+  endtask
 
-  always @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
-      if (read_phase != 0) read_outcome[read_current.ticket] = DROPPED;
+  task automatic read_edge();
+    if (armed && s_axi_rvalid && read_phase != 2) report_error("s_axi_rvalid with no read accepted");
+    if (r_held && !(s_axi_rvalid && s_axi_rresp === r_held_response && s_axi_rdata === r_held_data))
+      report_error("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before the data was taken");
+    r_held = s_axi_rvalid && !s_axi_rready;
+    r_held_response = s_axi_rresp;
+    r_held_data = s_axi_rdata;
+
+    if (read_phase == 2 && s_axi_rvalid && s_axi_rready) begin
+      read_outcome[read_current.ticket] = int'(s_axi_rresp);
+      read_value[read_current.ticket] = s_axi_rdata;
       read_phase = 0;
-      r_held = 1'b0;
+    end else if (read_phase == 1 && s_axi_arready) begin
       s_axi_arvalid <= 1'b0;
-      s_axi_rready <= 1'b0;
-    end else begin
-      if (armed && s_axi_rvalid && read_phase != 2) report_error("s_axi_rvalid with no read accepted");
-      if (r_held && !(s_axi_rvalid && s_axi_rresp === r_held_response && s_axi_rdata === r_held_data))
-        report_error("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before the data was taken");
-      r_held = s_axi_rvalid && !s_axi_rready;
-      r_held_response = s_axi_rresp;
-      r_held_data = s_axi_rdata;
+      read_phase = 2;
+      read_accept_cycle = cycle;
+    end
+    if (read_phase == 0 && read_queue.size() != 0) begin
+      read_current = read_queue.pop_front();
+      s_axi_arvalid <= 1'b1;
+      s_axi_araddr <= read_current.address;
+      s_axi_arprot <= 3'(random_below(8));
+      read_phase = 1;
+    end
+    s_axi_rready <= random_below(100) < rready_percent;
+  endtask
 
-      if (read_phase == 2 && s_axi_rvalid && s_axi_rready) begin
-        read_outcome[read_current.ticket] = int'(s_axi_rresp);
-        read_value[read_current.ticket] = s_axi_rdata;
-        read_phase = 0;
-      end else if (read_phase == 1 && s_axi_arready) begin
-        s_axi_arvalid <= 1'b0;
-        read_phase = 2;
-        read_accept_cycle = cycle;
+  // axi domain, in reset from the second to the second edge that samples
+  // axi_rst_n high, with transfers at the first two low edges as usual
+  always @(posedge axi_clk) begin
+    bit sampled;
+    sampled = axi_rst_n;
+    if (axi_in_reset) begin
+      if (armed) check_axi_quiet("clock edge");
+      axi_high_edges = sampled ? axi_high_edges + 1 : 0;
+      if (axi_high_edges == 2) begin
+        axi_in_reset = 1'b0;
+        axi_low_edges = 0;
+        axi_release_cycle = cycle;
       end
-      if (read_phase == 0 && read_queue.size() != 0) begin
-        read_current = read_queue.pop_front();
-        s_axi_arvalid <= 1'b1;
-        s_axi_araddr <= read_current.address;
-        s_axi_arprot <= 3'(random_below(8));
-        read_phase = 1;
-      end
-      s_axi_rready <= random_below(100) < rready_percent;
+    end
+    if (!axi_in_reset) begin
+      write_edge();
+      read_edge();
+      axi_low_edges = sampled ? 0 : axi_low_edges + 1;
+      if (axi_low_edges == 2) axi_reset_enter();
     end
   end
+
+  task automatic axi_reset_enter();
+    axi_in_reset = 1'b1;
+    axi_high_edges = 0;
+    if (write_phase != 0) write_outcome[write_current.ticket] = DROPPED;
+    write_phase = 0;
+    write_address_shown = 1'b0;
+    write_data_shown = 1'b0;
+    b_held = 1'b0;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_bready <= 1'b0;
+    if (read_phase != 0) read_outcome[read_current.ticket] = DROPPED;
+    read_phase = 0;
+    r_held = 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b0;
+    registers_to_default();
+    if (spares_uncertain) spares_uncertain_end = cycle + 12;
+    if (armed) begin
+      fork
+        begin
+          #0.001;
+          check_axi_quiet("just after the second edge");
+        end
+      join_none
+    end
+  endtask
 
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output int response,
                            input int data_delay = 0);
@@ -878,10 +1032,11 @@ module derbylite_ra_tb;
   endtask
 
   // reset sequence at the start of every run
+  // returns in the first cycle after both domains have left reset
   task automatic start_up();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (16) @(posedge clk);
     armed = 1'b1;
     fork
       first_read();
@@ -889,21 +1044,21 @@ module derbylite_ra_tb;
     #(period_ns / 4.0);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    core_release_cycle = cycle;
-    axi_release_cycle = cycle;
-    @(posedge clk);
+    while (core_in_reset || axi_in_reset) @(posedge clk);
+    leave_edge();
   endtask
 
-  // queued while in reset, so it is presented at the first axi_clk edge after release
+  // Queued while in reset, so it is offered in the first axi_clk cycle after
+  // the domain leaves reset. The registered ready takes it at the second edge.
   task automatic first_read();
     logic [31:0] value;
     int          response;
     axi_read(ID, value, response);
     if (response != OKAY || value != ID_VALUE)
       report_error($sformatf("first read after the axi reset: %h response %0d", value, response));
-    if (read_accept_cycle - axi_release_cycle > 8)
-      $display("note: first read accepted %0d cycles after the axi reset was released",
-               read_accept_cycle - axi_release_cycle);
+    if (read_accept_cycle - axi_release_cycle != 4)
+      report_error($sformatf("first read after the axi reset accepted %0d cycles after the domain left reset, expected 4",
+                             read_accept_cycle - axi_release_cycle));
   endtask
 
   // close every region, drain and compare the core registers
@@ -939,23 +1094,16 @@ module derbylite_ra_tb;
     finish_bench();
   endtask
 
-  // a core reset while traffic runs, asserted between edges
+  // a core reset while traffic runs, dropped and raised between edges
   task automatic core_reset_begin();
-    rst_n = 1'b0;
-    model.reset();
-    flag_queue.delete();
-    sol_held = 1'b0;
-    single_open = 1'b0;
-    parity_known = 1'b0;
-    previous_fail_ready = 1'b0;
-    edges_after_core_fall = 0;
-    for (int g = 0; g < 16; g++) plan_active[g] = 1'b0;
-    regions_fresh();
+    drop_core_reset();
+    while (!core_in_reset) @(posedge clk);
   endtask
 
+  // returns in the first cycle after the core leaves reset
   task automatic core_reset_end();
     rst_n = 1'b1;
-    core_release_cycle = cycle;
+    while (core_in_reset) @(posedge clk);
   endtask
 
   // traffic of random sessions, one generator at a time
@@ -1067,6 +1215,7 @@ module derbylite_ra_tb;
     logic [31:0] value;
     int          response;
     int unsigned first_words;
+    int unsigned start;
 
     // access and word in the first cycle after the start-up reset
     first_words = words_accepted;
@@ -1100,6 +1249,8 @@ module derbylite_ra_tb;
 
     // core reset with a word offered and axi accesses in flight, their
     // responses held back until the reset is over
+    // rst_n falls while fail_ready and sol_valid are high, so a word is taken
+    // at the first edge in reset and sol_valid must hold to the second.
     bready_percent = 0;
     rready_percent = 0;
     fork
@@ -1113,12 +1264,17 @@ module derbylite_ra_tb;
       end
     join_none
     while (write_phase != 2 || read_phase != 2) @(posedge clk);
+    start = cycle;
     do begin
       @(posedge clk);
       #(period_ns / 4.0);
-    end while (!fail_ready);
+    end while (!(fail_ready && sol_valid) && cycle - start < 4000);
     if (model.solutions.size() == 0) report_error("no solution words in flight at the core reset");
+    note_outputs_at_drop();
+    first_words = words_accepted;
     core_reset_begin();
+    if (!(words_accepted == first_words + 1 && last_accept_cycle == core_first_edge_cycle))
+      report_error("the word offered when rst_n fell was not taken at the first edge");
     if (write_phase == 0 || read_phase == 0) report_error("axi accesses not in flight at the core reset");
     repeat (8) @(posedge axi_clk);
     bready_percent = 100;
@@ -1139,7 +1295,7 @@ module derbylite_ra_tb;
     wait_cycles(20);
     #(period_ns / 3.0);
     core_reset_end();
-    @(posedge clk);
+    status_in_first_cycle();
     wait_cycles(80);
     axi_read(STATUS, value, response);
     if (response != OKAY || value[0]) report_error($sformatf("STATUS after the core reset: %h %0d", value, response));
@@ -1148,10 +1304,29 @@ module derbylite_ra_tb;
     expect_read(CTRL, 1);
     first_words = words_accepted;
     while (words_accepted == first_words) @(posedge clk);
-    $display("note: first word after the core reset accepted %0d cycles after release",
+    $display("note: first word after the core reset accepted %0d cycles after the core left reset",
              last_accept_cycle - core_release_cycle);
     if (last_accept_cycle - core_release_cycle > INIT_CYCLES + INIT_MARGIN)
       report_error("first word after the core reset accepted late");
+    wait_cycles(700);
+
+    // core reset in the cycle after an acceptance, with a flag word valid
+    // The next word can be taken at the second edge, and the flag word that
+    // would be valid after it is dropped.
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(period_ns / 3.0);
+    end while (!(mrf_valid && last_accept_cycle == cycle) && cycle - start < 4000);
+    note_outputs_at_drop();
+    first_words = words_accepted;
+    core_reset_begin();
+    $display("note: %0d words taken at the two edges after rst_n fell, the last at edge %0d", words_accepted -
+             first_words, words_accepted == first_words ? 0 : last_accept_cycle - core_first_edge_cycle + 1);
+    wait_cycles(6);
+    #(period_ns / 3.0);
+    core_reset_end();
+    status_in_first_cycle();
     wait_cycles(700);
     stop_traffic();
 
@@ -1172,7 +1347,8 @@ module derbylite_ra_tb;
         if (got != DROPPED) report_error($sformatf("write across the axi reset answered %0d", got));
       end
     join_none
-    repeat (4) @(posedge axi_clk);
+    start = cycle;
+    while (!(s_axi_bvalid && s_axi_rvalid) && cycle - start < 200) @(posedge clk);
     fork
       begin
         for (int i = 0; i < 40; i++) begin
@@ -1181,8 +1357,8 @@ module derbylite_ra_tb;
       end
       begin
         #(period_ns / 3.0);
-        axi_rst_n = 1'b0;
-        registers_to_default();
+        note_outputs_at_drop();
+        drop_axi_reset();
         repeat (12) @(posedge axi_clk);
         rready_percent = 100;
         bready_percent = 100;
@@ -1191,7 +1367,6 @@ module derbylite_ra_tb;
         join_none
         #(period_ns / 3.0);
         axi_rst_n = 1'b1;
-        axi_release_cycle = cycle;
       end
     join
     wait_cycles(8);
@@ -1206,7 +1381,87 @@ module derbylite_ra_tb;
     wait_drained(20000);
     wait_cycles(40);
     expect_core_registers();
+
+    // first words of every region around an axi reset, with SPARES at 3 rows
+    // and 2 columns, so that a three-bit first word flags its row only with
+    // the programmed value
+    wait_regions_open(16'hFFFF);
+    expect_write(SPARES, 32'h0000_0203, 4'b0011);
+    uncertain_rows = 3;
+    uncertain_columns = 2;
+    first_words = words_accepted;
+    fork
+      begin
+        for (int g = 0; g < 16; g++) send(fail_word(g, 0, 0, 64'h7));
+      end
+      begin
+        while (words_accepted < first_words + 4) @(posedge clk);
+        #(period_ns / 3.0);
+        spares_uncertain = 1'b1;
+        spares_uncertain_end = '1;
+        drop_axi_reset();
+        repeat (8) @(posedge axi_clk);
+        fork
+          first_read();
+        join_none
+        #(period_ns / 3.0);
+        axi_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(8);
+    spares_uncertain = 1'b0;
+    $display("note: around the axi reset %0d first words latched the programmed spares and %0d the default",
+             latched_programmed, latched_default);
+    if (latched_programmed + latched_default == 0) report_error("no first word fell near the axi reset");
+    for (int g = 0; g < 16; g++) begin
+      for (int r = 1; r < 6; r++) send(fail_word(g, r, 0, 64'h100));
+      send(fail_word(g, 6, 0, '0, 1'b1));
+    end
+    wait_drained(20000);
+
+    // counts of active regions in every bank, cleared by a core reset
+    // Each region leaves a bit-column at 4 fails and a row at 8, one fail
+    // short of their flags, which the same fails after the reset must not raise.
+    for (int g = 12; g < 16; g++) begin
+      for (int r = 0; r < 4; r++) send(fail_word(g, r, 1, 64'h20));
+      send(fail_word(g, 200, 2, 64'hFF00));
+    end
+    wait_cycles(20);
+    #(period_ns / 3.0);
+    core_reset_begin();
+    wait_cycles(4);
+    #(period_ns / 3.0);
+    core_reset_end();
+    status_in_first_cycle();
+    for (int g = 12; g < 16; g++) begin
+      send_flagged(fail_word(g, 4, 1, 64'h20), 1'b0);
+      send_flagged(fail_word(g, 200, 3, 64'h1, 1'b1), 1'b0);
+    end
+    wait_drained(20000);
+
+    $display("note: outputs high when a reset input fell: %b (fail_ready mrf_valid sol_valid aw w b ar r)",
+             high_at_drop);
+    if (high_at_drop[7:5] != 3'b111 || high_at_drop[2] != 1'b1 || high_at_drop[0] != 1'b1)
+      report_error($sformatf("outputs high when a reset input fell: %b (fail_ready mrf_valid sol_valid aw w b ar r)",
+                             high_at_drop));
     finish_run();
+  endtask
+
+  // outputs that were high when a reset input fell, so that the exact edge
+  // at which they went low was checked
+  function automatic void note_outputs_at_drop();
+    high_at_drop |= {fail_ready, mrf_valid, sol_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                     s_axi_rvalid};
+  endfunction
+
+  // a core-domain register read offered in the first cycle after the core leaves reset
+  task automatic status_in_first_cycle();
+    logic [31:0] value;
+    int          response;
+    axi_read(STATUS, value, response);
+    if (response != OKAY || value[0])
+      report_error($sformatf("STATUS read in the first cycle after the core reset: %h response %0d", value,
+                             response));
   endtask
 
   // close the regions that the model holds active
@@ -1217,6 +1472,30 @@ module derbylite_ra_tb;
     end
   endtask
 
+  // a word whose flag word is also given here, besides the model's
+  task automatic send_flagged(logic [95:0] word, bit row_flag, logic [63:0] column_flags = '0);
+    directed_flag = {row_flag, word[81:64], column_flags};
+    directed_flag_on = 1'b1;
+    send(word);
+  endtask
+
+  // the next status word of a region after mark of them, against fixed fields
+  task automatic expect_session(int region, int unsigned mark, int cause, int rows, int columns, int stored);
+    logic [63:0] want;
+    int unsigned start;
+    start = cycle;
+    while (status_count[region] <= mark) begin
+      if (cycle - start > 20000) begin
+        report_error($sformatf("no status word for region %0d", region));
+        return;
+      end
+      @(posedge clk);
+    end
+    want = status_word(region, 0, cause, rows, columns, stored);
+    if (last_status[region][63:12] !== want[63:12] || last_status[region][3:0] !== want[3:0])
+      report_error({"status word ", solution_text(last_status[region]), ", expected ", solution_text(want)});
+  endtask
+
   // count bits placed from offset upward, wrapping inside a block of DQs
   function automatic logic [63:0] block_bits(int base, int width, int count, int offset);
     logic [63:0] mask;
@@ -1225,11 +1504,10 @@ module derbylite_ra_tb;
     return mask;
   endfunction
 
-  // row flags at the edge of columns_left, every bank
+  // row flags at the edge of the spare columns, every bank
   // Each SPARES.COLUMNS value from 0 to 8 gets fresh rows whose uncovered
   // bits end just below and just above it, split every way between DQs 0 to
-  // 31 and 32 to 63. The words below the edge come first, while every spare
-  // row is left, so that none of them flags a column and moves the edge.
+  // 31 and 32 to 63.
   task automatic row_count_edges();
     for (int spare = 0; spare <= 8; spare++) begin
       expect_write(SPARES, {20'd0, 4'(spare), 8'h04}, 4'b0011);
@@ -1260,7 +1538,7 @@ module derbylite_ra_tb;
   // With no spare row every uncovered bit flags its column. Each word puts
   // one pair of counts, summing to 8 or less, in the two halves of a 16-DQ
   // group, and the words of a session take exactly the eight spare columns,
-  // so the one-bit word after them must flag its row.
+  // so the one-bit word after them flags a ninth column and raises cause 2.
   typedef struct {
     int group;
     int low;
@@ -1320,6 +1598,8 @@ module derbylite_ra_tb;
   endtask
 
   task automatic test_review_flags();
+    int unsigned mark;
+
     wait_init_done();
 
     // three dead rows at column 0 against three spare rows
@@ -1331,6 +1611,66 @@ module derbylite_ra_tb;
     wait_status_words(1);
     if (last_status[0][13] !== 1'b1) report_error("three dead rows with three spare rows not repairable");
 
+    // eight bad bit-columns and four dead rows take every spare
+    // Row 4 brings DQs 0 to 3 at column addresses 0 and 1 past the spare rows
+    // with a row count of 8, which stays unflagged against 8 spare columns
+    // although the columns left fall to 0.
+    mark = status_count[15];
+    for (int r = 0; r < 6; r++) begin
+      send_flagged(fail_word(15, r, 0, 64'hF), 1'b0, r == 4 ? 64'hF : 64'h0);
+      send_flagged(fail_word(15, r, 1, 64'hF), 1'b0, r == 4 ? 64'hF : 64'h0);
+    end
+    for (int r = 100; r < 104; r++) begin
+      for (int c = 0; c < 16; c++) send_flagged(fail_word(15, r, c, '1, r == 103 && c == 15), c == 0);
+    end
+    expect_session(15, mark, 0, 4, 8, 32);
+
+    // covered bits add nothing to the row count, in a region of bank 0
+    // Row 6 fails on the four flagged columns and on eight more, so its count
+    // of 8 stays unflagged and the solver repairs it with reason 1.
+    mark = status_count[4];
+    for (int r = 0; r < 5; r++) send_flagged(fail_word(4, r, 0, 64'hF), 1'b0, r == 4 ? 64'hF : 64'h0);
+    send_flagged(fail_word(4, 6, 0, 64'hFFF), 1'b0);
+    send_flagged(fail_word(4, 7, 0, 64'h1, 1'b1), 1'b0);
+    expect_session(4, mark, 0, 1, 4, 24);
+
+    // a third flagged column against two spare columns and one spare row
+    // DQs 3 and 9 at column address 2 take both spare columns at row 11. DQ 7
+    // at column address 5 then fails at rows 20 and 21 and is flagged with
+    // no spare column left.
+    expect_write(SPARES, 32'h0000_0201, 4'b0011);
+    mark = status_count[9];
+    send_flagged(fail_word(9, 10, 2, 64'h208), 1'b0);
+    send_flagged(fail_word(9, 11, 2, 64'h208), 1'b0, 64'h208);
+    send_flagged(fail_word(9, 20, 5, 64'h80), 1'b0);
+    send_flagged(fail_word(9, 21, 5, 64'h80), 1'b0, 64'h80);
+    send_flagged(fail_word(9, 22, 0, '0, 1'b1), 1'b0);
+    expect_session(9, mark, 2, 0, 0, 3);
+
+    // causes 1 and 2 from the spares left by the word two cycles before, and
+    // a region of the same bank right after with its own spares
+    expect_write(SPARES, 32'h0000_0801, 4'b0011);
+    send_flagged(fail_word(8, 1, 0, '1), 1'b1);
+    send_flagged(fail_word(8, 2, 0, '1), 1'b1);
+    send_flagged(fail_word(12, 3, 0, '1), 1'b1);
+    expect_write(SPARES, 32'h0000_0100, 4'b0011);
+    send_flagged(fail_word(13, 1, 0, 64'h1), 1'b0, 64'h1);
+    send_flagged(fail_word(13, 2, 0, 64'h20), 1'b0, 64'h20);
+    send_flagged(fail_word(5, 3, 0, 64'h20), 1'b0, 64'h20);
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+    mark = status_count[8];
+    send(fail_word(8, 0, 1, '0, 1'b1));
+    expect_session(8, mark, 1, 0, 0, 0);
+    mark = status_count[12];
+    send(fail_word(12, 0, 1, '0, 1'b1));
+    expect_session(12, mark, 0, 1, 0, 0);
+    mark = status_count[13];
+    send(fail_word(13, 0, 1, '0, 1'b1));
+    expect_session(13, mark, 2, 0, 0, 0);
+    mark = status_count[5];
+    send(fail_word(5, 0, 1, '0, 1'b1));
+    expect_session(5, mark, 0, 0, 1, 0);
+
     // five must-repair rows beside a neighbour partition in use
     for (int r = 0; r < 5; r++) begin
       send(fail_word(1, 100 + r, r, '1));
@@ -1340,7 +1680,7 @@ module derbylite_ra_tb;
     send(fail_word(1, 0, 0, '0, 1'b1));
     send(fail_word(2, 0, 0, '0, 1'b1));
 
-    // nine must-repair columns, the ninth only by rows, beside region 4
+    // nine must-repair columns, the ninth raising cause 2, beside region 4
     for (int r = 0; r < 5; r++) begin
       send(fail_word(3, 400 + r, 7, 64'hFF));
       send(fail_word(4, 400 + r, 7, 64'h3));
@@ -1468,8 +1808,54 @@ module derbylite_ra_tb;
   task automatic test_review_lists();
     int unsigned start;
     bit          reopened;
+    real         rate;
 
     wait_init_done();
+
+    // close order behind a busy solver
+    // Region 0 closes on sixteen four-group words, and empty regions 1 and 2
+    // close 2 and 4 cycles later while its entries are still being written.
+    for (int r = 0; r < 16; r++) send(fail_word(0, r, r, 64'h0001_0001_0001_0001, r == 15));
+    send(fail_word(1, 0, 0, '0, 1'b1));
+    send(fail_word(2, 0, 0, '0, 1'b1));
+    wait_status_words(3);
+    for (int i = 0; i < 3; i++) begin
+      if (status_log[i][3:0] !== 4'(i) || status_log[i][11:4] !== 8'(i))
+        report_error({"status word out of close order: ", solution_text(status_log[i])});
+    end
+    for (int g = 0; g < 3; g++) send(fail_word(g, 5, 5, 64'h1 << g, 1'b1));
+    wait_status_words(6);
+    for (int i = 3; i < 6; i++) begin
+      if (status_log[i][3:0] !== 4'(i - 3) || status_log[i][11:4] !== 8'(i) || status_log[i][13] !== 1'b1)
+        report_error({"status word after the backlog: ", solution_text(status_log[i])});
+    end
+
+    // every other region closes empty behind region 0
+    for (int r = 0; r < 16; r++) send(fail_word(0, 100 + r, r, 64'h0002_0002_0002_0002, r == 15));
+    for (int g = 1; g < 16; g++) send(fail_word(g, 0, 0, '0, 1'b1));
+    wait_status_words(22);
+    for (int i = 6; i < 22; i++) begin
+      if (status_log[i][3:0] !== 4'(i - 6) || status_log[i][11:4] !== 8'(i))
+        report_error({"status word out of close order: ", solution_text(status_log[i])});
+    end
+
+    // four regions of one bank, interleaved word by word, four cluster entries a word
+    wait_regions_open(16'h1111);
+    measure_rate = 1'b1;
+    rate_words = 0;
+    for (int w = 0; w < 16; w++) begin
+      for (int g = 0; g < 16; g += 4) begin
+        send(fail_word(g, w / 2, (w < 8 ? 0 : 2) + w % 2, 64'h0001_0001_0001_0001));
+      end
+    end
+    measure_rate = 1'b0;
+    rate = rate_last > rate_first ? 1000.0 * real'(rate_words - 1) / real'(rate_last - rate_first) : 0.0;
+    $display("note: cluster burst of %0d words in %0d cycles, %0.1f words per kcycle", rate_words,
+             rate_last - rate_first, rate);
+    if (rate_words != 64 || rate_last - rate_first != 2 * (rate_words - 1))
+      report_error("the cluster burst was not accepted at one word every two cycles");
+    for (int g = 0; g < 16; g += 4) send(fail_word(g, 1000, 0, '0, 1'b1));
+    wait_drained(20000);
 
     // sustained four-group words into the cluster list of bank 0
     for (int n = 0; n < 65; n++) begin
@@ -1893,7 +2279,24 @@ module derbylite_ra_tb;
     worst_latency = 0;
     core_release_cycle = 0;
     axi_release_cycle = 0;
-    edges_after_core_fall = 1000;
+    core_in_reset = 1'b1;
+    core_low_edges = 2;
+    core_high_edges = 0;
+    core_first_edge_cycle = 0;
+    axi_in_reset = 1'b1;
+    axi_low_edges = 2;
+    axi_high_edges = 0;
+    directed_flag_on = 1'b0;
+    directed_flag = '0;
+    spares_uncertain = 1'b0;
+    spares_uncertain_end = 0;
+    uncertain_rows = 4;
+    uncertain_columns = 8;
+    latched_programmed = 0;
+    latched_default = 0;
+    foreach (region_deferred[g]) region_deferred[g] = 1'b0;
+    foreach (status_count[g]) status_count[g] = 0;
+    high_at_drop = '0;
     parity_known = 1'b0;
     parity = 1'b0;
     words_accepted = 0;

@@ -122,24 +122,53 @@ module ra_model_check;
     for (int r = 0; r < 5; r++) feed(10, r, 0, '1, r == 4, 4, 8, 1'b1);
     status(10, 1, 0, 0, 0);
 
-    // word B compares against the rows left after word A
+    // a column at the spare rows stays unflagged after a row takes a spare,
+    // and the solver assigns it as must-repair
     feed(11, 100, 0, 64'h1, 0, 4, 8);
     feed(11, 101, 0, 64'h1, 0, 4, 8);
     feed(11, 102, 0, 64'h1, 0, 4, 8);
     feed(11, 200, 0, '1, 0, 4, 8, 1'b1);
-    feed(11, 103, 0, 64'h1, 0, 4, 8, 1'b0, 64'h1);
+    feed(11, 103, 0, 64'h1, 0, 4, 8);
     feed(11, 104, 0, '0, 1, 4, 8);
     assignment(11, 0, 200, 0, 1);
     assignment(11, 1, 0, 0, 1);
-    status(11, 0, 1, 1, 3);
+    status(11, 0, 1, 1, 4);
 
-    // a row stored below the columns left is flagged by a zero mask once they fall
+    // a row below the spare columns stays unflagged once the columns left fall
     feed(12, 50, 0, 64'h7, 0, 4, 8);
     for (int r = 0; r < 5; r++) feed(12, 60 + r, 1, 64'h3F, 0, 4, 8, 1'b0, r == 4 ? 64'h3F : 64'h0);
-    feed(12, 50, 5, '0, 1, 4, 8, 1'b1);
+    feed(12, 50, 5, '0, 1, 4, 8);
     for (int d = 0; d < 6; d++) assignment(12, 1, 64 + d, d, 1);
     assignment(12, 0, 50, 0, 1);
     status(12, 0, 1, 6, 27);
+
+    // eight bad bit-columns, then four dead rows
+    // Rows 0 to 5 fail on DQs 0 to 3 at column addresses 0 and 1. Row 4 brings
+    // the eight columns past the spare rows and stays below the spare columns.
+    for (int r = 0; r < 6; r++) begin
+      feed(14, r, 0, 64'hF, 0, 4, 8, 1'b0, r == 4 ? 64'hF : 64'h0);
+      feed(14, r, 1, 64'hF, 0, 4, 8, 1'b0, r == 4 ? 64'hF : 64'h0);
+    end
+    for (int r = 100; r < 104; r++) begin
+      for (int c = 0; c < 16; c++) feed(14, r, c, '1, r == 103 && c == 15, 4, 8, c == 0);
+    end
+    for (int d = 0; d < 4; d++) assignment(14, 1, d, d, 1);
+    for (int d = 0; d < 4; d++) assignment(14, 1, 64 + d, 4 + d, 1);
+    for (int r = 0; r < 4; r++) assignment(14, 0, 100 + r, r, 1);
+    status(14, 0, 4, 8, 32);
+
+    // a third flagged column against two spare columns
+    feed(15, 10, 2, 64'h208, 0, 1, 2);
+    feed(15, 11, 2, 64'h208, 0, 1, 2, 1'b0, 64'h208);
+    feed(15, 20, 5, 64'h80, 0, 1, 2);
+    feed(15, 21, 5, 64'h80, 0, 1, 2, 1'b0, 64'h80);
+    feed(15, 22, 0, '0, 1, 1, 2);
+    status(15, 2, 0, 0, 3);
+
+    // a second must-repair row against one spare row
+    feed(0, 1, 0, '1, 0, 1, 8, 1'b1);
+    feed(0, 2, 0, '1, 1, 1, 8, 1'b1);
+    status(0, 1, 0, 0, 0);
 
     // reserved bits discard the word and leave region 13 open
     begin
@@ -168,8 +197,9 @@ module ra_model_check;
         errors++;
       end
     end
-    if (model.sessions != 12 || model.unrepairable != 5) begin
-      $display("ERROR %0d sessions and %0d unrepairable, expected 12 and 5", model.sessions, model.unrepairable);
+    if (model.sessions != 15 || model.unrepairable != 7 || model.cause_count[2] != 1) begin
+      $display("ERROR %0d sessions, %0d unrepairable and %0d of cause 2, expected 15, 7 and 1", model.sessions,
+               model.unrepairable, model.cause_count[2]);
       errors++;
     end
 

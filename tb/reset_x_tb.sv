@@ -79,12 +79,12 @@ module reset_x_tb;
       #0.1;
       rst_n = 1'b0;
       axi_rst_n = 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (8) @(posedge clk);
       #0.1;
       rst_n = 1'b1;
       axi_rst_n = 1'b1;
     end
-    repeat (3) @(posedge clk);
+    repeat (6) @(posedge clk);
     repeat (300) begin
       @(negedge clk);
       checked = checked + 1;

@@ -1,7 +1,7 @@
 # Swap every plain flop for its scan twin. The SDF masters have two more pins
 # than DFFHQN and DFFLQN, so odb refuses swapMaster: each flop is rebuilt under its own
-# name instead. Asynchronous-reset flops (the reset synchronizers) have no
-# scan twin and stay out of the chains.
+# name instead. The reset synchronizers stay plain flops and out of the chains,
+# so that scan never drives a domain's reset.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -13,7 +13,7 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour]} {
+  if {[string match *reset_sync* [$inst getName]] || ![regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour]} {
     if {[regexp {^DFF} $master_name]} {
       lappend kept "[$inst getName] $master_name"
     }

@@ -9,3 +9,8 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path 2 -setup -start -from [get_ports scan_en]
 # the hold check of scan_en stays on the launching edge
 set_multicycle_path 1 -hold -start -from [get_ports scan_en]
+
+# Data nets are held to 150 ps of slew in the flow. Long nets from x1 drivers
+# reached 300 ps after global routing where the placement estimate gave
+# 170 ps, and cost the counter banks 130 ps of setup.
+set_max_transition 150 [current_design]

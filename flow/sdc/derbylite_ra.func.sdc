@@ -61,14 +61,11 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # resets, north
-# rst_n asserts asynchronously and only clears the two-flop synchronizer of
-# the core domain. One core period bounds its path, and its release is timed
-# from the synchronizer.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-# no clock launches rst_n, so it has no hold check
+# rst_n is asynchronous and reaches only the first flop of the core domain's
+# two-flop synchronizer. Its wire to that flop is held to one core period by
+# an input delay of zero, and it has no hold check, since no clock launches it.
+set_input_delay {*}$core 0 [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# axi_rst_n clears only the synchronizer of the axi_clk domain. One axi_clk
-# period bounds its path.
-set_max_delay 2352 -ignore_clock_latency -from [get_ports axi_rst_n]
-# no clock launches axi_rst_n, so it has no hold check
+# the same for axi_rst_n and the axi_clk domain's synchronizer
+set_input_delay {*}$axi 0 [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -49,13 +49,11 @@ set_output_delay {*}$axi -max 3000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # resets
-# rst_n asserts asynchronously and only clears the two-flop synchronizer of
-# the core domain. One shift period bounds its path.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-# no clock launches rst_n, so it has no hold check
+# rst_n is asynchronous and reaches only the first flop of the core domain's
+# two-flop synchronizer. Its wire to that flop is held to one shift period by
+# an input delay of zero, and it has no hold check, since no clock launches it.
+set_input_delay {*}$core 0 [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# axi_rst_n clears only the synchronizer of the axi_clk domain. One shift
-# period bounds its path.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports axi_rst_n]
-# no clock launches axi_rst_n, so it has no hold check
+# the same for axi_rst_n and the axi_clk domain's synchronizer
+set_input_delay {*}$axi 0 [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

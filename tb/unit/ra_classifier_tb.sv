@@ -27,8 +27,6 @@ module ra_classifier_tb;
   logic [3:0]               cfg_spare_columns = 4'd8;
   logic [3:0]               bank_init_done = '0;
   logic [15:0]              region_closed;
-  logic [3:0]               cluster_room;
-  logic                     singles_room;
   logic                     line_room;
   logic [3:0]               word_valid;
   logic [3:0]               word_region;
@@ -104,8 +102,6 @@ module ra_classifier_tb;
     .bank_init_done     (bank_init_done),
     .region_open        (status_open),
     .region_closed      (region_closed),
-    .cluster_room       (cluster_room),
-    .singles_room       (singles_room),
     .line_room          (line_room),
     .word_valid         (word_valid),
     .word_region        (word_region),
@@ -135,8 +131,6 @@ module ra_classifier_tb;
     .word_spare_rows           (word_spare_rows),
     .word_spare_columns        (word_spare_columns),
     .region_closed             (region_closed),
-    .cluster_room              (cluster_room),
-    .singles_room              (singles_room),
     .line_room                 (line_room),
     .bank_word_valid           (bank_word_valid),
     .bank_word_region_high     (bank_word_region_high),
@@ -299,7 +293,7 @@ module ra_classifier_tb;
     if (row_next > 15) begin
       row_next = 15;
     end
-    if (row_next > columns_left[region]) begin
+    if (row_next > spare_columns[region]) begin
       row_count[region][row] = 4'hf;
       result.row_flag = 1'b1;
       if (rows_left[region] == 0) begin
@@ -313,7 +307,7 @@ module ra_classifier_tb;
     for (int dq = 0; dq < 64; dq++) begin
       if (uncovered[dq]) begin
         int bit_column = 64 * column + dq;
-        if (int'(column_count[region][bit_column]) + 1 > rows_left[region]) begin
+        if (int'(column_count[region][bit_column]) + 1 > spare_rows[region]) begin
           column_count[region][bit_column] = 4'hf;
           result.column_flags[dq] = 1'b1;
           flagged++;
@@ -639,10 +633,10 @@ module ra_classifier_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (cluster_write[bank]) begin
-          automatic int region = 4 * int'(cluster_write_address[bank][7:6]) + bank;
-          check_write("cluster", region, int'(cluster_write_address[bank][5:0]), {2'd0, cluster_write_data[bank]}, cluster_list[region]);
+      for (int macro = 0; macro < 4; macro++) begin
+        if (cluster_write[macro]) begin
+          automatic int region = int'(cluster_write_address[macro][7:4]);
+          check_write("cluster", region, 4 * int'(cluster_write_address[macro][3:0]) + macro, {2'd0, cluster_write_data[macro]}, cluster_list[region]);
         end
       end
       if (singles_write) begin
@@ -789,7 +783,7 @@ module ra_classifier_tb;
           solver_session_region[solver] = region;
           if (session.cause == 0) begin
             foreach (session.cluster[index]) begin
-              solver_reads[solver].push_back({LIST_CLUSTER, 2'(region % 4), 2'(region >> 2), 6'(index), session.cluster[index]});
+              solver_reads[solver].push_back({LIST_CLUSTER, 2'(index % 4), 4'(region), 4'(index >> 2), session.cluster[index]});
             end
             foreach (session.singles[index]) begin
               solver_reads[solver].push_back({LIST_SINGLES, 2'd0, 4'(region), 4'(index), session.singles[index]});
@@ -872,7 +866,7 @@ module ra_classifier_tb;
       directed.push_back(fail_word(8, 520 + word, 2, 64'h80 | (64'd1 << (20 + word)), 1'b0));
     end
     directed.push_back(fail_word(8, 0, 0, '0, 1'b1));
-    // four-group words back to back into the cluster list of bank 0
+    // four-group words back to back into two regions of bank 0
     for (int word = 0; word < 30; word++) begin
       directed.push_back(fail_word(4 * (word % 2), 64 * 4 * (word % 2) + word, word % 16, 64'h0001_0001_0001_0001 << (word / 16), 1'b0));
     end
@@ -893,10 +887,8 @@ module ra_classifier_tb;
     check(count_field_errors == 32'(errors_expected), $sformatf("FIELD_ERRORS %0d, expected %0d", count_field_errors, errors_expected));
     check(status_open == 16'hffff, $sformatf("open regions %h after the last session", status_open));
     check(!status_busy, "busy after the last session");
-    // a word flags no more columns than it has uncovered bits, so cause 2
-    // needs a row count above columns_left, which flags the row instead
     for (int value = 0; value < 5; value++) begin
-      check(value == 2 || cause_seen[value] > 0, $sformatf("no session closed with cause %0d", value));
+      check(cause_seen[value] > 0, $sformatf("no session closed with cause %0d", value));
     end
     $display("words %0d, sessions %0d, causes 0 to 4: %0d %0d %0d %0d %0d, stalled cycles %0d",
              accepted, sessions_closed, cause_seen[0], cause_seen[1], cause_seen[2], cause_seen[3], cause_seen[4], stall_cycles);

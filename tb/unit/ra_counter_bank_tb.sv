@@ -77,6 +77,8 @@ module ra_counter_bank_tb;
   logic [3:0] model_columns [4][1024];
   int         model_rows_left [4];
   int         model_columns_left [4];
+  int         model_spare_rows [4];
+  int         model_spare_columns [4];
 
   function automatic void model_clear(input int region);
     for (int line = 0; line < 1024; line++) begin
@@ -119,7 +121,7 @@ module ra_counter_bank_tb;
       new_row = 15;
     end
 
-    if (new_row > model_columns_left[region]) begin
+    if (new_row > model_spare_columns[region]) begin
       model_rows[region][row] = 4'd15;
       outcome.row_flag = 1'b1;
       if (model_rows_left[region] == 0) begin
@@ -139,7 +141,7 @@ module ra_counter_bank_tb;
         if (old_column != 0) begin
           single_column_zero = 1'b0;
         end
-        if (old_column + 1 > model_rows_left[region]) begin
+        if (old_column + 1 > model_spare_rows[region]) begin
           model_columns[region][column * 64 + dq] = 4'd15;
           outcome.column_flags[dq] = 1'b1;
           flagged++;
@@ -458,6 +460,8 @@ module ra_counter_bank_tb;
     if (region_state[region] == REGION_OPEN) begin
       model_rows_left[region] = spare_rows;
       model_columns_left[region] = spare_columns;
+      model_spare_rows[region] = spare_rows;
+      model_spare_columns[region] = spare_columns;
       region_state[region] = REGION_ACTIVE;
     end
 

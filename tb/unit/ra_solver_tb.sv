@@ -159,7 +159,7 @@ module ra_solver_tb;
     // load
     entries = 0;
     for (int i = 0; i < int'(info.cluster_count); i++) begin
-      logic [31:0] entry = cluster_memory[region_number % 4][{2'(region_number / 4), 6'(i)}];
+      logic [31:0] entry = cluster_memory[i % 4][{4'(region_number), 4'(i / 4)}];
       for (int b = 0; b < 16; b++) begin
         if (entry[b]) begin
           entry_row[entries] = int'(entry[31:22]);
@@ -294,7 +294,7 @@ module ra_solver_tb;
         entry[15:0] = entry[15:0] & (entry[15:0] - 16'd1);
       end
       if (entry[15:0] != 16'd0) begin
-        cluster_memory[region_number % 4][{2'(region_number / 4), 6'(info.cluster_count)}] = entry;
+        cluster_memory[info.cluster_count % 4][{4'(region_number), 4'(info.cluster_count / 4)}] = entry;
         info.cluster_count++;
         total += $countones(entry[15:0]);
       end
@@ -390,7 +390,7 @@ module ra_solver_tb;
     cluster.shuffle();
     singles.shuffle();
     foreach (cluster[i]) begin
-      cluster_memory[region_number % 4][{2'(region_number / 4), 6'(i)}] = cluster[i];
+      cluster_memory[i % 4][{4'(region_number), 4'(i / 4)}] = cluster[i];
     end
     foreach (singles[i]) begin
       singles_memory[{4'(region_number), 4'(i)}] = singles[i];
