@@ -48,36 +48,40 @@ four-state-bad: build/four_state/reset_x.vvp
 		echo "the four-state check failed the run without resets, as it must"; \
 	fi
 
-# A shift of every scan chain in the placed netlist, with cell models made from
-# the kit's Liberty at run time, and the same run with scan_en low, which must
-# fail. Instance names that equal a net name get a prefix, which Verilator needs.
+# A shift of every scan chain in the placed netlist (or, from make signoff, the
+# final one), with cell models made from the kit's Liberty at run time, and the
+# same run with scan_en low, which must fail. Instance names that equal a net
+# name get a prefix, which Verilator needs.
+SCAN_ODB ?= build/flow/3_place.odb
+SCAN_DIR ?= build/scan
 SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,\
 	asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+SCAN_MODELS = tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx4_ASAP7_75t_R.v \
+	sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v
 
-build/scan/cells.v: $(SCAN_LIBS)
+$(SCAN_DIR)/cells.v: $(SCAN_LIBS)
 	mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-build/scan/netlist.v: build/flow/3_place.odb scripts/scan_netlist.tcl
+$(SCAN_DIR)/netlist.v: $(SCAN_ODB) scripts/scan_netlist.tcl
 	mkdir -p $(@D)
-	SCAN_ODB=build/flow/3_place.odb SCAN_NETLIST=build/scan/placed.v openroad -no_init -exit scripts/scan_netlist.tcl
-	sed -E 's/^(\s+[A-Za-z0-9_]+ )(fanout_[0-9_]+) \(/\1i_\2 (/' build/scan/placed.v > $@
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_DIR)/layout.v openroad -no_init -exit scripts/scan_netlist.tcl
+	sed -E 's/^(\s+[A-Za-z0-9_]+ )(fanout_[0-9_]+) \(/\1i_\2 (/' $(SCAN_DIR)/layout.v > $@
 
-build/scan/obj/scan: build/scan/cells.v build/scan/netlist.v tb/models/ICGx1_ASAP7_75t_R.v tb/scan_shift_tb.sv
+$(SCAN_DIR)/obj/scan: $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v $(SCAN_MODELS) tb/scan_shift_tb.sv
 	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-		--Mdir build/scan/obj --top-module scan_shift_tb -o scan build/scan/cells.v tb/models/ICGx1_ASAP7_75t_R.v \
-		sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v \
-		build/scan/netlist.v tb/scan_shift_tb.sv > build/scan/build.log 2>&1 || { tail -20 build/scan/build.log; exit 1; }
+		--Mdir $(SCAN_DIR)/obj --top-module scan_shift_tb -o scan $(SCAN_DIR)/cells.v $(SCAN_MODELS) \
+		$(SCAN_DIR)/netlist.v tb/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
 
-scan-shift: build/scan/obj/scan
-	build/scan/obj/scan | tee build/scan/shift.log
-	grep -q "scan shift: 8 passed, 0 failed" build/scan/shift.log
+scan-shift: $(SCAN_DIR)/obj/scan
+	$(SCAN_DIR)/obj/scan | tee $(SCAN_DIR)/shift.log
+	grep -q "scan shift: 8 passed, 0 failed" $(SCAN_DIR)/shift.log
 
-scan-shift-bad: build/scan/obj/scan
-	build/scan/obj/scan +scan_en_low | tee build/scan/shift_bad.log
-	if grep -q "scan shift: 8 passed, 0 failed" build/scan/shift_bad.log; then \
+scan-shift-bad: $(SCAN_DIR)/obj/scan
+	$(SCAN_DIR)/obj/scan +scan_en_low | tee $(SCAN_DIR)/shift_bad.log
+	if grep -q "scan shift: 8 passed, 0 failed" $(SCAN_DIR)/shift_bad.log; then \
 		echo "the scan shift run passed with scan_en low"; exit 1; \
 	else \
 		echo "the scan shift run failed with scan_en low, as it must"; \
@@ -86,12 +90,20 @@ scan-shift-bad: build/scan/obj/scan
 early: build/flow/3_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_place.odb --out build/signoff/early
 
-# placement picture for the README and the run records
-picture: build/flow/3_place.odb
-	PICTURE_ODB=build/flow/3_place.odb PICTURE_TXT=build/flow/reports/3_place_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
-	python3 scripts/layout_picture.py build/flow/reports/3_place_boxes.txt build/flow/reports/3_place.png
+# layout picture for the README and the run records, of the placed database
+# or, with PICTURE_STAGE=6_final, the final one
+PICTURE_STAGE ?= 3_place
+picture: build/flow/$(PICTURE_STAGE).odb
+	PICTURE_ODB=build/flow/$(PICTURE_STAGE).odb PICTURE_TXT=build/flow/reports/$(PICTURE_STAGE)_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/flow/reports/$(PICTURE_STAGE)_boxes.txt build/flow/reports/$(PICTURE_STAGE).png
 
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# The whole sign-off: the flow to GDS and the hand-off views, the command, and
+# the project's own scripts on the final layout (scan shift through the final
+# netlist, routed utilization, SLVT share and chains, four-state run).
+signoff: views
+	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_ODB=build/flow/6_final.odb SCAN_DIR=build/scan_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
+	exit $$status
 
 include flow/flow.mk

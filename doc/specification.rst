@@ -374,12 +374,19 @@ grid of M5 straps every 2.16 um over each SRAM picks up its M4 supply bars.
 Clocking
 --------
 
-``clk`` and ``axi_clk`` enter on the north edge. Port budgets are taken from
-the mean clock arrival at the port registers. The clock tree, with the SRAM
-clock pins hung on the register tree and each SRAM clocked about 50 ps ahead
-of its input registers for hold, is not built yet. Clock gating uses the
-kit's ICG cell behind ``ra_clock_gate``, with its test enable tied to
-``scan_en``. Full scan uses 8 chains of 1,118 or 1,119 flip-flops, stitched
+``clk`` and ``axi_clk`` enter on the north edge and run side by side as
+trunks of x16 buffers down the spine to a tap at mid-height, from which the
+register trees are built. Port budgets are taken from the mean clock arrival
+at the port registers. Clock gating uses the kit's ICG cell behind
+``ra_clock_gate``, with its test enable tied to ``scan_en``, and every gate
+with more than 16 registers is sized to x4 before the tree is built. Gated
+branches that arrive more than 20 ps ahead of the free-running registers get
+delay cells on their gate's clock pin, and the ``axi_clk`` tap is delayed
+until the mean arrivals of the two clocks meet at the slow corner. The SRAM
+clock pins are taken off before the tree is built and hung on the register
+tree afterwards, each on a tree net that arrives about 50 ps ahead of the
+registers that drive the SRAM's inputs, so that the SRAMs' 50 ps of input
+hold is met mostly by skew (DR-11). Full scan uses 8 chains of 1,118 or 1,119 flip-flops, stitched
 by location after global placement, with a lockup latch where a chain passes
 from ``clk`` to ``axi_clk`` flip-flops. The four reset synchronizer flip-flops
 are the only ones left out of the chains.

@@ -25,7 +25,7 @@ FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
-.PHONY: synth floorplan place-global place cts route-global route final ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -34,6 +34,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route-global: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes, not their dates:
@@ -52,9 +53,10 @@ $(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO),$(
 $(eval $(call flow_stamp,3_place_global,$(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl scan_stitch.tcl fanout_tree.tcl),$(FLOW_DIR)/2_floorplan.md5))
 $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_DIR)/3_place_global.md5))
 $(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl,$(FLOW_DIR)/3_place.md5))
-$(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_DIR)/4_cts.md5))
+$(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl,$(FLOW_DIR)/4_cts.md5))
 $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/5_1_grt.md5))
-$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_2_route.md5))
+$(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_mend.tcl,$(FLOW_DIR)/5_2_route.md5))
+$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_3_eco.md5))
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
@@ -84,7 +86,10 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.md5 $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.md5 $(FLOW_DIR)/5_1_grt.odb
 	$(call flow_run,detail_route,5_2_route)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.md5 $(FLOW_DIR)/5_2_route.odb
+	$(call flow_run,eco,5_3_eco)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_3_eco.odb
 	$(call flow_run,final,6_final)
 
 # gds
@@ -106,8 +111,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 		-rd in_files='$(FLOW_GDS_FILES)' -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(FLOW_DIR)/6_final.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
-	@if grep -qi 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log; then grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | head; exit 1; fi
+	@if grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -qv 'Matches GDS_ALLOW_EMPTY'; then \
+		grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY' | head; exit 1; fi
 	@test -f $@ || { echo "6_final: no $@ written"; exit 1; }
+
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+views: $(FLOW_DIR)/views/derbylite_ra_slow.lib
+
+$(FLOW_DIR)/views/derbylite_ra_slow.lib: $(FLOW_DIR)/6_final.gds $(FLOW_SCRIPTS)/views.tcl
+	mkdir -p $(FLOW_DIR)/views
+	for corner in fast slow; do \
+		VIEW_CORNER=$$corner $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/views/
 
 # $(1) script, $(2) stage: a stage fails on any error and on SDC warnings
 define flow_run
@@ -123,6 +139,9 @@ ci-flow: $(FLOW_DIR)/3_place_global.odb
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-final: $(FLOW_DIR)/6_final.odb
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The bad case must fail: a west-column macro turned back to the drawn
 # orientation, and fail_valid moved from the west edge to the north edge.

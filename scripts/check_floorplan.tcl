@@ -61,8 +61,8 @@ foreach {name value} [list CORE_UTILIZATION [expr {100 * $target_utilization}] C
 
 # utilization
 # Standard-cell area of the scan-inserted netlist over the core less the
-# macros, as the outline was sized. The placed figure, with buffers and taps,
-# is printed beside it.
+# macros, as the outline was sized. The placed or routed figure, with buffers
+# and taps but without fill, is printed beside it.
 set macros {}
 set cells {}
 set macro_area 0.0
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     lappend cells $inst
     set placed_area [expr {$placed_area + $area}]
   }

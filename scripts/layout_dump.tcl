@@ -11,7 +11,7 @@ puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set class [$master getType]
-  if {$class eq "CORE_WELLTAP" || [string match "*FILLER*" $class]} {
+  if {$class in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   set box [$inst getBBox]

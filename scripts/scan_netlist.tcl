@@ -1,4 +1,12 @@
 # writes the netlist of a placed or routed database for the scan shift run,
-# without the tap cells, which have no function
+# without the tap, filler and antenna cells, which have no function
 read_db $::env(SCAN_ODB)
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL} $::env(SCAN_NETLIST)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)

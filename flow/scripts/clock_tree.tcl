@@ -89,6 +89,24 @@ foreach {clock offset} {clk -0.6 axi_clk 0.6} {
   }
 }
 
+# clock gates
+# The RTL instantiates the smallest clock gate, whose output slew reached
+# 120 to 210 ps on the wire to its branch's root buffer. Gates with more than
+# 16 registers get the x4 size before the tree is built.
+set gate_sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICGx1_* $master]} {
+    continue
+  }
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 17} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} $master]]
+    incr gate_sized
+  }
+}
+puts "clock_tree: $gate_sized clock gates sized to x4"
+
 # tree
 clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable -apply_ndr none
 set ::clock_tree_built 1
@@ -372,12 +390,17 @@ report_stage 4_cts_tree
 # The utilization limit counts the macros, which take 41% of the core, so 80
 # leaves the standard cells about 66% of the rest.
 set before_hold [llength [get_cells -quiet hold*]]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 -verbose
-# Hold repair is held to 6% of the cells in buffers, and what it leaves is
-# reported and taken up again after global routing.
-if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 6 -verbose} message]} {
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 80 -verbose
+# The kit's delay cells are among the barred xp cells. Freed for hold repair,
+# one of them replaces two or three buffers on a scan link or an SRAM input.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold repair stops at 6.5% of the cells in buffers. Beyond that it spent
+# most of its time on a few endpoints that it could not mend, which the
+# routed-database stage takes up.
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 6.5 -verbose} message]} {
   puts "clock_tree: hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,9 +10,9 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # repair
-# Setup is repaired at the slow corner with 10 ps in hand for the tree and
+# Setup is repaired at the slow corner with 40 ps in hand for the tree and
 # routing. Hold waits for the clock tree.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 70 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,13 +2,19 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 
 set ::clock_tree_built 1
-load_design $flow_dir/5_2_route.odb
+load_design $flow_dir/5_3_eco.odb
 
 # fill
-# Every row is filled. The half-site filler is among the cells kept from
-# synthesis and repair, so it is freed for this step alone.
+# Every row is filled. The placer fills each gap with the flavour of its
+# neighbours, so fillers of all three are offered. The half-site filler is
+# among the cells kept from synthesis and repair, so it is freed for this
+# step alone.
 unset_dont_use [get_lib_cells */FILLERxp5_ASAP7_75t_*]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 check_supplies
 

@@ -1,9 +1,24 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/hold_mend.tcl
 
 set ::clock_tree_built 1
 load_design $flow_dir/4_cts.odb
 set reports $flow_dir/reports
+
+# names
+# A SPEF reader takes an instance whose name equals a net's name for that
+# net, which then loses its parasitics. The fanout tree's buffers share their
+# output nets' names, so such instances get a prefix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename i_[$inst getName]
+    incr renamed
+  }
+}
+puts "global_route: $renamed instances renamed"
 
 # layers
 # M7 is the top signal layer and a fixed limit. Clocks stay on M4 to M7.
@@ -25,11 +40,14 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 -verbose
-# Hold repair is held to 2% of the cells in buffers, and what it leaves is
-# reported.
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 2 -verbose} message]} {
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold repair is bounded in iterations, because it spends them on a few
+# endpoints that it cannot mend. The routed-database stage takes those up.
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 5 -max_iterations 1200 -verbose} message]} {
   puts "global_route: hold repair stopped: $message"
 }
+mend_hold global_route 5.0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt

@@ -1,0 +1,36 @@
+source [file dirname [info script]]/load.tcl
+
+# Hand-off views of the final layout. The timing view is written for one
+# corner a session, because with both corners loaded the fast view takes the
+# slow corner's clock-to-output and hides hold misses at the next level.
+set corner $::env(VIEW_CORNER)
+set ::clock_tree_built 1
+source $platform_dir/liberty_suppressions.tcl
+define_corners $corner
+set tag [dict get {slow SS fast FF} $corner]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach file [list \
+    asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+    asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+    asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/$file
+  }
+}
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
+read_db $flow_dir/6_final.odb
+read_constraints $func_sdc
+read_spef $flow_dir/6_final.spef
+set_propagated_clock [all_clocks]
+
+set views $flow_dir/views
+file mkdir $views
+write_timing_model -library_name derbylite_ra_$corner -cell_name derbylite_ra $views/derbylite_ra_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/derbylite_ra.lef
+  write_sdc -no_timestamp $views/derbylite_ra.sdc
+}
