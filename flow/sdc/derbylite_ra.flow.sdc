@@ -14,3 +14,10 @@ set_multicycle_path 1 -hold -start -from [get_ports scan_en]
 # reached 300 ps after global routing where the placement estimate gave
 # 170 ps, and cost the counter banks 130 ps of setup.
 set_max_transition 150 [current_design]
+
+# OpenSTA counts a flop input reached only under set_max_delay from an
+# unclocked port as unconstrained, and the flow stops on that. The reset ports
+# therefore also get an input delay of zero here, which times the same path
+# to the synchronizers' first flops in one period.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]

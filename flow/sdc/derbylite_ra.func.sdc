@@ -62,10 +62,12 @@ set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # resets, north
 # rst_n is asynchronous and reaches only the first flop of the core domain's
-# two-flop synchronizer. Its wire to that flop is held to one core period by
-# an input delay of zero, and it has no hold check, since no clock launches it.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# two-flop synchronizer. One core period bounds its path.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# no clock launches rst_n, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
-# the same for axi_rst_n and the axi_clk domain's synchronizer
-set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+# axi_rst_n reaches only the first flop of the axi_clk domain's
+# synchronizer. One axi_clk period bounds its path.
+set_max_delay 2352 -ignore_clock_latency -from [get_ports axi_rst_n]
+# no clock launches axi_rst_n, so it has no hold check
 set_false_path -hold -from [get_ports axi_rst_n]
