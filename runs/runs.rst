@@ -85,3 +85,30 @@ Runs
      - 0
      - not routed
      - 9,297 cells
+   * - 008 first routed database, tree of run 007, no repair at global route
+     - ed3ac73 tree, 1241928 route and fill
+     - detailed route, GDS, layout sign-off checks
+     - -97.3
+     - -3,771
+     - -63.5 slow, -64.7 fast
+     - 0
+     - 0 (router); deck clean on 61 windows
+     - 9,297 cells (64,871)
+   * - 009 clock tree, new RTL
+     - 1241928
+     - clock tree
+     - +31.5
+     - 0
+     - +11.4 slow, +3.4 fast
+     - not routed
+     - not routed
+     - 8,308 cells (59,030), die 26,655
+   * - 009 global route
+     - 1241928
+     - global route, after repair
+     - +1.7
+     - 0
+     - +12.3 slow, +3.9 fast
+     - 0
+     - not routed
+     - 8,414 cells (59,961)

@@ -40,7 +40,11 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 2 -max_utilization 85 -max_iterations 600 -verbose
-repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose
+# Setup repair can stop on a net whose global route no longer reaches all of
+# its pins after detailed routing (RSZ-0074). What it leaves is reported.
+if {[catch {repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose} message]} {
+  puts "eco: setup repair stopped: $message"
+}
 
 mend_hold eco 2.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
