@@ -345,8 +345,10 @@ utilization of 51%, plus the macro area of 11,164 um2. At the floorplan of run
 008 the standard cells (scan flip-flops swapped in) take 6,956 um2, which
 gives a core of 70.47 by 352.08 um and a die of 74.79 by 356.40 um (26,655
 um2), with a margin of 2.16 um (a whole number of rows, sites and M4 and M5
-tracks). The outline is fixed at RTL freeze, and the revision with ECC
-allowance keeps it.
+tracks). The RTL is frozen at commit e9a09dd, which fixes this outline, and
+the revision with ECC allowance keeps it, with the same pins and macro
+places. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 The 14 SRAMs stand in two columns along the west and east edges, with their
 pin edges (all pins on the macro's left edge, on M4) facing a central spine of

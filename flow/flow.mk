@@ -96,7 +96,8 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_3_eco.odb
 # KLayout streams the final DEF with the platform's LEFs and cell GDS, as the
 # stock flow's final stage does. The technology file lists the LEFs relative
 # to the DEF, so it is written beside it. The SRAMs have no layout and stay
-# empty cells.
+# empty cells. Two warnings are expected: the empty SRAM cells, and the DEF's
+# units of 1,000 a micron, which KLayout scales to the kit's 4,000.
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -111,8 +112,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 		-rd in_files='$(FLOW_GDS_FILES)' -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(FLOW_DIR)/6_final.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
-	@if grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -qv 'Matches GDS_ALLOW_EMPTY'; then \
-		grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY' | head; exit 1; fi
+	@if grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU' | grep -q .; then \
+		grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU' | head; exit 1; fi
 	@test -f $@ || { echo "6_final: no $@ written"; exit 1; }
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC

@@ -112,3 +112,21 @@ Runs
      - 0
      - not routed
      - 8,414 cells (59,961)
+   * - 009 detailed route
+     - 1241928
+     - detailed route, extracted
+     - -12.2
+     - -45
+     - +2.1 slow, -25.7 fast
+     - 0
+     - 0 (router)
+     - 8,414 cells (59,961)
+   * - 009 ECO, final, whole sign-off
+     - 32a3cf9
+     - GDS, whole sign-off run
+     - -5.8
+     - -12.2
+     - +7.1 slow, +2.0 fast
+     - 0
+     - 0 (router and deck)
+     - 8,337 cells (56,884), die 26,655

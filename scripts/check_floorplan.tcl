@@ -463,7 +463,7 @@ set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match *FILLER* [$master getType]]} {
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   incr counted
