@@ -29,7 +29,7 @@ The design is **not signed off**. The whole `signoff run` of run 009 on the rout
 | Coverage | 90% of lines and branches | 99.4% and 98.0% | 009, 32a3cf9 |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles | 009, 32a3cf9 |
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,118 or 1,119 flops, all 8 shift in the final netlist | 009, 32a3cf9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; structure and crossings failed on configuration and pass since (see below); clocks, electrical and slack are open | 009, 32a3cf9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; structure and crossings failed on configuration and pass since (see above); clocks, electrical and slack are open | 009, 32a3cf9 |
 
 Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, so they are estimates.
 
