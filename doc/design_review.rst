@@ -56,7 +56,9 @@ bench runs are those of the top-level testbench (``+test=`` names).
      - serious
      - The queue reserve ignores two words in flight, and sustained four-group
        words overflow a cluster queue.
-     - ``fail_ready`` keeps a reserve of three words' worst case.
+     - ``fail_ready`` keeps a reserve of three words' worst case in the
+       line queue. The cluster and singles queues became write registers
+       with DR-19.
      - Bench run of sustained four-group words into one cluster list, every
        solution checked against the model.
    * - DR-6
@@ -113,8 +115,8 @@ bench runs are those of the top-level testbench (``+test=`` names).
      - A ready flop keeps its value until the first edge after reset falls;
        AXI accesses to core-domain registers are accepted during a core reset.
      - Ready and valid outputs are gated after their last flop by the
-       asynchronously asserted synchronizer output; core-domain accesses
-       during a core reset alone complete with SLVERR.
+       synchronized reset, whose assertion is synchronized too since DR-18;
+       core-domain accesses during a core reset alone complete with SLVERR.
      - Bench run ``resets``: each reset alone in mid-traffic with a transfer
        offered at the asserting edge, and an access in the first cycle after
        each reset ends.

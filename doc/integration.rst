@@ -65,7 +65,9 @@ block's port registers, with a BUFx2 driver and a 5 fF load.
 every other ``clk`` rising edge, because paths between the two domains are
 timed as one ``clk`` period. Every output is registered, so no path runs from
 an input port to an output port. ``rst_n`` and ``axi_rst_n`` are asynchronous
-and may be driven from any source.
+and may be driven from any source, but each must stay low for at least two
+cycles of its running clock, because both assertion and release are
+synchronized.
 
 Test
 ----
