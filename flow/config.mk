@@ -28,3 +28,5 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_INSBUF = 0
 export SYNTH_MEMORY_MAX_BITS = 4096
+# each counter bank keeps its own pipeline valids (flow/scripts/synth_keep.tcl)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_keep.tcl

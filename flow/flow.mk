@@ -14,12 +14,15 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 # floorplan
 FLOW_UTILIZATION := 51
 FLOW_ASPECT_RATIO := 5
+# The outline is frozen at the RTL freeze (e9a09dd): core 70.47 x 352.08 um,
+# die 74.79 x 356.40 um, as run 009 sized it from 51% utilization.
+FLOW_CORE_SIZE := 70.47 352.08
 
 # placement
 FLOW_PLACE_DENSITY := 0.65
 
 FLOW_ENV := FLOW_DIR=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-	CORE_UTILIZATION=$(FLOW_UTILIZATION) CORE_ASPECT_RATIO=$(FLOW_ASPECT_RATIO) \
+	CORE_UTILIZATION=$(FLOW_UTILIZATION) CORE_ASPECT_RATIO=$(FLOW_ASPECT_RATIO) CORE_SIZE='$(FLOW_CORE_SIZE)' \
 	PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
 FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
 
@@ -48,8 +51,8 @@ $(FLOW_DIR)/$(1).md5: $(4) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_DONT_USE),$(FLOW_RTL) flow/config.mk,))
-$(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl pdn.tcl),$(FLOW_DIR)/1_synth.md5))
+$(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_DONT_USE),$(FLOW_RTL) flow/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl,))
+$(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO) $(FLOW_CORE_SIZE),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl pdn.tcl),$(FLOW_DIR)/1_synth.md5))
 $(eval $(call flow_stamp,3_place_global,$(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl scan_stitch.tcl fanout_tree.tcl),$(FLOW_DIR)/2_floorplan.md5))
 $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_DIR)/3_place_global.md5))
 $(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl,$(FLOW_DIR)/3_place.md5))

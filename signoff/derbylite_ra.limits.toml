@@ -93,3 +93,9 @@ min = 1000
 [[goal]]
 figure = "bench_mrf_latency_cycles"
 max = 5
+
+# outline fixed at rtl freeze: die 74.79 x 356.40 um from 51% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26650
+max = 26660

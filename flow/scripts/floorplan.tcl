@@ -14,7 +14,8 @@ set_flow_rc
 
 # outline
 # The core is sized so that the scan-inserted standard cells fill the given
-# share of the core less the macros, at the given height to width ratio.
+# share of the core less the macros, at the given height to width ratio, or
+# takes the frozen size of CORE_SIZE.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
@@ -40,9 +41,20 @@ foreach inst [$block getInsts] {
 
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set core_width [expr {int(ceil(sqrt($core_area / $aspect) * $dbu / $site_width)) * $site_width}]
-set core_height [expr {int(ceil($core_area * $dbu * $dbu / $core_width / $row_height)) * $row_height}]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  # The outline is frozen at the RTL freeze: the core of run 009, sized there
+  # from 51% utilization. It is given in whole sites and rows.
+  lassign $::env(CORE_SIZE) width_um height_um
+  set core_width [expr {int(round($width_um * $dbu / $site_width)) * $site_width}]
+  set core_height [expr {int(round($height_um * $dbu / $row_height)) * $row_height}]
+  if {abs($core_width / double($dbu) - $width_um) > 1e-6 || abs($core_height / double($dbu) - $height_um) > 1e-6} {
+    error "floorplan: core $::env(CORE_SIZE) um is not a whole number of sites and rows"
+  }
+} else {
+  set core_area [expr {$cell_area / $utilization + $macro_area}]
+  set core_width [expr {int(ceil(sqrt($core_area / $aspect) * $dbu / $site_width)) * $site_width}]
+  set core_height [expr {int(ceil($core_area * $dbu * $dbu / $core_width / $row_height)) * $row_height}]
+}
 
 # The margin is a whole number of rows and sites, and a multiple of the M4
 # and M5 track pitch, so the grid, rows and pins line up from the die origin.
