@@ -1,13 +1,13 @@
 CONFIG := signoff/derbylite_ra.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad early picture signoff
+.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff
 
 all: place
 
 # the test command: lock, design and bench, mutants, the placed flow with the
 # floorplan check and its bad case, and the early sign-off on the placed database
-TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad early
+TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad scan-enable-bad early
 
 test:
 	@passed=0; failed=0; \
@@ -78,6 +78,17 @@ $(SCAN_DIR)/obj/scan: $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v $(SCAN_MODELS) t
 scan-shift: $(SCAN_DIR)/obj/scan
 	$(SCAN_DIR)/obj/scan | tee $(SCAN_DIR)/shift.log
 	grep -q "scan shift: 8 passed, 0 failed" $(SCAN_DIR)/shift.log
+	grep -q "scan enable: [1-9][0-9]* changes, 0 within" $(SCAN_DIR)/shift.log
+
+# scan_en changed 1 ns ahead of a running clock edge must fail the protocol
+# check that the flow's multicycle path on scan_en rests on
+scan-enable-bad: $(SCAN_DIR)/obj/scan
+	$(SCAN_DIR)/obj/scan +scan_en_running | tee $(SCAN_DIR)/enable_bad.log
+	if grep -q "scan enable: [0-9]* changes, 0 within" $(SCAN_DIR)/enable_bad.log; then \
+		echo "the scan enable check passed scan_en changing next to a clock edge"; exit 1; \
+	else \
+		echo "the scan enable check failed scan_en changing next to a clock edge, as it must"; \
+	fi
 
 scan-shift-bad: $(SCAN_DIR)/obj/scan
 	$(SCAN_DIR)/obj/scan +scan_en_low | tee $(SCAN_DIR)/shift_bad.log
@@ -102,7 +113,7 @@ picture: build/flow/$(PICTURE_STAGE).odb
 # netlist, routed utilization, SLVT share and chains, four-state run).
 signoff: views
 	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_ODB=build/flow/6_final.odb SCAN_DIR=build/scan_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=build/flow/6_final.odb SCAN_DIR=build/scan_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	exit $$status
 

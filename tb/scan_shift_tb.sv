@@ -53,9 +53,30 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // both clocks shift at 100 MHz
-  always #5 clk = ~clk;
-  always #5 axi_clk = ~axi_clk;
+  // both clocks shift at 100 MHz, and stop low while scan_en changes
+  bit clocks_run = 1'b1;
+  always #5 if (clocks_run || clk) clk = ~clk;
+  always #5 if (clocks_run || axi_clk) axi_clk = ~axi_clk;
+
+  // scan enable protocol
+  // The flow times scan_en with two core periods (a multicycle path), which
+  // holds only while it changes at least that far from every rising clock edge.
+  localparam realtime ENABLE_MARGIN = 2.352;
+  realtime last_edge = -1.0e6;
+  realtime last_change = -1.0e6;
+  int enable_changes = 0;
+  int enable_close = 0;
+
+  always @(posedge clk or posedge axi_clk) begin
+    if ($realtime - last_change < ENABLE_MARGIN) enable_close++;
+    last_edge = $realtime;
+  end
+
+  always @(scan_en) begin
+    enable_changes++;
+    if ($realtime - last_edge < ENABLE_MARGIN) enable_close++;
+    last_change = $realtime;
+  end
 
   bit stream_in [CHAINS][CYCLES];
   bit stream_out [CHAINS][CYCLES];
@@ -82,6 +103,31 @@ module scan_shift_tb;
         stream_out[chain][cycle] = scan_out[chain] === 1'b1;
       end
     end
+
+    // capture
+    // The clocks stop, scan_en falls, one capture edge, the clocks stop again
+    // and scan_en rises. A run with +scan_en_running changes scan_en 1 ns
+    // ahead of a running edge instead, which the protocol check must catch.
+    if (!$test$plusargs("scan_en_low")) begin
+      if ($test$plusargs("scan_en_running")) begin
+        @(posedge clk);
+        #9 scan_en = 1'b0;
+        @(posedge clk);
+        #9 scan_en = 1'b1;
+        @(posedge clk);
+      end else begin
+        @(negedge clk);
+        clocks_run = 1'b0;
+        #20 scan_en = 1'b0;
+        #20 clocks_run = 1'b1;
+        @(negedge clk);
+        clocks_run = 1'b0;
+        #20 scan_en = 1'b1;
+        #20 clocks_run = 1'b1;
+        @(posedge clk);
+      end
+    end
+    $display("scan enable: %0d changes, %0d within %.3f ns of a rising clock edge", enable_changes, enable_close, ENABLE_MARGIN);
 
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin

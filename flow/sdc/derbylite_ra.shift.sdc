@@ -4,11 +4,6 @@ create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan enable
-# scan_en is held high for the whole shift, so every scan flop takes SI, the
-# sram chip enables stay low and the clock gates pass every edge.
-set_case_analysis 1 [get_ports scan_en]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -27,8 +22,11 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # scan ports
-set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# scan_en is high through the shift and changes only while the clocks are
+# stopped. It is timed as an input with the shift budget, so its tree to the
+# scan flops, the clock gates and the sram chip enables is checked here.
+set_input_delay {*}$core -max 3000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
