@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/clock_slew.tcl
 
 load_design $flow_dir/3_place.odb
 set block [ord::get_db_block]
@@ -108,7 +109,7 @@ foreach inst [$block getInsts] {
 puts "clock_tree: $gate_sized clock gates sized to x4"
 
 # tree
-clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable -apply_ndr none -repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -347,6 +348,20 @@ foreach line $sram_report {
   puts "clock_tree: $line"
 }
 
+# clock pin slew
+# Run 009 left 13 clock pins at 306 ps at the typical corner. Drivers of
+# clock pins over the flow's limit are sized up, a step a round.
+set slew_rounds 0
+for {set round 0} {$round < 4} {incr round} {
+  set misses [clock_slew_misses $clock_slew_limit]
+  if {![dict size $misses] || ![upsize_clock_drivers $misses]} {
+    break
+  }
+  estimate_parasitics -placement
+  incr slew_rounds
+}
+puts "clock_tree: clock drivers sized up in $slew_rounds rounds, [dict size [clock_slew_misses $clock_slew_limit]] drivers left over the limit"
+
 # legalize
 detailed_placement
 check_placement -verbose
@@ -384,6 +399,7 @@ foreach line $sram_report {
   puts $file "sram $line"
 }
 clock_figures $file tree
+clock_slew_report $file tree $clock_slew_limit
 report_stage 4_cts_tree
 
 # repair
@@ -434,6 +450,7 @@ foreach sram $srams {
 set hold_buffers [expr {[llength [get_cells -quiet hold*]] - $before_hold}]
 puts $file "hold buffers $hold_buffers, on sram inputs $sram_hold"
 clock_figures $file repaired
+clock_slew_report $file repaired $clock_slew_limit
 close $file
 
 write_db $flow_dir/4_cts.odb

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/hold_mend.tcl
+source [file dirname [info script]]/clock_slew.tcl
 
 set ::clock_tree_built 1
 load_design $flow_dir/5_2_route.odb
@@ -25,27 +26,44 @@ proc cell_places {} {
   return $places
 }
 
-set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1 -slack_max 0.0]]
-set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0.0]]
-if {$setup_misses == 0 && $hold_misses == 0} {
-  puts "eco: no setup or hold miss, nothing to change"
-  write_db $flow_dir/5_3_eco.odb
-  file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
-  report_stage 5_3_eco
-  return
-}
-
+# Each repair is its own incremental round, so that the next one builds its
+# estimates from global routes that reach the changed pins. In run 009 setup
+# repair after hold repair, in one round, stopped on a net that hold repair
+# had split (RSZ-0074). A repair that stops fails the stage.
 set before [cell_places]
 remove_fillers
+
+# electrical and clock pin slew
+# The routed nets are held to Liberty's limits with a small margin, and the
+# drivers of clock pins over the flow's limit are sized up.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+set clock_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set misses [clock_slew_misses $clock_slew_limit]
+  if {![dict size $misses]} {
+    break
+  }
+  set resized [upsize_clock_drivers $misses]
+  if {!$resized} {
+    break
+  }
+  incr clock_resized $resized
+}
+puts "eco: $clock_resized clock drivers sized up"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_design.rpt
+
+# setup
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_setup.rpt
+
+# hold
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 2 -max_utilization 85 -max_iterations 600 -verbose
-# Setup repair can stop on a net whose global route no longer reaches all of
-# its pins after detailed routing (RSZ-0074). What it leaves is reported.
-if {[catch {repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose} message]} {
-  puts "eco: setup repair stopped: $message"
-}
-
 mend_hold eco 2.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
@@ -99,4 +117,5 @@ foreach corner {slow fast} {
 report_stage 5_3_eco
 set file [open $reports/5_3_eco.rpt a]
 puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"
+clock_slew_report $file eco $clock_slew_limit
 close $file

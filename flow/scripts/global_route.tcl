@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/hold_mend.tcl
+source [file dirname [info script]]/clock_slew.tcl
 
 set ::clock_tree_built 1
 load_design $flow_dir/4_cts.odb
@@ -34,6 +35,10 @@ report_stage 5_1_grt_routed
 
 # repair
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set misses [clock_slew_misses $clock_slew_limit]
+if {[dict size $misses]} {
+  upsize_clock_drivers $misses
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
@@ -68,6 +73,9 @@ if {$antenna_nets > 0} {
   }
 }
 
+set file [open $reports/5_1_grt_clock.rpt w]
+clock_slew_report $file global_route $clock_slew_limit
+close $file
 check_supplies
 write_db $flow_dir/5_1_grt.odb
 report_stage 5_1_grt
