@@ -6,9 +6,14 @@ alone, by working concrete cases through it for ordinary operation, limits and
 mode changes, and budgets. Findings DR-1 to DR-14 were fixed in the plan
 before the RTL was written. DR-15 to DR-19 come from a second review of the
 plan, made after the RTL was written, and were fixed in the specification, the
-RTL and the bench. Each finding names the bench case or run that shows the
-fix. The
-bench runs are those of the top-level testbench (``+test=`` names).
+RTL and the bench. DR-20 to DR-24 come from a review of the rules of the
+revision with ECC allowance, made after the base revision's RTL freeze from
+the requirements and the documents alone. They were fixed in the
+specification, the interface document and the integration notes before the
+revision's RTL was written, and their bench cases are in the revision's test
+plan (specification, section Revision with ECC allowance). Each finding names
+the bench case or run that shows the fix. The bench runs are those of the
+top-level testbench (``+test=`` names).
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +97,8 @@ bench runs are those of the top-level testbench (``+test=`` names).
        region.
      - The ECC bit is latched at the first fail, and a lone bit is decided
        from its partner word before it is counted (DR-17).
-     - Final revision's bench. The base revision reserves the ``ECC`` bit and
-       the candidate bit of the singles entry.
+     - Revision's test plan, cases DR-9 and DR-17. The base revision reserves
+       the ``ECC`` bit.
    * - DR-10
      - serious
      - A region has at most 12 assignments and needs at least 24 cycles of
@@ -169,8 +174,7 @@ bench runs are those of the top-level testbench (``+test=`` names).
      - The source sends both words of a codeword back to back, and the
        classifier decides a lone bit from its partner word without storing
        a candidate. The base interface states the order.
-     - Test plan of the revision with ECC allowance in the specification.
-       Not built.
+     - Revision's test plan, case DR-17, with the pairing of DR-21 and DR-23.
    * - DR-18
      - serious
      - A reset input asserted near a clock edge reaches the synchronous
@@ -192,3 +196,70 @@ bench runs are those of the top-level testbench (``+test=`` names).
        so one word writes at most one entry to each.
      - Bench case of the four regions interleaved, asserting one accepted
        word every two cycles.
+   * - DR-20
+     - serious
+     - ECC on, ``SPARES`` 4 and 8. Rows 0 to 4 fail bits 0 and 1 at column 0,
+       which flags bit-columns {0,0} and {0,1}. Rows 5 to 15 fail bit 0 at
+       column 0 and one bit at column 1. Each odd word's bit has a partner
+       with a fail, so 11 singles are stored against 10 spares left after the
+       two column repairs, and the region is called unrepairable. After those
+       repairs each codeword has one uncovered bit, which the device
+       corrects, so 2 spares repair it.
+     - A bit is correctable when it is the only uncovered fail of its codeword
+       after the repairs chosen. Every matcher entry compares its codeword
+       with the other entries and is cleared without a spare once no other
+       uncovered fail shares it, before each reclassify decision and after
+       each matching assignment, at one assignment a cycle. Singles are
+       stored as cluster entries and cause 3 is not raised in ECC mode.
+     - Revision's test plan, three DR-20 cases: 2 spares for the region above,
+       no third spare with one such row, and a matching case in which the
+       highest entry of each codeword takes no spare.
+   * - DR-21
+     - serious
+     - The rule made the fail-capture block send a zero-mask partner word for
+       every codeword with a fail while ``CTRL.ECC`` is set, a register that
+       it cannot see. 1,000 isolated single-bit fails then take 2,000 words,
+       one fail-carrying word every four cycles against the required one
+       every two.
+     - No padding words and no duty that depends on ``CTRL.ECC``. For both
+       revisions the interface states the order: each word at most once a
+       session, and both words of a codeword that both hold fails back to
+       back, even address first. The base ignores the order.
+     - Revision's sustained run of 1,000 isolated single-bit fails,
+       ``fail_words_per_kcycle`` at least 500 with no assignment.
+   * - DR-22
+     - serious
+     - Bit 3 of row 7, column 2 is corrected, and later the same codeword
+       comes again with bit 9 of column 3 alone, which is corrected too. The
+       codeword has two failing bits and takes no spare.
+     - The at-most-once rule and the back-to-back rule are requirements on
+       the source, in the interface and the integration notes, with what a
+       repeat does: the base counts it again, which can waste spares but
+       leaves no fail uncovered, and the ECC revision can miss a repair.
+     - Revision's test plan, DR-22 cases: a word repeated five times with
+       ``CTRL.ECC`` clear, and the stated miss with ``CTRL.ECC`` set.
+   * - DR-23
+     - serious
+     - The even word is accepted at edge 0, a write that clears
+       ``CTRL.ENABLE`` stops ``fail_ready``, and the odd word with one bit is
+       accepted at edge 42. It finds no partner two cycles before it and
+       takes a spare, and 13 such codewords give cause 3. A line-queue
+       hold-up does the same.
+     - A lone bit is decided against the last word accepted before it and,
+       for an even word, the next word accepted after it, held across stalls.
+       An even word with one bit waits for the next word, and its flag word
+       is sampled at the third edge after that word's acceptance, within 5
+       cycles of the word that completes the codeword.
+     - Revision's test plan, DR-23 cases: partners split by an ENABLE stall
+       and by a line-queue stall, and lone bits across a stall. The bench
+       checks the waiting word's flag edge.
+   * - DR-24
+     - serious
+     - With padding, an even word with one bit and ``last`` closes its region,
+       and its zero-mask partner then blocks the port for hundreds of cycles
+       and opens a stray session.
+     - Without padding, ``last`` goes on the final word reported for the
+       region, and a lone bit in an even word with ``last`` is decided at
+       once.
+     - Revision's test plan, DR-24 cases: ``last`` on an even word with one
+       bit, and on an odd word that completes a two-bit codeword.

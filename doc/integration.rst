@@ -69,6 +69,25 @@ and may be driven from any source, but each must stay low for at least two
 cycles of its running clock, because both assertion and release are
 synchronized.
 
+Fail stream order
+-----------------
+
+Both revisions ship, and the fail-capture block must send the same order to
+either of them. In one session (one region from its first word to its
+``last`` word) it reports each word, that is each region, row and column
+address, at most once, with all its failing DQs in one mask. When both words
+of a 128-bit codeword (column addresses 2\ *k* and 2\ *k* + 1 of one row)
+hold fails, it sends them one directly after the other, even address first,
+with no other word between them, although it may pause between them for any
+number of cycles. ``last`` goes on the final word of the region, which may
+carry a zero mask. No padding words are sent.
+
+The base revision does not depend on this order, and a repeated word there
+only costs spares. The revision with ECC allowance, with ``CTRL.ECC`` set,
+can leave a repair out when a codeword is repeated or its two words are split
+by another word. The rules are in the interface document, section Order of
+the fail stream.
+
 Test
 ----
 

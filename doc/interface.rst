@@ -141,12 +141,6 @@ A bit-column is the pair {``column``, DQ}, a 10-bit number with the column
 address in its upper four bits. A word with a zero mask carries no fail, and is
 used to close a region with ``last``.
 
-In the revision with ECC allowance, while ``CTRL.ECC`` is set, the source sends
-both words of every 128-bit codeword that holds a fail (one row, column
-addresses 2\ *k* and 2\ *k* + 1) back to back, the even address first and a
-zero mask where a word has no fail, and presents the odd word from the cycle
-after the even word's acceptance. The base revision ignores the order.
-
 ``fail_ready`` is registered. It is high for one cycle at a time, at most every
 other cycle, and only in a cycle that follows a cycle in which ``fail_valid``
 was already high. A word is therefore accepted at most every two cycles. The
@@ -163,14 +157,47 @@ The acceptance rule is the same for every word, including a word with reserved
 bits set. Such a word is accepted and discarded: it changes no counter or
 region, produces no flag word, and increments ``FIELD_ERRORS``.
 
+Order of the fail stream
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source must keep to the following order in both revisions. Here a
+session's words are the words accepted for one region from its first word to
+its ``last`` word, and a word discarded for reserved bits does not count.
+
+* A session reports each word, named by its region, row and column address,
+  at most once, with every failing DQ of that word in its mask.
+* When both words of a 128-bit codeword (one row, column addresses 2\ *k* and
+  2\ *k* + 1) hold fails, they are accepted one directly after the other, the
+  even address first. Any number of cycles may pass between them, and no word
+  of any region may be accepted in between.
+* ``last`` is set on the final word reported for the region. That word has a
+  zero mask when no fail is left to report.
+
+No padding words are needed. A codeword with a fail in one word only is
+reported as that one word.
+
+The base revision ignores the order of words. A repeated word is counted
+again, which can flag a line that one report would leave unflagged and so
+spend a spare, but never leaves a fail uncovered. The revision with ECC
+allowance, while the session's ``CTRL.ECC`` is set, relies on the order. A
+repeated codeword, or two words of one codeword with another word between
+them, can make two failing bits of one codeword each look like the only fail
+of the codeword, and the session can then miss a repair. The rules that use
+the order are in the specification, section Revision with ECC allowance.
+
 Must-repair flags
 -----------------
 
 For every accepted word with zero reserved bits, ``mrf_valid`` is high for
 exactly one cycle, and the receiver samples it at the fifth edge after the
-edge that accepted the word. Flag words leave in the order of their fail
-words. ``mrf_data`` is zero while ``mrf_valid`` is low. The port has no ready
-and the receiver must take every word.
+edge that accepted the word. In the revision with ECC allowance, a waiting
+word (an even word with exactly one mask bit and without ``last``, in a
+session with ``CTRL.ECC`` set) is the exception. Its flag word is sampled at
+the third edge after the edge that accepted the next word with zero reserved
+bits, however late that word comes, and a core reset before then drops it.
+Flag words leave in the order of their fail words. ``mrf_data`` is zero
+while ``mrf_valid`` is low. The port has no ready and the receiver must take
+every word.
 
 .. list-table:: Flag word
    :header-rows: 1
@@ -298,8 +325,9 @@ bits 1:0 of the address are ignored.
      - ``CTRL``
      - RW
      - AXI
-     - bit 0 ``ENABLE`` (reset 1): accept fail words. Bit 1 ``ECC`` is
-       reserved in the base revision, reads 0 and ignores writes.
+     - bit 0 ``ENABLE`` (reset 1): accept fail words. Bit 1 ``ECC`` (reset
+       0): on-die ECC allowance, latched by a region at its first word. In
+       the base revision ``ECC`` reads 0 and ignores writes.
    * - 0x004
      - ``SPARES``
      - RW
@@ -310,7 +338,8 @@ bits 1:0 of the address are ignored.
      - ``ID``
      - RO
      - AXI
-     - 0x4452_0001
+     - 0x4452_0001 in the base revision, 0x4452_0002 in the revision with
+       ECC allowance
    * - 0x010
      - ``STATUS``
      - RO
@@ -343,7 +372,9 @@ An access to any other offset, and a write to a read-only register, completes
 with SLVERR (``2'b10``) and changes nothing. A read with SLVERR returns zero.
 Every other access completes with OKAY.
 
-A region latches ``SPARES`` when its first word is accepted. A region whose
+A region latches ``SPARES``, and ``CTRL.ECC`` in the revision with ECC
+allowance, when its first word is accepted. For ``CTRL.ECC`` the edges are
+those given here for ``SPARES``. A region whose
 first word is accepted at a later ``clk`` edge than the one at which
 ``s_axi_bvalid`` rises for a write to ``SPARES`` uses the new value; one
 accepted at that edge or earlier uses the old value. ``CTRL.ENABLE`` takes
@@ -370,15 +401,15 @@ reset.
      - Cleared
      - Kept
    * - ``rst_n`` alone
-     - every region, counter, list, solver and solution word in flight;
-       ``STATUS``, ``WORDS``, ``SESSIONS``, ``UNREPAIRABLE``,
+     - every region, counter, list, solver, waiting word and solution word
+       in flight; ``STATUS``, ``WORDS``, ``SESSIONS``, ``UNREPAIRABLE``,
        ``FIELD_ERRORS``; the session sequence number
      - ``CTRL`` and ``SPARES``
    * - ``axi_rst_n`` alone
      - ``CTRL`` and ``SPARES`` return to their reset values; an AXI
        transaction in progress is dropped without a response
-     - every region, including the spares that active regions latched, and
-       every core-domain register
+     - every region, including the spares and ``CTRL.ECC`` that active
+       regions latched, and every core-domain register
 
 After ``rst_n`` is released, the engine writes zero to every counter word,
 which takes 256 cycles, and sets ``INIT_DONE``. ``fail_ready`` stays low until
@@ -421,3 +452,12 @@ Where requests meet
      - SLVERR, read data zero, nothing changes.
    * - ``SPARES`` written while regions are active
      - Each active region keeps the value that it latched at its first word.
+   * - ``CTRL.ECC`` written while regions are active
+     - Each active region keeps the value that it latched at its first word.
+   * - The same word reported twice in a session
+     - Base revision: counted twice. Revision with ECC allowance: see Order of
+       the fail stream.
+   * - A waiting word and a stall of ``fail_ready`` before the next word
+       (revision with ECC allowance)
+     - The waiting word is decided against the next accepted word, whenever
+       it comes. Words discarded for reserved bits in between are skipped.

@@ -189,55 +189,210 @@ one solver busy for several hundred cycles. With one solver, sessions must
 therefore close less often than that on average, or words for closed regions
 wait at the port. The flag word of every accepted word is sampled by
 the receiver five cycles after its acceptance, which meets the specified
-maximum of 5 cycles. In the matching phase each solver assigns one spare a
+maximum of 5 cycles. The waiting words of the revision with ECC allowance
+are the one exception, and their flag words are sampled at the third edge
+after the acceptance of the next word. In the matching phase each solver assigns one spare a
 cycle while ``sol_ready`` is high.
 
 Revision with ECC allowance
 ---------------------------
 
-The revision with ECC allowance is not built yet. Its rules are fixed here
-because they constrain the fail stream of the base revision's interface.
+The revision with ECC allowance is the same design with the rules of this
+section added. It keeps every port, pin, memory and entry format of the base
+revision, and differs at the registers only in ``CTRL.ECC``, which it
+implements, and in ``ID`` (interface document). A session whose region
+latched ``CTRL.ECC`` clear behaves exactly as in the base revision.
 
-A codeword is the 128 bits of one row at column addresses 2\ *k* and 2\ *k*
-+ 1. With ``CTRL.ECC`` set, a fail bit that is the only fail of its codeword is
-corrected by the device, so it changes no count, is stored in no list and
-takes no spare. A region latches ``CTRL.ECC`` at its first word, as it latches
-its spares. The source then sends both words of every codeword that holds a
-fail, back to back, the even column address first and a zero mask where a word
-has no fail. It presents the odd word from the cycle after the even word's
-acceptance.
+A codeword is the 128 bits of one row of a region at column addresses
+2\ *k* and 2\ *k* + 1, so it is named by the region, the row and bits 3:1 of
+the column address. The device corrects one failing bit in a codeword. A fail bit
+is therefore correctable when it is the only uncovered fail of its codeword
+after the repairs chosen, and with ECC allowance a correctable bit takes no
+spare. A region latches ``CTRL.ECC`` at its first word, as it latches its
+spares, and the rules below apply to its session when the latched bit is set.
 
-A word's fail bits here are the set bits of its mask, covered or not. When an
-even word has exactly one fail bit, the classifier reads the word presented at
-edge 2 of the even word's schedule, ahead of its acceptance. If that word is
-the odd word of the same region, row and codeword and its mask is zero, the bit
-is corrected and left out of *U*. An odd word with exactly one fail bit is
-corrected when the word accepted two cycles before it was the even word of the
-same region, row and codeword with a zero mask. A partner word that is
-discarded for reserved bits, or that is not presented or accepted at those
-edges, counts as missing, and the lone bit is then classified as usual, which
-can take a spare but never leaves a fail uncovered. A ``last`` word closes its
-region as usual, even word or not. No candidate is stored, so any number of
-correctable fails fits the base revision's lists and the flag latency stays at
-5 cycles.
+Partner words
+~~~~~~~~~~~~~
 
-The revision's testbench adds these cases, each checked against the reference
-model, which then takes the presented word as an input:
+The rules rest on the order that the interface document requires of the
+source in both revisions (section Order of the fail stream): a session
+reports each word at most once, the two words of a codeword that both hold
+fails follow each other directly, even address first, and ``last`` is on the
+final word reported for the region. In this section the words of the stream
+are the accepted words with zero reserved bits. A word discarded for reserved
+bits is skipped, as if it had not been sent.
 
-* 29 lone bits in 29 codewords on different rows and columns, 15 in even
-  words and 14 in odd words, with ``SPARES`` at 4 and 8, give a repairable
-  region with no assignment and no stored fail.
-* One codeword with one fail bit in each word stores the first as a single
-  and the second as a cluster entry, and the reclassify step assigns a spare
-  row to the row (reason 2).
-* A lone bit in an even word whose odd word is presented 3 cycles after the
-  even word's acceptance, and a lone bit in an odd word whose even word was
-  accepted 4 cycles before it, are both stored as singles.
-* A lone bit on a must-repair row changes nothing, as with ``CTRL.ECC``
-  clear.
-* 13 lone bits in 13 codewords with ``CTRL.ECC`` clear give cause 3.
-* ``CTRL.ECC`` written during a session changes nothing until the region's
-  next session.
+* The partner of an odd word is the word accepted last before it, when that
+  word is the even word of the same region, row and codeword and does not
+  have ``last`` set.
+* The partner of an even word without ``last`` is the next word accepted
+  after it, when that word is the odd word of the same region, row and
+  codeword. An even word with ``last`` has no partner.
+
+Any number of cycles can pass between partners, including cycles in which
+``fail_ready`` is held low (``CTRL.ENABLE`` clear, the line queue full). The
+pairing depends only on the order of acceptance, never on fixed edges.
+
+Lone bits
+~~~~~~~~~
+
+A word holds a lone bit when its mask has exactly one bit set and its partner
+is missing or has a zero mask. The bit is then the only fail of its codeword,
+covered or not, and is corrected at once. The word is classified as if its
+mask were zero, so it changes no count, stores nothing, flags nothing and
+takes no spare. Any number of lone bits fits in a region.
+
+An even word without ``last`` whose mask has exactly one bit is a waiting
+word, because its partner can only be the next word. It is classified when
+the next word is accepted, after every word before it and before the next
+word, with the counts and spares left that the base rules give at that point.
+Its flag word is sampled by the receiver at the third edge after the edge
+that accepted the next word, so it leaves two cycles ahead of the next word's
+flag word. When the next word follows two cycles after the waiting word, this
+is the usual fifth edge after the waiting word's own acceptance. A word
+discarded for reserved bits does not end the wait, and a core reset discards
+a waiting word without its flag word. An even word with ``last`` and one bit
+is decided at once, since no word of its session can follow it.
+
+Other fails
+~~~~~~~~~~~
+
+Every fail bit that is not lone is counted, flagged and stored by the base
+rules (sections Counters and Lists), with one change. A fail that the base
+rules make a single is stored as a cluster entry, and cause 3 is never
+raised, because a single can still be correctable after the repairs (see
+Solving below). The singles list stays empty.
+
+Solving
+~~~~~~~
+
+Each matcher entry compares its codeword (row, and bits 9:7 of its
+bit-column, which are the column address bits 3:1) with the other entries. A
+valid entry that shares its codeword with no other valid entry is
+correctable. The other fails of its codeword, if any, were covered when they
+arrived, by lines that the solver assigns first, or have been covered since.
+Such an entry is cleared without a spare. The solver applies this rule at the
+following points, and nowhere else does an entry leave the matcher without a
+spare.
+
+* Before each reclassify decision, so that the counts *n* include only
+  entries that need a spare.
+* After each assignment of the matching phase, so that an entry whose
+  codeword partner was covered by the assignment takes no spare.
+
+The order of solution words and the choice of lines are otherwise those of
+section Solving, with the loaded entries being cluster entries only.
+
+The hardware reaches the same words as follows. The reclassify scan compares
+the codeword of each entry that it visits with all entries, clears the entry
+when it is alone, and runs again before any decision if it cleared an entry.
+A scan that clears nothing also marks the highest entry of every codeword.
+When matching starts after such a scan, either no spare row is left or no
+entry is valid, every codeword with a valid entry holds at least two, and
+while a spare column is left each bit-column holds at most one valid entry.
+Each matching assignment is therefore a spare column that clears only its own
+entry, the entries of a codeword are taken in index order, and the one left
+uncovered is the highest. The marked entries are cleared as matching starts,
+and the select loop stays as in the base revision, at one assignment a cycle.
+
+Limits of the allowance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A fail that is correctable only after the repairs is still counted when it
+  arrives. It can make its line must-repair and take a spare that the
+  allowance would save, and a region that stores more than 64 such fails is
+  unrepairable with cause 4. Neither case leaves a fail uncovered.
+* A source that breaks the order of the fail stream can have two failing bits
+  of one codeword each taken as a lone bit, and the session then misses a
+  repair (interface document, section Order of the fail stream).
+
+Test plan of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's testbench runs every base case that still applies with
+``CTRL.ECC`` clear, and with ``CTRL.ECC`` set where the outcome is the same.
+Each case below is checked against the reference model, word by word on the
+flag and solution ports. ``SPARES`` is 4 and 8 unless a case says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - Finding
+     - Case
+     - Expected
+   * - DR-17
+     - 29 lone bits in 29 codewords on different rows and bit-columns, 15 in
+       even words and 14 in odd words, the last word with ``last``.
+     - Repairable, no assignment, 0 stored, every flag word on time.
+   * - DR-20
+     - Rows 0 to 4 fail bits 0 and 1 at column 0. Rows 5 to 15 fail bit 0 at
+       column 0 and bit 2 + *r* - 5 at column 1 (row *r*).
+     - Repairable with spare columns {0,0} and {0,1} (reason 1), 19 stored.
+   * - DR-20
+     - The same with row 5 alone after rows 0 to 4.
+     - Repairable with the same two spares, no third.
+   * - DR-20
+     - ``SPARES`` 1 and 8. Row 100 fails bits 0 to 2 at column 0, row 3
+       fails bits 4 and 9 at column 6, and row 8 fails bit 1 at column 2 and
+       bits 1 and 2 at column 3.
+     - Reclassify assigns the spare row to row 100 (reason 2). Matching
+       assigns spare columns {6,4}, {2,1} and {3,1} (reason 3), and {6,9}
+       and {3,2} take none.
+   * - DR-21
+     - Sustained run of 1,000 isolated single-bit fails, even and odd column
+       addresses mixed, over all 16 regions.
+     - One word every two cycles (``fail_words_per_kcycle`` at least 500), no
+       assignment.
+   * - DR-22
+     - ``CTRL.ECC`` clear. Row 7, column 2, bit 3 reported five times.
+     - Bit-column {2,3} is flagged must-repair at the fifth word and takes a
+       spare column, as the base rules count repeats.
+   * - DR-22
+     - ``CTRL.ECC`` set. Bit 3 at row 7, column 2, then another word, then bit
+       9 at row 7, column 3 in the same session.
+     - Both taken as lone bits, repairable with no assignment (the stated
+       miss of a repeated codeword).
+   * - DR-23
+     - A lone bit in an even word, ``CTRL.ENABLE`` cleared for 40 cycles, then
+       a word of another codeword. Thirteen such codewords.
+     - Repairable, no assignment. Each waiting word's flag word is sampled at
+       the third edge after the next word's acceptance.
+   * - DR-23
+     - One bit in an even word, ``CTRL.ENABLE`` cleared for 40 cycles, then
+       one bit in its odd word.
+     - Both counted. Reclassify assigns a spare row to the row (reason 2).
+   * - DR-23
+     - The same pair split by a line-queue stall (the word before the even
+       word flags 8 bit-columns).
+     - Both counted, as above.
+   * - DR-24
+     - One bit in an even word with ``last``.
+     - Lone at once, the region closes, repairable with no assignment, flag
+       word at the fifth edge.
+   * - DR-24
+     - One bit in an even word, then one bit in its odd word with ``last``.
+     - Both counted, reclassify assigns a spare row (reason 2).
+   * - DR-9
+     - Five lone bits in one bit-column, and ``CTRL.ECC`` written during a
+       session.
+     - No flag and no spare. The written value applies from the region's next
+       session.
+   * -
+     - A word with reserved bits between an even word with one bit and its odd
+       word.
+     - Discarded and skipped, so the two words pair.
+   * -
+     - A lone bit on a must-repair row, a lone bit with ``CTRL.ECC`` clear, and
+       13 lone bits with ``CTRL.ECC`` clear.
+     - No change; a single; cause 3.
+   * -
+     - Core reset with a waiting word.
+     - No flag word for it, and the region is open after the reset.
+
+The sustained run of DR-21 also measures the revision's figures and gives its
+activity for power. The flag latency figure counts a waiting word from the
+acceptance of the next word.
 
 Clocks and resets
 -----------------
