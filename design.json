@@ -60,6 +60,7 @@
       "+test=review_lists",
       "+test=solver",
       "+test=axi",
+      "+test=review_repeat",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

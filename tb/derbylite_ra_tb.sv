@@ -2251,6 +2251,51 @@ module derbylite_ra_tb;
     finish_run();
   endtask
 
+  // a word reported twice in one session
+  // The base counts the repeat as a second fail. In region 0 the repeat of
+  // bit 3 at (row 7, column 2) is stored again as a cluster entry, and the
+  // row is repaired for three stored fails. In region 5 the repeat brings
+  // row 10 past the two spare columns, so it takes the only spare row that
+  // region 6, without the repeat, keeps, and regions 9 and 10 show the same
+  // spare missing for a later single.
+  task automatic test_review_repeat();
+    int unsigned mark [16];
+
+    wait_init_done();
+    foreach (mark[g]) mark[g] = status_count[g];
+
+    send_flagged(fail_word(0, 7, 2, 64'h8), 1'b0);
+    send_flagged(fail_word(1, 7, 2, 64'h8), 1'b0);
+    send_flagged(fail_word(0, 7, 2, 64'h8), 1'b0);
+    send_flagged(fail_word(0, 7, 3, 64'h200, 1'b1), 1'b0);
+    send(fail_word(1, 7, 3, 64'h200, 1'b1));
+    expect_session(0, mark[0], 0, 1, 0, 3);
+    expect_session(1, mark[1], 0, 1, 0, 2);
+
+    expect_write(SPARES, 32'h0000_0201, 4'b0011);
+    send_flagged(fail_word(5, 10, 0, 64'h3), 1'b0);
+    send_flagged(fail_word(6, 10, 0, 64'h3), 1'b0);
+    send_flagged(fail_word(5, 10, 0, 64'h3), 1'b1);
+    send_flagged(fail_word(5, 20, 0, 64'h1), 1'b0, 64'h1);
+    send_flagged(fail_word(6, 20, 0, 64'h1), 1'b0, 64'h1);
+    send_flagged(fail_word(5, 30, 0, 64'h2, 1'b1), 1'b0, 64'h2);
+    send_flagged(fail_word(6, 30, 0, 64'h2, 1'b1), 1'b0, 64'h2);
+    expect_session(5, mark[5], 0, 1, 2, 2);
+    expect_session(6, mark[6], 0, 0, 2, 2);
+
+    for (int g = 9; g < 11; g++) begin
+      send(fail_word(g, 10, 0, 64'h3));
+      if (g == 9) send(fail_word(g, 10, 0, 64'h3));
+      send(fail_word(g, 40, 5, 64'h80));
+      send(fail_word(g, 20, 0, 64'h1));
+      send(fail_word(g, 30, 0, 64'h2, 1'b1));
+    end
+    expect_session(9, mark[9], 5, 1, 2, 3);
+    expect_session(10, mark[10], 0, 1, 2, 3);
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+    finish_run();
+  endtask
+
   // main
 
   initial begin
@@ -2379,6 +2424,7 @@ module derbylite_ra_tb;
       "solver": test_solver();
       "axi": test_axi();
       "random": test_random();
+      "review_repeat": test_review_repeat();
       default: begin
         report_error({"unknown test ", test});
         finish_bench();
