@@ -1539,6 +1539,11 @@ module derbylite_ra_tb;
   // one pair of counts, summing to 8 or less, in the two halves of a 16-DQ
   // group, and the words of a session take exactly the eight spare columns,
   // so the one-bit word after them flags a ninth column and raises cause 2.
+  // Pairs summing to 9 cannot be made. Nine flagged columns need nine
+  // uncovered bits, which flag the row first, and the count of flagged
+  // columns is read only while the row stays unflagged. A fault that only
+  // drops a group's "at least 9" term of this count (bank 3, group 2, six
+  // and three) is therefore equivalent and stays listed as a survivor.
   typedef struct {
     int group;
     int low;
@@ -1592,6 +1597,28 @@ module derbylite_ra_tb;
           word++;
         end
         send(fail_word(region, word, 15, 64'h1 << (s % 64), 1'b1));
+      end
+    end
+    expect_write(SPARES, 32'h0000_0804, 4'b0011);
+  endtask
+
+  // covered bits of every DQ in every bank
+  // With one spare row, two words flag a block of eight bit-columns, and row
+  // 100 then holds eight uncovered fails against the eight spare columns. A
+  // last word on the flagged block adds nothing, so row 100 stays unflagged,
+  // while a single covered bit counted as uncovered would flag it.
+  task automatic covered_every_dq();
+    expect_write(SPARES, 32'h0000_0801, 4'b0011);
+    for (int block = 0; block < 8; block++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int          region;
+        logic [63:0] mask;
+        region = 4 * (block % 4) + bank;
+        mask = 64'hFF << (8 * block);
+        send_flagged(fail_word(region, 0, block, mask), 1'b0);
+        send_flagged(fail_word(region, 1, block, mask), 1'b0, mask);
+        send_flagged(fail_word(region, 100, 15 - block, mask), 1'b0);
+        send_flagged(fail_word(region, 100, block, mask, 1'b1), 1'b0);
       end
     end
     expect_write(SPARES, 32'h0000_0804, 4'b0011);
@@ -1721,6 +1748,11 @@ module derbylite_ra_tb;
     end
 
     // first word after a reopen, on the counters of the last word
+    // A bank never sees a clear request while it initializes its counters.
+    // A request needs a closed region, no word is accepted before every bank
+    // has set init_done, and a core reset restarts the initialization and
+    // drops the request at the same edge. The request's term in the logic of
+    // the initializing flag is therefore equivalent and stays listed.
     send(fail_word(7, 40, 5, 64'h1), 0);
     send(fail_word(7, 40, 5, 64'h2, 1'b1), 0);
     send(fail_word(7, 40, 5, 64'h1), 0);
@@ -1730,6 +1762,7 @@ module derbylite_ra_tb;
     finish_sessions(0, 16);
     row_count_edges();
     column_count_edges();
+    covered_every_dq();
     finish_run();
   endtask
 
