@@ -127,6 +127,7 @@ module scan_shift_tb;
         @(posedge clk);
       end
     end
+    #1;
     $display("scan enable: %0d changes, %0d within %.3f ns of a rising clock edge", enable_changes, enable_close, ENABLE_MARGIN);
 
     failures = 0;
