@@ -7,7 +7,7 @@ all: place
 
 # the test command: lock, design and bench, mutants, the placed flow with the
 # floorplan check and its bad case, and the early sign-off on the placed database
-TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad scan-enable-bad early
+TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad check-places-bad scan-shift scan-shift-bad scan-enable-bad early
 
 test:
 	@passed=0; failed=0; \

@@ -1,4 +1,16 @@
+# The base revision builds in build/flow from design.json. The revision with
+# ECC allowance (FLOW_VARIANT=ecc) builds in build/ecc/flow from the patched
+# sources that ecc-src writes, on the same outline and floorplan scripts.
+FLOW_VARIANT ?= base
+ifeq ($(FLOW_VARIANT),base)
 FLOW_DIR := build/flow
+FLOW_DESIGN_JSON := design.json
+FLOW_PLACES_REFERENCE :=
+else
+FLOW_DIR := build/$(FLOW_VARIANT)/flow
+FLOW_DESIGN_JSON := build/$(FLOW_VARIANT)/design.json
+FLOW_PLACES_REFERENCE := build/flow/reports/places.txt
+endif
 FLOW_ORFS := $(FLOW_DIR)/orfs
 FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/derbylite_ra/base
 FLOW_SCRIPTS := flow/scripts
@@ -9,10 +21,16 @@ OPENROAD ?= openroad
 # The platform sets DONT_USE_CELLS with '=', so the list goes on make's
 # command line. DFFHQx4 has no scan twin.
 FLOW_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # floorplan
+# The utilization is the base's 51%, and about 55% for the revision with ECC
+# allowance on the same core. The outline does not follow from it.
+ifeq ($(FLOW_VARIANT),base)
 FLOW_UTILIZATION := 51
+else
+FLOW_UTILIZATION := 55
+endif
 FLOW_ASPECT_RATIO := 5
 # The outline is frozen at the RTL freeze (e9a09dd): core 70.47 x 352.08 um,
 # die 74.79 x 356.40 um, as run 009 sized it from 51% utilization.
@@ -25,10 +43,12 @@ FLOW_ENV := FLOW_DIR=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(F
 	CORE_UTILIZATION=$(FLOW_UTILIZATION) CORE_ASPECT_RATIO=$(FLOW_ASPECT_RATIO) CORE_SIZE='$(FLOW_CORE_SIZE)' \
 	PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
 FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
+FLOW_CHECK_ENV := CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_PLACES_OUT=$(FLOW_DIR)/reports/places.txt \
+	CHECK_PLACES_REFERENCE=$(FLOW_PLACES_REFERENCE)
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
-.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad check-places-bad flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -65,7 +85,7 @@ $(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLO
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
 	rm -rf $(FLOW_ORFS)
 	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_ORFS)) \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_ORFS)) DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) \
 		NUM_CORES=8 DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' $(abspath $(FLOW_ORFS_RESULTS))/1_2_yosys.v \
 		> $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 	cp $(FLOW_ORFS)/reports/asap7/derbylite_ra/base/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt
@@ -139,13 +159,13 @@ endef
 
 # ci: synthesis through global placement, then the floorplan and scan targets
 ci-flow: $(FLOW_DIR)/3_place_global.odb
-	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/3_place_global.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(FLOW_ENV) $(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_DIR)/3_place_global.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(FLOW_ENV) $(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-final: $(FLOW_DIR)/6_final.odb
-	$(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(FLOW_ENV) $(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The bad case must fail: a west-column macro turned back to the drawn
 # orientation, and fail_valid moved from the west edge to the north edge.
@@ -156,6 +176,17 @@ check-floorplan-bad: $(FLOW_DIR)/3_place_global.odb
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 		echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# The places check must fail against a reference with one pin moved by a track.
+check-places-bad: $(FLOW_DIR)/3_place.odb
+	mkdir -p build/flow_bad
+	$(FLOW_ENV) CHECK_PLACES_OUT=build/flow_bad/places.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/flow_bad/places.log
+	sed -f tests/cases/places_bad.sed build/flow_bad/places.txt > build/flow_bad/places_bad.txt
+	if $(FLOW_ENV) CHECK_PLACES_REFERENCE=build/flow_bad/places_bad.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a layout against a reference with a moved pin"; exit 1; \
+	else \
+		echo "check_floorplan failed a layout against a reference with a moved pin, as it must"; \
 	fi
 
 flow-clean:

@@ -1,7 +1,11 @@
 # usage: CHECK_ODB=build/flow/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # targets
+# the base revision's 51%, or the revision's own share (CHECK_UTILIZATION)
 set target_utilization 0.51
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+  set target_utilization [expr {$::env(CHECK_UTILIZATION) / 100.0}]
+}
 set utilization_tolerance 0.01
 set target_aspect_ratio 5.0
 set aspect_tolerance 0.05
@@ -478,6 +482,55 @@ if {$counted == 0} {
   fail [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" $slvt_share $counted $slvt_limit]
 } else {
   pass [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" $slvt_share $counted $slvt_limit]
+}
+
+# frozen places
+# The outline, macro places and orientations and pin shapes are written to
+# CHECK_PLACES_OUT, and must equal those in CHECK_PLACES_REFERENCE, the file
+# written from the base revision, where that is given.
+set places [list "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]" "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"]
+foreach inst $macros {
+  lappend places "macro [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend places "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+set places [lsort $places]
+if {[info exists ::env(CHECK_PLACES_OUT)] && $::env(CHECK_PLACES_OUT) ne ""} {
+  set file [open $::env(CHECK_PLACES_OUT) w]
+  puts $file [join $places \n]
+  close $file
+}
+if {[info exists ::env(CHECK_PLACES_REFERENCE)] && $::env(CHECK_PLACES_REFERENCE) ne ""} {
+  set file [open $::env(CHECK_PLACES_REFERENCE)]
+  set reference [lsort [split [string trim [read $file]] \n]]
+  close $file
+  set differ 0
+  foreach line $places {
+    if {[lsearch -exact -sorted $reference $line] < 0} {
+      if {$differ < 10} {
+        puts "  not in the reference: $line"
+      }
+      incr differ
+    }
+  }
+  foreach line $reference {
+    if {[lsearch -exact -sorted $places $line] < 0} {
+      if {$differ < 10} {
+        puts "  only in the reference: $line"
+      }
+      incr differ
+    }
+  }
+  if {$differ || [llength $places] != [llength $reference]} {
+    fail "$differ differences in outline, macro places or pins against $::env(CHECK_PLACES_REFERENCE)"
+  } else {
+    pass "outline, [llength $macros] macro places and orientations and every pin equal the reference"
+  }
 }
 
 if {$failures} {
