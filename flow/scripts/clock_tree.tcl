@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
 puts "clock_tree: $gate_sized clock gates sized to x4"
 
 # tree
-clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable -apply_ndr none -repair_clock_nets
+clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable -apply_ndr none
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -314,26 +314,36 @@ foreach sram $srams {
       break
     }
   }
-  lappend candidates [list 0.0 [[[trunk_end clk] getFirstOutput] getInst]]
+  if {![llength $candidates]} {
+    lappend candidates [list 0.0 [[[trunk_end clk] getFirstOutput] getInst]]
+  }
 
-  # The latest candidate that still leaves the pin at or ahead of the target
-  # is kept, since the added wire is known only once the pin is connected.
+  # Each of the latest six candidates is tried, since the added wire is
+  # known only once the pin is connected. The latest that leaves the pin at
+  # or ahead of the target, with its slew in the limit, is kept, or else the
+  # earliest. In run 010's first tree the first form kept the last one tried,
+  # a net from far off, and clocked a bank 0 SRAM 80 ps after its registers.
   set clock_pin [instance_pin $sram clk]
-  set tries 0
-  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  set tried {}
+  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 5] {
     set net [[[lindex $candidate 1] findITerm Y] getNet]
     [$sram findITerm clk] connect $net
     estimate_parasitics -placement
-    incr tries
-    if {[get_property $clock_pin arrival_max_rise] <= $target + 15.0 || $tries >= 6} {
-      break
-    }
+    lappend tried [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin slew_max] $net]
     [$sram findITerm clk] disconnect
   }
-  if {[[$sram findITerm clk] getNet] eq "NULL"} {
-    [$sram findITerm clk] connect [trunk_end clk]
-    estimate_parasitics -placement
+  set chosen {}
+  foreach entry [lsort -real -decreasing -index 0 $tried] {
+    if {[lindex $entry 0] <= $target + 15.0 && [lindex $entry 1] <= $clock_slew_limit} {
+      set chosen $entry
+      break
+    }
   }
+  if {![llength $chosen]} {
+    set chosen [lindex [lsort -real -increasing -index 0 $tried] 0]
+  }
+  [$sram findITerm clk] connect [lindex $chosen 2]
+  estimate_parasitics -placement
   set delays 0
   while {$delays < 8 && [get_property $clock_pin arrival_max_rise] < $target - 15.0} {
     insert_buffer -load_pins $clock_pin -buffer_cell $delay_cell \
@@ -400,6 +410,7 @@ foreach line $sram_report {
 }
 clock_figures $file tree
 clock_slew_report $file tree $clock_slew_limit
+write_db $flow_dir/4_cts_tree.odb
 report_stage 4_cts_tree
 
 # repair
