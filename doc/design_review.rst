@@ -208,12 +208,13 @@ top-level testbench (``+test=`` names).
      - A bit is correctable when it is the only uncovered fail of its codeword
        after the repairs chosen. Every matcher entry compares its codeword
        with the other entries and is cleared without a spare once no other
-       uncovered fail shares it, before each reclassify decision and after
-       each matching assignment, at one assignment a cycle. Singles are
+       uncovered fail shares it, checked before each reclassify decision.
+       Reclassify then leaves no entry for matching, so a partner covered by
+       any assignment is seen, and the select loop is unchanged. Singles are
        stored as cluster entries and cause 3 is not raised in ECC mode.
      - Revision's test plan, three DR-20 cases: 2 spares for the region above,
-       no third spare with one such row, and a matching case in which the
-       highest entry of each codeword takes no spare.
+       no third spare with one such row, and a case with no spare row left in
+       which the partner of each assigned column takes no spare.
    * - DR-21
      - serious
      - The rule made the fail-capture block send a zero-mask partner word for

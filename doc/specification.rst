@@ -271,29 +271,24 @@ bit-column, which are the column address bits 3:1) with the other entries. A
 valid entry that shares its codeword with no other valid entry is
 correctable. The other fails of its codeword, if any, were covered when they
 arrived, by lines that the solver assigns first, or have been covered since.
-Such an entry is cleared without a spare. The solver applies this rule at the
-following points, and nowhere else does an entry leave the matcher without a
-spare.
+Such an entry is cleared without a spare. The solver applies this rule before
+each reclassify decision, so that the counts *n* include only entries that
+need a spare, and nowhere else does an entry leave the matcher without a
+spare. The order of solution words and the choice of lines are otherwise
+those of section Solving, with the loaded entries being cluster entries only.
 
-* Before each reclassify decision, so that the counts *n* include only
-  entries that need a spare.
-* After each assignment of the matching phase, so that an entry whose
-  codeword partner was covered by the assignment takes no spare.
+When reclassify ends, no valid entry is left. While a spare row is left, every
+row holds at most one valid entry, which is then alone in its codeword, and
+once no spare row is left, every valid entry's bit-column is must-repair. An
+entry whose codeword partner is covered by a later assignment is therefore
+cleared at the next decision, and the matching phase of a session with
+``CTRL.ECC`` set assigns nothing. The select loop stays as in the base
+revision.
 
-The order of solution words and the choice of lines are otherwise those of
-section Solving, with the loaded entries being cluster entries only.
-
-The hardware reaches the same words as follows. The reclassify scan compares
-the codeword of each entry that it visits with all entries, clears the entry
-when it is alone, and runs again before any decision if it cleared an entry.
-A scan that clears nothing also marks the highest entry of every codeword.
-When matching starts after such a scan, either no spare row is left or no
-entry is valid, every codeword with a valid entry holds at least two, and
-while a spare column is left each bit-column holds at most one valid entry.
-Each matching assignment is therefore a spare column that clears only its own
-entry, the entries of a codeword are taken in index order, and the one left
-uncovered is the highest. The marked entries are cleared as matching starts,
-and the select loop stays as in the base revision, at one assignment a cycle.
+In the hardware, the reclassify scan compares the codeword of each entry that
+it visits with all entries and clears the entry one stage later when it is
+alone. A scan that cleared an entry counted it, so it runs again before its
+result is used.
 
 Limits of the allowance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,9 +331,8 @@ flag and solution ports. ``SPARES`` is 4 and 8 unless a case says otherwise.
      - ``SPARES`` 1 and 8. Row 100 fails bits 0 to 2 at column 0, row 3
        fails bits 4 and 9 at column 6, and row 8 fails bit 1 at column 2 and
        bits 1 and 2 at column 3.
-     - Reclassify assigns the spare row to row 100 (reason 2). Matching
-       assigns spare columns {6,4}, {2,1} and {3,1} (reason 3), and {6,9}
-       and {3,2} take none.
+     - Reclassify assigns the spare row to row 100 (reason 2), then spare
+       columns {6,4}, {2,1} and {3,1} (reason 1). {6,9} and {3,2} take none.
    * - DR-21
      - Sustained run of 1,000 isolated single-bit fails, even and odd column
        addresses mixed, over all 16 regions.
@@ -392,7 +386,8 @@ flag and solution ports. ``SPARES`` is 4 and 8 unless a case says otherwise.
 
 The sustained run of DR-21 also measures the revision's figures and gives its
 activity for power. The flag latency figure counts a waiting word from the
-acceptance of the next word.
+acceptance of the next word. The assignment rate is measured with
+``CTRL.ECC`` clear, because a session with the bit set has no matching phase.
 
 Clocks and resets
 -----------------
