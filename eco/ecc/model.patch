@@ -181,11 +181,3 @@
          best_found = 1'b0;
          best_column = 1'b0;
          best_line = '0;
-@@ -415,6 +484,7 @@
-         if (rows_left > 0) assign_spare(region, close_sequence, 1'b0, entry_row[e], REASON_SINGLE);
-         else if (columns_left > 0) assign_spare(region, close_sequence, 1'b1, entry_bit_column[e], REASON_SINGLE);
-         else return 5;
-+        if (current.ecc) clear_correctable();
-       end
-       return 0;
-     endfunction
