@@ -278,7 +278,7 @@ set tree_buffers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match BUF* $master] && [[$inst findITerm A] getNet] ne "NULL"} {
-    if {[ungated_clock $inst clk]} {
+    if {[ungated_clock $inst clk] && ![string match *_trunk_* [$inst getName]]} {
       lappend tree_buffers $inst
     }
   }
@@ -297,8 +297,12 @@ foreach sram $srams {
   set pin_box [[$sram findITerm clk] getBBox]
   set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set candidates {}
-  foreach radius {40 80 160} {
+  # The latest ungated tree net within reach that arrives no later than the
+  # target is taken, nearest first. Run 010's first tree hung two bank 0
+  # SRAMs on early nets 90 um away, whose wires gave their clock pins 280 ps
+  # of slew and made them 30 to 56 ps late.
+  set chosen ""
+  foreach radius {30 60 120} {
     foreach inst $tree_buffers {
       set box [$inst getBBox]
       set distance [expr {(abs([$box xMin] - $sram_x) + abs([$box yMin] - $sram_y)) / double($dbu)}]
@@ -306,43 +310,20 @@ foreach sram $srams {
         continue
       }
       set arrival [get_property [instance_pin $inst Y] arrival_max_rise]
-      if {$arrival <= $target} {
-        lappend candidates [list $arrival $inst]
+      if {$arrival <= $target + 15.0 && ($chosen eq "" || $arrival > $chosen_arrival)} {
+        set chosen $inst
+        set chosen_arrival $arrival
       }
     }
-    if {[llength $candidates] >= 4} {
+    if {$chosen ne ""} {
       break
     }
   }
-  if {![llength $candidates]} {
-    lappend candidates [list 0.0 [[[trunk_end clk] getFirstOutput] getInst]]
+  if {$chosen eq ""} {
+    set chosen [[[trunk_end clk] getFirstOutput] getInst]
   }
-
-  # Each of the latest six candidates is tried, since the added wire is
-  # known only once the pin is connected. The latest that leaves the pin at
-  # or ahead of the target, with its slew in the limit, is kept, or else the
-  # earliest. In run 010's first tree the first form kept the last one tried,
-  # a net from far off, and clocked a bank 0 SRAM 80 ps after its registers.
   set clock_pin [instance_pin $sram clk]
-  set tried {}
-  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 5] {
-    set net [[[lindex $candidate 1] findITerm Y] getNet]
-    [$sram findITerm clk] connect $net
-    estimate_parasitics -placement
-    lappend tried [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin slew_max] $net]
-    [$sram findITerm clk] disconnect
-  }
-  set chosen {}
-  foreach entry [lsort -real -decreasing -index 0 $tried] {
-    if {[lindex $entry 0] <= $target + 15.0 && [lindex $entry 1] <= $clock_slew_limit} {
-      set chosen $entry
-      break
-    }
-  }
-  if {![llength $chosen]} {
-    set chosen [lindex [lsort -real -increasing -index 0 $tried] 0]
-  }
-  [$sram findITerm clk] connect [lindex $chosen 2]
+  [$sram findITerm clk] connect [[$chosen findITerm Y] getNet]
   estimate_parasitics -placement
   set delays 0
   while {$delays < 8 && [get_property $clock_pin arrival_max_rise] < $target - 15.0} {
