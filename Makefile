@@ -118,3 +118,35 @@ signoff: views
 	exit $$status
 
 include flow/flow.mk
+
+# Revision with ECC allowance. Its sources are the base's rtl/, model/ and tb/
+# with the patches of eco/ecc applied to a copy in build/ecc/src, rtl.patch
+# first and then the rest in name order. Each patch is a diff -ruN of the
+# repository's own paths (a/rtl/..., b/rtl/...), applied with patch -p1, and
+# one that does not apply exactly fails the target. eco/ecc/plusargs.txt, one
+# bench run a line, replaces the base's runs when it exists.
+ECC_DIR := build/ecc
+ECC_CONFIG := signoff/derbylite_ra_ecc.toml
+ECC_PATCHES := eco/ecc/rtl.patch $(sort $(filter-out eco/ecc/rtl.patch,$(wildcard eco/ecc/*.patch)))
+ECC_PLUSARGS := $(wildcard eco/ecc/plusargs.txt)
+ECC_BASE_SOURCES := $(wildcard rtl/*.sv model/* tb/*.sv tb/*/*.sv tb/*/*.v)
+
+.PHONY: ecc-src ecc-bench
+
+ecc-src: $(ECC_DIR)/design.json
+
+$(ECC_DIR)/src/applied: $(ECC_BASE_SOURCES) $(ECC_PATCHES)
+	rm -rf $(ECC_DIR)/src
+	mkdir -p $(ECC_DIR)/src
+	cp -r rtl model tb $(ECC_DIR)/src/
+	for patch in $(ECC_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECC_DIR)/src < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECC_DIR)/design.json: design.json $(ECC_DIR)/src/applied scripts/ecc_design.py $(ECC_PLUSARGS)
+	python3 scripts/ecc_design.py design.json $(ECC_DIR)/src $@ $(ECC_PLUSARGS)
+
+ecc-bench: $(ECC_DIR)/design.json
+	signoff run $(ECC_CONFIG) -j 4 --only lock,design,bench --out build/signoff/ecc_bench
