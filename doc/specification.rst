@@ -202,6 +202,11 @@ section added. It keeps every port, pin, memory and entry format of the base
 revision, and differs at the registers only in ``CTRL.ECC``, which it
 implements, and in ``ID`` (interface document). A session whose region
 latched ``CTRL.ECC`` clear behaves exactly as in the base revision.
+A flat Yosys synthesis of both revisions with one script (``synth -flatten``,
+macros as black boxes) gives 46,843 generic cells for the base and 47,894 for
+the revision, 2.2% more, most of it the codeword compare of the 64 matcher
+entries and the partner logic of the ingress. The revision therefore fits the
+base's core near the base's utilization, below the 55% allowed for it.
 
 A codeword is the 128 bits of one row of a region at column addresses
 2\ *k* and 2\ *k* + 1, so it is named by the region, the row and bits 3:1 of
