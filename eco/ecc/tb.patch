@@ -86,7 +86,7 @@
          report_error({"unknown test ", test});
 --- /dev/null
 +++ b/tb/ecc_cases.svh
-@@ -0,0 +1,459 @@
+@@ -0,0 +1,463 @@
 +  // waiting words of sessions with CTRL.ECC set
 +  int unsigned waiting_since;
 +  int unsigned waiting_words;
@@ -130,9 +130,11 @@
 +    end
 +  endtask
 +
++  // called with every session closed, so no word may still wait
 +  task automatic report_waiting();
 +    $display("note: %0d waiting words, %0d decided by the next word, longest wait %0d cycles", waiting_words,
 +             released_words, longest_wait);
++    if (model.held) report_error("a waiting word was never decided");
 +  endtask
 +
 +  task automatic test_ecc_review();
@@ -494,6 +496,8 @@
 +    end
 +    traffic_on = 1'b0;
 +    wait_cycles(600);
++    finish_sessions(0, 16);
++    wait_drained(30000);
 +    report_waiting();
 +    if (released_words == 0) report_error("no waiting word in the random run");
 +    finish_run();
