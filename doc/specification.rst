@@ -282,9 +282,10 @@ need a spare, and nowhere else does an entry leave the matcher without a
 spare. The order of solution words and the choice of lines are otherwise
 those of section Solving, with the loaded entries being cluster entries only.
 
-When reclassify ends, no valid entry is left. While a spare row is left, every
-row holds at most one valid entry, which is then alone in its codeword, and
-once no spare row is left, every valid entry's bit-column is must-repair. An
+When reclassify ends without cause 5, no valid entry is left. While a spare
+row is left, every row holds at most one valid entry, which is then alone in
+its codeword, and once no spare row is left, every valid entry's bit-column
+is must-repair. An
 entry whose codeword partner is covered by a later assignment is therefore
 cleared at the next decision, and the matching phase of a session with
 ``CTRL.ECC`` set assigns nothing. The select loop stays as in the base
