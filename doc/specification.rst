@@ -285,11 +285,10 @@ those of section Solving, with the loaded entries being cluster entries only.
 When reclassify ends without cause 5, no valid entry is left. While a spare
 row is left, every row holds at most one valid entry, which is then alone in
 its codeword, and once no spare row is left, every valid entry's bit-column
-is must-repair. An
-entry whose codeword partner is covered by a later assignment is therefore
-cleared at the next decision, and the matching phase of a session with
-``CTRL.ECC`` set assigns nothing. The select loop stays as in the base
-revision.
+is must-repair. An entry whose codeword partner is covered by a later
+assignment is therefore cleared at the next decision, and the matching phase
+of a session with ``CTRL.ECC`` set assigns nothing. The select loop stays as
+in the base revision.
 
 In the hardware, the reclassify scan compares the codeword of each entry that
 it visits with all entries and clears the entry one stage later when it is
