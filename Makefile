@@ -111,8 +111,10 @@ picture: build/flow/$(PICTURE_STAGE).odb
 # The whole sign-off: the flow to GDS and the hand-off views, the command, and
 # the project's own scripts on the final layout (scan shift through the final
 # netlist, routed utilization, SLVT share and chains, four-state run).
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=build/flow/6_final.odb SCAN_DIR=build/scan_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	exit $$status
