@@ -1,14 +1,14 @@
 # The base revision builds in build/flow from design.json. The revision with
-# ECC allowance (FLOW_VARIANT=ecc) builds in build/ecc/flow from the patched
+# ECC allowance (REVISION=ecc) builds in build/ecc/flow from the patched
 # sources that ecc-src writes, on the same outline and floorplan scripts.
-FLOW_VARIANT ?= base
-ifeq ($(FLOW_VARIANT),base)
+REVISION ?= base
+ifeq ($(REVISION),base)
 FLOW_DIR := build/flow
 FLOW_DESIGN_JSON := design.json
 FLOW_PLACES_REFERENCE :=
 else
-FLOW_DIR := build/$(FLOW_VARIANT)/flow
-FLOW_DESIGN_JSON := build/$(FLOW_VARIANT)/design.json
+FLOW_DIR := build/$(REVISION)/flow
+FLOW_DESIGN_JSON := build/$(REVISION)/design.json
 FLOW_PLACES_REFERENCE := build/flow/reports/places.txt
 endif
 FLOW_ORFS := $(FLOW_DIR)/orfs
@@ -26,7 +26,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FL
 # floorplan
 # The utilization is the base's 51%, and about 55% for the revision with ECC
 # allowance on the same core. The outline does not follow from it.
-ifeq ($(FLOW_VARIANT),base)
+ifeq ($(REVISION),base)
 FLOW_UTILIZATION := 51
 else
 FLOW_UTILIZATION := 55
