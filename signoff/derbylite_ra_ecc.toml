@@ -44,6 +44,6 @@ names = ["s_axi_awprot*", "s_axi_arprot*"]
 reason = "AXI4-Lite protection attributes carry no meaning for this slave"
 
 [power]
-workload = "test=workload"
+workload = "test=ecc_workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
