@@ -92,7 +92,10 @@ Test
 ----
 
 ``scan_en`` high selects shift on both clocks at up to 100 MHz. ``scan_en``
-must change only while the clocks are stopped between shift and capture. The
+must change only while the clocks are stopped between shift and capture, at
+least 2.352 ns (two ``clk`` periods) from any rising edge of either clock,
+because the block times it with two core periods at the functional clock.
+In shift it is timed as any other input, 0 to 3 ns after the clock. The
 SRAM chip enables are held low while ``scan_en`` is high.
 
 Power

@@ -18,6 +18,12 @@ the number of solvers (1 to 3). It is set to 1, the value whose placed cell
 count comes nearest the planned 49,000 cells. The outputs do not depend on
 ``SOLVERS`` except in timing.
 
+The planned size with one solver is about 50,500 placed cells, taps aside,
+against the requirements' estimate of 49,000. Run 010 placed 50,456 cells
+(scan flip-flops and repair buffers included, and 3,241 taps and end caps
+besides) from 45,758 synthesized cells. The clock tree and hold repair then
+add about 5,000.
+
 Regions and sessions
 --------------------
 
@@ -495,14 +501,15 @@ Floorplan
 
 The block stands in a column between the fail-capture block to the west and
 the host DMA to the east, so its outline is five times taller than wide. The
-core area is the scan-inserted standard-cell area divided by the base
-utilization of 51%, plus the macro area of 11,164 um2. At the floorplan of run
-008 the standard cells (scan flip-flops swapped in) take 6,956 um2, which
-gives a core of 70.47 by 352.08 um and a die of 74.79 by 356.40 um (26,655
-um2), with a margin of 2.16 um (a whole number of rows, sites and M4 and M5
-tracks). The RTL is frozen at commit e9a09dd, which fixes this outline, and
-the revision with ECC allowance keeps it, with the same pins and macro
-places. A later RTL change needs a reason from a report, a review or a
+core area was sized as the scan-inserted standard-cell area divided by the
+base utilization of 51%, plus the macro area of 11,164 um2. At the floorplan
+of run 008 the standard cells (scan flip-flops swapped in) took 6,956 um2,
+which gave a core of 70.47 by 352.08 um and a die of 74.79 by 356.40 um
+(26,655 um2), with a margin of 2.16 um (a whole number of rows, sites and M4
+and M5 tracks). The RTL is frozen at commit e9a09dd, which fixes this
+outline, and the flow now takes the core size as given rather than from the
+utilization. The revision with ECC allowance keeps it, with the same pins and
+macro places. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 The 14 SRAMs stand in two columns along the west and east edges, with their
@@ -541,9 +548,18 @@ branches that arrive more than 20 ps ahead of the free-running registers get
 delay cells on their gate's clock pin, and the ``axi_clk`` tap is delayed
 until the mean arrivals of the two clocks meet at the slow corner. The SRAM
 clock pins are taken off before the tree is built and hung on the register
-tree afterwards, each on a tree net that arrives about 50 ps ahead of the
-registers that drive the SRAM's inputs, so that the SRAMs' 50 ps of input
-hold is met mostly by skew (DR-11). Full scan uses 8 chains of 1,118 or 1,119 flip-flops, stitched
+tree afterwards, each on the latest ungated tree net within 30, 60 or 120 um
+that arrives about 50 ps ahead of the registers that drive the SRAM's inputs,
+so that the SRAMs' 50 ps of input hold is met mostly by skew (DR-11). The
+drivers of clock pins whose slew passes 70 ps at the slow corner are sized
+up, at the tree and again on the routed database, against the limit of 60 ps
+at the typical corner.
+
+``scan_en`` changes only while both clocks are stopped, at least two ``clk``
+periods from any rising edge. The flow therefore times it at the functional
+clock with a two-period multicycle path, and the scan shift run checks that
+protocol on its own stimulus. The shift mode times it as an input with the
+shift budget. Full scan uses 8 chains of 1,118 or 1,119 flip-flops, stitched
 by location after global placement, with a lockup latch where a chain passes
 from ``clk`` to ``axi_clk`` flip-flops. The four reset synchronizer flip-flops
 are the only ones left out of the chains.
