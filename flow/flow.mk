@@ -24,12 +24,13 @@ FLOW_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # floorplan
-# The utilization is the base's 51%, and about 55% for the revision with ECC
-# allowance on the same core. The outline does not follow from it.
+# The utilization is the base's 51%, and 52% for the revision with ECC
+# allowance on the same core, whose synthesis gives about 2% more cells. The
+# outline does not follow from it.
 ifeq ($(REVISION),base)
 FLOW_UTILIZATION := 51
 else
-FLOW_UTILIZATION := 55
+FLOW_UTILIZATION := 52
 endif
 FLOW_ASPECT_RATIO := 5
 # The outline is frozen at the RTL freeze (e9a09dd): core 70.47 x 352.08 um,
