@@ -1,7 +1,18 @@
+# REVISION=ecc chooses the revision with ECC allowance for the flow, the
+# sign-off configuration and the own scripts on its layout
+REVISION ?= base
+ifeq ($(REVISION),base)
 CONFIG := signoff/derbylite_ra.toml
+REVISION_JSON := design.json
+FOUR_STATE_DIR := build/four_state
+else
+CONFIG := signoff/derbylite_ra_$(REVISION).toml
+REVISION_JSON := build/$(REVISION)/design.json
+FOUR_STATE_DIR := build/$(REVISION)/four_state
+endif
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff
+.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision
 
 all: place
 
@@ -28,21 +39,21 @@ coverage:
 
 # no output unknown after reset in a four-state simulation, and the same run
 # without the resets, which must fail
-FOUR_STATE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+FOUR_STATE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_JSON)"))["files"]))') \
 	sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v \
 	tb/models/ICGx1_ASAP7_75t_R.v tb/reset_x_tb.sv
 
-build/four_state/reset_x.vvp: $(FOUR_STATE_FILES)
+$(FOUR_STATE_DIR)/reset_x.vvp: $(FOUR_STATE_FILES)
 	mkdir -p $(@D)
 	iverilog -g2012 -o $@ -s reset_x_tb $(FOUR_STATE_FILES)
 
-four-state: build/four_state/reset_x.vvp
-	vvp -n $< | tee build/four_state/reset_x.log
-	grep -q "four-state: [0-9]* passed, 0 failed" build/four_state/reset_x.log
+four-state: $(FOUR_STATE_DIR)/reset_x.vvp
+	vvp -n $< | tee $(FOUR_STATE_DIR)/reset_x.log
+	grep -q "four-state: [0-9]* passed, 0 failed" $(FOUR_STATE_DIR)/reset_x.log
 
-four-state-bad: build/four_state/reset_x.vvp
-	vvp -n $< +skip_reset | tee build/four_state/reset_x_bad.log
-	if grep -q "four-state: [0-9]* passed, 0 failed" build/four_state/reset_x_bad.log; then \
+four-state-bad: $(FOUR_STATE_DIR)/reset_x.vvp
+	vvp -n $< +skip_reset | tee $(FOUR_STATE_DIR)/reset_x_bad.log
+	if grep -q "four-state: [0-9]* passed, 0 failed" $(FOUR_STATE_DIR)/reset_x_bad.log; then \
 		echo "the four-state check passed a run without resets"; exit 1; \
 	else \
 		echo "the four-state check failed the run without resets, as it must"; \
@@ -111,11 +122,19 @@ picture: build/flow/$(PICTURE_STAGE).odb
 # The whole sign-off: the flow to GDS and the hand-off views, the command, and
 # the project's own scripts on the final layout (scan shift through the final
 # netlist, routed utilization, SLVT share and chains, four-state run).
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+# Both revisions, the base first, since the revision's frozen outline, pins
+# and macro places are compared with the base's final layout.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory ecc-src && $(MAKE) --no-print-directory signoff-revision REVISION=ecc || status=1; \
+	exit $$status
+
+signoff-revision: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=build/flow/6_final.odb SCAN_DIR=build/scan_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=$(FLOW_DIR)/6_final.odb SCAN_DIR=build/scan_final_$(REVISION) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	exit $$status
 
