@@ -1,0 +1,98 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/hold_mend.tcl
+
+set ::clock_tree_built 1
+load_design $flow_dir/5_3_eco.odb
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_3_eco.spef
+}
+report_stage 5_4_eco_start
+
+# Timing repair on the routed database with extracted parasitics. Cells that
+# the repair adds, resizes or moves lose their wires, and only those nets are
+# routed again.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# A second round on the database that the first one routed and extracted.
+# The first round's clock buffers move the clocks of the registers that they
+# serve and its routing moves its neighbours: in run 010 setup went from
+# +1.3 ps before that routing to -3.8 ps after it, and hold at the fast corner
+# to -16.7 ps. Hold keeps 4 ps in hand for this round's own routing.
+set before [cell_places]
+
+# setup
+global_route -start_incremental
+repair_timing -setup -setup_margin 2 -max_utilization 85 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion_setup.rpt
+
+# hold
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 4 -max_utilization 85 -max_iterations 600 -verbose
+mend_hold eco_repair 4.0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
+check_placement -verbose
+set after [cell_places]
+
+set touched 0
+set rerouted {}
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+    continue
+  }
+  incr touched
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_repair: $touched cells added, resized or moved, [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $reports/5_4_eco_drc.rpt]} {
+  set file [open $reports/5_4_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "eco_repair: $violations violations"
+if {![design_is_routed]} {
+  error "eco_repair: unrouted nets remain"
+}
+check_supplies
+write_db $flow_dir/5_4_eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_4_eco.spef
+}
+report_stage 5_4_eco
+set file [open $reports/5_4_eco.rpt a]
+puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"
+close $file
