@@ -1,10 +1,14 @@
 Derbylite-RA integration notes
 ==============================
 
-Derbylite-RA is delivered as a hard block, ``derbylite_ra``, 77.92 by
-372.33 um, for the column between the fail-capture block (west) and the host
+Derbylite-RA is delivered as a hard block, ``derbylite_ra``, 74.79 by
+356.40 um, for the column between the fail-capture block (west) and the host
 DMA (east). The fail processor carries eight copies, one for each device
-under test.
+under test. Two revisions ship, the base and the revision with ECC
+allowance. They share the outline, every pin position and the power grid, so
+either can stand in the same place; the revision is built on the base's
+floorplan scripts, and its floorplan check and sign-off compare outline and
+pins with the base's final layout.
 
 Pins
 ----
@@ -63,7 +67,9 @@ block's port registers, with a BUFx2 driver and a 5 fF load.
 
 ``axi_clk`` must be ``clk`` divided by two with its rising edges aligned to
 every other ``clk`` rising edge, because paths between the two domains are
-timed as one ``clk`` period. Every output is registered, so no path runs from
+timed as one ``clk`` period. Inside the block the two trees are balanced to
+within about 15 ps of each other at the slow corner (run 010), so the phase
+at the boundary is that of the two clock pins. Every output is registered, so no path runs from
 an input port to an output port. ``rst_n`` and ``axi_rst_n`` are asynchronous
 and may be driven from any source, but each must stay low for at least two
 cycles of its running clock, because both assertion and release are
@@ -102,6 +108,23 @@ Power
 -----
 
 The supply pins are the M7 straps of ``VDD`` and ``VSS``, 0.544 um wide and
-10.8 um apart. The chip's grid must meet them along their length. The
-block's static drop has not been analysed yet, so its share of the chip's
-IR-drop budget is not given here.
+10.8 um apart. The chip's grid must meet them along their length. Below them
+the block has M1 rails doubled on M2, M5 straps every 5.4 um and M6 straps
+every 5.4 um, with M5 straps every 2.16 um over each SRAM.
+
+Fed at its M7 pins from ideal supplies, the base revision dropped at most
+3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run 010,
+so the block takes under 0.5% of the chip's 2.5% budget for each rail. Most
+of that power is the SRAMs' own (their Liberty power and the 4 mW that the
+specification allows each), and the SRAMs have typical views only, so power,
+drop and every path through an SRAM are estimates.
+
+Open items
+----------
+
+* The base revision is signed off or not as the README states for its last
+  run; the revision with ECC allowance has been taken to global routing only
+  (setup 58.5 ps short there), so neither its timing nor its drop is known.
+* The hand-off views (GDS, LEF abstract, Liberty at the slow and fast
+  corners, netlist, SPEF and SDC by mode) are built for the base revision by
+  ``make views``; the revision's have not been built.

@@ -130,3 +130,39 @@ Runs
      - 0
      - 0 (router and deck)
      - 8,337 cells (56,884), die 26,655
+   * - 010 placement, bank selects kept apart
+     - fa2c775
+     - detailed placement
+     - +44.3
+     - 0
+     - +12.3 slow, -12.2 fast
+     - not routed
+     - not routed
+     - 7,595 cells (53,697), die 26,655
+   * - 010 clock tree, SRAM clock hookup
+     - 3dd77ab
+     - clock tree
+     - +36.3
+     - 0
+     - +10.2 slow, +4.0 fast
+     - not routed
+     - not routed
+     - 8,226 cells (58,216)
+   * - 010 global and detailed route, ECO
+     - 3dd77ab, cda9bee
+     - ECO stage, first whole sign-off run
+     - +0.9
+     - 0
+     - +7.3 slow, +0.6 fast
+     - 0
+     - 0 (router)
+     - 8,289 cells (58,811)
+   * - 011 revision with ECC allowance
+     - 0f399c2
+     - global route, after repair
+     - -58.5
+     - -62
+     - +5.9 slow, +4.6 fast
+     - 0
+     - not routed
+     - 8,558 cells (61,250), die 26,655
