@@ -183,3 +183,75 @@ the registers that they serve, and after the stage's routing setup was
 (``flow/scripts/eco_repair.tcl``, stage ``5_4_eco``) then repairs setup and
 hold once more on the routed and extracted database, with 4 ps of hold in
 hand for its own routing.
+
+The second round resized 3 cells for setup and added 86 hold buffers, then
+routed 459 nets again with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Area um2
+     - Slow WNS / TNS ps
+     - Hold slow / fast ps
+   * - 5_2_route, routed and extracted
+     - 58,590
+     - 8,266
+     - -11.9 / -22
+     - +0.8 / -7.1
+   * - 5_3_eco, first form (no clock buffers)
+     - 58,811
+     - 8,289
+     - +0.9 / 0
+     - +7.3 / +0.6
+   * - 5_3_eco, with the clock buffers
+     - 58,729
+     - 8,282
+     - -3.8 / -4
+     - +7.3 / -16.7
+   * - 5_4_eco, second round
+     - 58,815
+     - 8,291
+     - +2.4 / 0
+     - +7.1 / +1.6
+
+A session with the typical libraries on the second round's database and
+parasitics still read one register clock pin over the limit,
+``u_bank3.write_row_address[1]`` at 61.1 ps. Its leaf buffer
+(``clkbuf_3_1__f_u_bank3.row_write_clk``) is already a BUFx24, and the first
+round had moved four of its pins, then over 50 ps at the slow corner, to a
+buffer of their own; routing after that check lengthened the net to the pin
+that stayed. It is listed in ``signoff/pending``.
+
+Closing sign-off
+----------------
+
+``make signoff-revision SIGNOFF_ARGS=--record JOBS=14`` on the layout of
+b824960 (the flow files of that commit; the stages up to 5_3_eco were built
+by ``make`` from the same files in the steps above) gave::
+
+  OPEN  clocks       14 of 16 items passed, 1211 s
+          fail slew/func/TT: 61.071 ps (at most 60), u_bank3.write_row_address[1]$_DFF_P_/CLK; 1 of 8964 pins over [open: ...]
+  PASS  slack        36 of 36 items passed, 334 s
+  PASS  electrical   13 of 13 items passed, 323 s
+  SIGNOFF OPEN derbylite_ra (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup was +2.4 ps and hold +1.6 ps, power 96.8 mW, the static drop 0.43% on
+``VDD`` and 0.46% on ``VSS``. The worst setup path runs inside bank 3's
+classification stage, from ``u_bank3.held_mask[14]`` to
+``u_bank3.result_stored[62]`` (arrival 1678.5 ps against 1680.9 required),
+and the worst hold path from ``u_bank0.write_column_data[126]`` to
+``u_bank0.column_word[126]``. The run wrote ``runs/signoff.csv``.
+
+The floorplan check on the final database passed (50.71% at the floorplan,
+60.75% placed, SLVT 15.5% of 55,574 cells, 8 chains of 1,119 or 1,120
+flops), and the four-state run passed 300 of 300 cycles and failed without
+resets, as it must. The scan shift of the final netlist was still running
+when the work stopped, so its result is not recorded.
+
+Not met: the clock pin above, and the clock tree aims (400 ps insertion,
+60 ps spread, half the hold buffers). The run was not one ``make signoff``
+from an empty build folder: its stages were built one after another by
+``make`` as their scripts changed, and each stage of the final database
+comes from the committed scripts that its stamp names.

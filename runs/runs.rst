@@ -166,3 +166,12 @@ Runs
      - 0
      - not routed
      - 8,558 cells (61,250), die 26,655
+   * - 010 clock buffers, second ECO round, closing sign-off
+     - b824960
+     - GDS, whole sign-off run (SIGNOFF OPEN, clocks)
+     - +2.4
+     - 0
+     - +7.1 slow, +1.6 fast
+     - 0
+     - 0 (router and deck)
+     - 8,291 cells (58,815), die 26,655
