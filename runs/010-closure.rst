@@ -247,8 +247,12 @@ and the worst hold path from ``u_bank0.write_column_data[126]`` to
 The floorplan check on the final database passed (50.71% at the floorplan,
 60.75% placed, SLVT 15.5% of 55,574 cells, 8 chains of 1,119 or 1,120
 flops), and the four-state run passed 300 of 300 cycles and failed without
-resets, as it must. The scan shift of the final netlist was still running
-when the work stopped, so its result is not recorded.
+resets, as it must. The scan shift of the final netlist (``make
+scan-shift scan-shift-bad scan-enable-bad`` with ``SCAN_ODB`` on
+``6_final.odb``) shifted all 8 chains with 3 changes of ``scan_en``, none
+within 2.352 ns of an edge; the run with ``scan_en`` low failed every chain
+and the run that changes it next to an edge counted 2 such changes, both as
+they must.
 
 Not met: the clock pin above, and the clock tree aims (400 ps insertion,
 60 ps spread, half the hold buffers). The run was not one ``make signoff``

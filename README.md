@@ -28,7 +28,7 @@ The base revision is **not signed off**. The closing run of the base revision (r
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (the two survivors argued equivalent in the bench) | 010, b824960 |
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 010, b824960 |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles, and the run without resets fails as it must | 010, b824960 |
-| Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops; the final netlist's shift run with its two failing cases was started at landing and its result is not recorded here; the placed netlist (3dd77ab) shifted all 8 chains | 010, b824960 |
+| Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops; all 8 shift in the final netlist, with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed 1 ns ahead of an edge fail, as they must | 010, b824960 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `clocks` open (one pin, listed); `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`) | 010, b824960 |
 
 Timing figures rest on the SRAMs' typical-only timing views with a 10% derate, so they are estimates. The run record is `runs/010-closure.rst`; its layout picture is above.
