@@ -1,6 +1,12 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/hold_mend.tcl
+source [file dirname [info script]]/clock_slew.tcl
+source [file dirname [info script]]/clock_split.tcl
+
+# Register clock pins are held to 50 ps at the slow corner, as in the first
+# round, now with the parasitics that its routing extracted.
+set clock_slew_limit 50.0
 
 set ::clock_tree_built 1
 load_design $flow_dir/5_3_eco.odb
@@ -31,6 +37,30 @@ proc cell_places {} {
 # +1.3 ps before that routing to -3.8 ps after it, and hold at the fast corner
 # to -16.7 ps. Hold keeps 4 ps in hand for this round's own routing.
 set before [cell_places]
+
+# clock pin slew
+# In run 010 the first round's routing took u_bank3.write_row_address[1] from
+# under 50 ps in its check to 63.0 ps at the slow corner (61.1 ps at the
+# typical one), on a net whose driver was already at its largest size. The
+# check is made again here on the extracted nets: drivers are sized up and
+# register pins still over the limit get a buffer of their own.
+global_route -start_incremental
+set clock_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set misses [clock_slew_misses $clock_slew_limit]
+  if {![dict size $misses]} {
+    break
+  }
+  set resized [upsize_clock_drivers $misses]
+  if {!$resized} {
+    break
+  }
+  incr clock_resized $resized
+}
+set clock_splits [split_clock_loads $clock_slew_limit]
+puts "eco_repair: $clock_resized clock drivers sized up, $clock_splits clock buffers added"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion_clock.rpt
 
 # setup
 global_route -start_incremental
@@ -95,4 +125,5 @@ foreach corner {slow fast} {
 report_stage 5_4_eco
 set file [open $reports/5_4_eco.rpt a]
 puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"
+clock_slew_report $file eco_repair $clock_slew_limit
 close $file
