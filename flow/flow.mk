@@ -144,14 +144,18 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 		grep -i 'warn\|error' $(FLOW_DIR)/logs/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU' | head; exit 1; fi
 	@test -f $@ || { echo "6_final: no $@ written"; exit 1; }
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+# hand-off views: GDS, LEF abstract, Liberty at both corners, netlist, SPEF
+# and the SDC of each mode
 views: $(FLOW_DIR)/views/derbylite_ra_slow.lib
 
-$(FLOW_DIR)/views/derbylite_ra_slow.lib: $(FLOW_DIR)/6_final.gds $(FLOW_SCRIPTS)/views.tcl
+$(FLOW_DIR)/views/derbylite_ra_slow.lib: $(FLOW_DIR)/6_final.gds $(FLOW_SCRIPTS)/views.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.shift.sdc
 	mkdir -p $(FLOW_DIR)/views
 	for corner in fast slow; do \
 		VIEW_CORNER=$$corner $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
+	VIEW_CORNER=slow VIEW_MODE=shift $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_DIR)/logs/views_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
+	@for view in derbylite_ra_fast.lib derbylite_ra_slow.lib derbylite_ra.lef derbylite_ra.func.sdc derbylite_ra.shift.sdc; do \
+		test -s $(FLOW_DIR)/views/$$view || { echo "views: no $(FLOW_DIR)/views/$$view"; exit 1; }; done
 	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/views/
 
 # $(1) script, $(2) stage: a stage fails on any error and on SDC warnings

@@ -3,7 +3,10 @@ source [file dirname [info script]]/load.tcl
 # Hand-off views of the final layout. The timing view is written for one
 # corner a session, because with both corners loaded the fast view takes the
 # slow corner's clock-to-output and hides hold misses at the next level.
+# The timing views are of the functional mode. VIEW_MODE=shift writes the
+# shift mode's constraints alone.
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set ::clock_tree_built 1
 source $platform_dir/liberty_suppressions.tcl
 define_corners $corner
@@ -23,14 +26,19 @@ foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
 read_db $flow_dir/6_final.odb
-read_constraints $func_sdc
-read_spef $flow_dir/6_final.spef
-set_propagated_clock [all_clocks]
+read_constraints $project_root/flow/sdc/derbylite_ra.$mode.sdc
 
+# constraints by mode, with the arrival helpers that they use resolved
 set views $flow_dir/views
 file mkdir $views
-write_timing_model -library_name derbylite_ra_$corner -cell_name derbylite_ra $views/derbylite_ra_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/derbylite_ra.lef
-  write_sdc -no_timestamp $views/derbylite_ra.sdc
+if {$mode ne "func"} {
+  write_sdc -no_timestamp $views/derbylite_ra.$mode.sdc
+} else {
+  read_spef $flow_dir/6_final.spef
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name derbylite_ra_$corner -cell_name derbylite_ra $views/derbylite_ra_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/derbylite_ra.lef
+    write_sdc -no_timestamp $views/derbylite_ra.func.sdc
+  }
 }
