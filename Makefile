@@ -112,13 +112,6 @@ scan-shift-bad: $(SCAN_DIR)/obj/scan
 early: build/flow/3_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_place.odb --out build/signoff/early
 
-# layout picture for the README and the run records, of the placed database
-# or, with PICTURE_STAGE=6_final, the final one
-PICTURE_STAGE ?= 3_place
-picture: build/flow/$(PICTURE_STAGE).odb
-	PICTURE_ODB=build/flow/$(PICTURE_STAGE).odb PICTURE_TXT=build/flow/reports/$(PICTURE_STAGE)_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
-	python3 scripts/layout_picture.py build/flow/reports/$(PICTURE_STAGE)_boxes.txt build/flow/reports/$(PICTURE_STAGE).png
-
 # The whole sign-off: the flows of both revisions to GDS and their hand-off
 # views, side by side, then for each revision the command and the project's
 # own scripts on the final layout (scan shift through the final netlist,
@@ -149,6 +142,13 @@ signoff-revision: views
 	exit $$status
 
 include flow/flow.mk
+
+# layout picture for the README and the run records, of the placed database
+# or, with PICTURE_STAGE=6_final, the final one (REVISION=ecc for the revision)
+PICTURE_STAGE ?= 3_place
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_TXT=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py $(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 
 # Revision with ECC allowance. Its sources are the base's rtl/, model/ and tb/
 # with the patches of eco/ecc applied to a copy in build/ecc/src, rtl.patch
