@@ -58,7 +58,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route-global: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_4_eco.odb
+eco: $(FLOW_DIR)/5_5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes, not their dates:
@@ -81,7 +81,8 @@ $(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tc
 $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/5_1_grt.md5))
 $(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
 $(eval $(call flow_stamp,5_4_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
-$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_4_eco.md5))
+$(eval $(call flow_stamp,5_5_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
+$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_5_eco.md5))
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
@@ -115,9 +116,12 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.md5 $(FLOW_DIR)/5_2_route.odb
 	$(call flow_run,eco,5_3_eco)
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.md5 $(FLOW_DIR)/5_3_eco.odb
-	$(call flow_run,eco_repair,5_4_eco)
+	$(call flow_run,eco_repair,5_4_eco,ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_4_eco.odb
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_5_eco.md5 $(FLOW_DIR)/5_4_eco.odb
+	$(call flow_run,eco_repair,5_5_eco,ECO_INPUT=5_4_eco ECO_STAGE=5_5_eco)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_5_eco.odb
 	$(call flow_run,final,6_final)
 
 # gds
@@ -158,11 +162,12 @@ $(FLOW_DIR)/views/derbylite_ra_slow.lib: $(FLOW_DIR)/6_final.gds $(FLOW_SCRIPTS)
 		test -s $(FLOW_DIR)/views/$$view || { echo "views: no $(FLOW_DIR)/views/$$view"; exit 1; }; done
 	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/views/
 
-# $(1) script, $(2) stage: a stage fails on any error and on SDC warnings
+# $(1) script, $(2) stage, $(3) settings: a stage fails on any error and on
+# SDC warnings
 define flow_run
 	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	rm -f $@
-	$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+	$(3) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 	@test -f $@ || { echo "$(2): no $@ written"; exit 1; }
 endef
 

@@ -8,14 +8,50 @@ source [file dirname [info script]]/clock_split.tcl
 # round, now with the parasitics that its routing extracted.
 set clock_slew_limit 50.0
 
+# Each further round repairs the database that the round before it routed
+# and extracted (ECO_INPUT) and writes its own (ECO_STAGE).
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
 set ::clock_tree_built 1
-load_design $flow_dir/5_3_eco.odb
+load_design $flow_dir/$input.odb
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_3_eco.spef
+  read_spef -corner $corner $flow_dir/$input.spef
 }
-report_stage 5_4_eco_start
+report_stage ${stage}_start
+
+# register clock pins over the limit, the SRAMs' aside
+proc register_clock_misses {limit} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A round whose input meets setup, hold and the clock pin limit writes it
+# out unchanged.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set clock_misses [register_clock_misses $clock_slew_limit]
+puts [format "%s: input setup %.1f ps, hold %.1f ps, %d register clock pins over %.0f ps" $stage $setup $hold $clock_misses $clock_slew_limit]
+if {$setup >= 0.0 && $hold >= 0.0 && $clock_misses == 0} {
+  write_db $flow_dir/$stage.odb
+  file copy -force $flow_dir/$input.spef $flow_dir/$stage.spef
+  report_stage $stage
+  set file [open $reports/$stage.rpt a]
+  puts $file "eco_cells 0\neco_nets 0\ndrc_violations 0"
+  clock_slew_report $file $stage $clock_slew_limit
+  close $file
+  exit
+}
 
 # Timing repair on the routed database with extracted parasitics. Cells that
 # the repair adds, resizes or moves lose their wires, and only those nets are
@@ -31,11 +67,13 @@ proc cell_places {} {
   return $places
 }
 
-# A second round on the database that the first one routed and extracted.
 # The first round's clock buffers move the clocks of the registers that they
 # serve and its routing moves its neighbours: in run 010 setup went from
 # +1.3 ps before that routing to -3.8 ps after it, and hold at the fast corner
-# to -16.7 ps. Hold keeps 4 ps in hand for this round's own routing.
+# to -16.7 ps. Hold keeps 4 ps in hand for this round's own routing. In run
+# 012 this round's clock buffer on u_bank3.write_row_address[1] left that
+# flop's hold 14.9 ps short after routing, where the estimate had given
+# +4 ps, so a further round follows.
 set before [cell_places]
 
 # clock pin slew
@@ -58,21 +96,21 @@ for {set round 0} {$round < 3} {incr round} {
   incr clock_resized $resized
 }
 set clock_splits [split_clock_loads $clock_slew_limit]
-puts "eco_repair: $clock_resized clock drivers sized up, $clock_splits clock buffers added"
+puts "$stage: $clock_resized clock drivers sized up, $clock_splits clock buffers added"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion_clock.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_clock.rpt
 
 # setup
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -max_utilization 85 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion_setup.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_setup.rpt
 
 # hold
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 4 -max_utilization 85 -max_iterations 600 -verbose
-mend_hold eco_repair 4.0
+mend_hold $stage 4.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
@@ -99,31 +137,31 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_repair: $touched cells added, resized or moved, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "$stage: $touched cells added, resized or moved, [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0
-if {[file exists $reports/5_4_eco_drc.rpt]} {
-  set file [open $reports/5_4_eco_drc.rpt]
+if {[file exists $reports/${stage}_drc.rpt]} {
+  set file [open $reports/${stage}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-puts "eco_repair: $violations violations"
+puts "$stage: $violations violations"
 if {![design_is_routed]} {
-  error "eco_repair: unrouted nets remain"
+  error "$stage: unrouted nets remain"
 }
 check_supplies
-write_db $flow_dir/5_4_eco.odb
+write_db $flow_dir/$stage.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_4_eco.spef
+write_spef $flow_dir/$stage.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_4_eco.spef
+  read_spef -corner $corner $flow_dir/$stage.spef
 }
-report_stage 5_4_eco
-set file [open $reports/5_4_eco.rpt a]
+report_stage $stage
+set file [open $reports/$stage.rpt a]
 puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"
-clock_slew_report $file eco_repair $clock_slew_limit
+clock_slew_report $file $stage $clock_slew_limit
 close $file
