@@ -5,16 +5,16 @@ derbylite_ra,bench_fail_words_per_kcycle,500
 derbylite_ra,bench_mrf_latency_cycles,5
 derbylite_ra,bench_traffic_end_ns,6449
 derbylite_ra,bench_traffic_start_ns,333
-derbylite_ra,cell_area_um2,8196.31
+derbylite_ra,cell_area_um2,8197.56
 derbylite_ra,core_area_um2,24811.1
 derbylite_ra,die_area_um2,26655.2
 derbylite_ra,excepted_endpoints,8
 derbylite_ra,exceptions,9
-derbylite_ra,hold_slack_ns,0.001631
+derbylite_ra,hold_slack_ns,0.003937
 derbylite_ra,max_delays_ns,13.528
 derbylite_ra,period_ns,1.176
-derbylite_ra,power_mw,96.8032
-derbylite_ra,setup_slack_ns,0.002378
+derbylite_ra,power_mw,96.8038
+derbylite_ra,setup_slack_ns,0.002365
 derbylite_ra,synth_cells,45744
 derbylite_ra,timed_endpoints,48767
-derbylite_ra,wire_length_um,465143
+derbylite_ra,wire_length_um,465219
