@@ -58,7 +58,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route-global: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_6_eco.odb
+eco: $(FLOW_DIR)/5_5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes, not their dates:
@@ -82,8 +82,7 @@ $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.
 $(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
 $(eval $(call flow_stamp,5_4_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
 $(eval $(call flow_stamp,5_5_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
-$(eval $(call flow_stamp,5_6_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_5_eco.md5))
-$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_6_eco.md5))
+$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_5_eco.md5))
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
@@ -116,21 +115,13 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.md5 $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.md5 $(FLOW_DIR)/5_2_route.odb
 	$(call flow_run,eco,5_3_eco)
 
-# Each further ECO round repairs what the routing of the round before it
-# moved, and writes out an input that already meets setup, hold and the
-# clock pin limit unchanged. In run 012 the third round left one matcher path
-# of the revision with ECC allowance at -1.6 ps after routing, against
-# +2.1 ps on estimates.
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.md5 $(FLOW_DIR)/5_3_eco.odb
 	$(call flow_run,eco_repair,5_4_eco,ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco)
 
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_5_eco.md5 $(FLOW_DIR)/5_4_eco.odb
 	$(call flow_run,eco_repair,5_5_eco,ECO_INPUT=5_4_eco ECO_STAGE=5_5_eco)
 
-$(FLOW_DIR)/5_6_eco.odb: $(FLOW_DIR)/5_6_eco.md5 $(FLOW_DIR)/5_5_eco.odb
-	$(call flow_run,eco_repair,5_6_eco,ECO_INPUT=5_5_eco ECO_STAGE=5_6_eco)
-
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_6_eco.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_5_eco.odb
 	$(call flow_run,final,6_final)
 
 # gds

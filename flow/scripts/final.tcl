@@ -2,7 +2,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 
 set ::clock_tree_built 1
-load_design $flow_dir/5_6_eco.odb
+load_design $flow_dir/5_5_eco.odb
 
 # fill
 # Every row is filled. The placer fills each gap with the flavour of its
