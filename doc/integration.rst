@@ -67,10 +67,12 @@ block's port registers, with a BUFx2 driver and a 5 fF load.
 
 ``axi_clk`` must be ``clk`` divided by two with its rising edges aligned to
 every other ``clk`` rising edge, because paths between the two domains are
-timed as one ``clk`` period. Inside the block the two trees are balanced to
-within about 15 ps of each other at the slow corner (run 010), so the phase
-at the boundary is that of the two clock pins. Every output is registered, so no path runs from
-an input port to an output port. ``rst_n`` and ``axi_rst_n`` are asynchronous
+timed as one ``clk`` period. Inside the block the mean arrivals of the two
+trees' registers differ by 15.7 ps in the base (run 010) and 20.3 ps in
+the revision (run 011) at the slow corner, ``axi_clk`` later, so the phase
+at the boundary is that of the two clock pins. Every output is registered,
+so no path runs from an input port to an output port. ``rst_n`` and
+``axi_rst_n`` are asynchronous
 and may be driven from any source, but each must stay low for at least two
 cycles of its running clock, because both assertion and release are
 synchronized.
@@ -110,21 +112,56 @@ Power
 The supply pins are the M7 straps of ``VDD`` and ``VSS``, 0.544 um wide and
 10.8 um apart. The chip's grid must meet them along their length. Below them
 the block has M1 rails doubled on M2, M5 straps every 5.4 um and M6 straps
-every 5.4 um, with M5 straps every 2.16 um over each SRAM.
+every 5.4 um, with M5 straps every 2.16 um over each SRAM. Both revisions
+have the same grid.
 
 Fed at its M7 pins from ideal supplies, the base revision dropped at most
-3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run 010,
-so the block takes under 0.5% of the chip's 2.5% budget for each rail. Most
-of that power is the SRAMs' own (their Liberty power and the 4 mW that the
-specification allows each), and the SRAMs have typical views only, so power,
-drop and every path through an SRAM are estimates.
+3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run
+012, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%)
+at 96.4 mW on its own workload in the same run. The block therefore
+takes under 0.5% of the chip's 2.5% budget for each rail. Most of that power
+is the SRAMs' own (their Liberty power and the 4 mW that the specification
+allows each), and the SRAMs have typical views only, so power, drop and
+every path through an SRAM are estimates.
+
+Hand-off views
+--------------
+
+``make views`` builds the base's views in ``build/flow/views`` and ``make
+REVISION=ecc views`` the revision's in ``build/ecc/flow/views``. They are
+built from the final database and not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``6_final.gds``
+     - layout, with the SRAMs as empty cells to be replaced by their own GDS
+   * - ``derbylite_ra.lef``
+     - abstract, with the occupied layers blocked
+   * - ``derbylite_ra_slow.lib``, ``derbylite_ra_fast.lib``
+     - timing model of the functional mode at the slow and fast corners, each
+       written with its own corner alone loaded
+   * - ``6_final.v``
+     - netlist, without fill and taps
+   * - ``6_final.spef``
+     - parasitics
+   * - ``derbylite_ra.func.sdc``, ``derbylite_ra.shift.sdc``
+     - constraints of the functional and shift modes, with the port budgets
+       resolved against the layout's clock arrival
 
 Open items
 ----------
 
-* The base revision is signed off or not as the README states for its last
-  run; the revision with ECC allowance has been taken to global routing only
-  (setup 58.5 ps short there), so neither its timing nor its drop is known.
-* The hand-off views (GDS, LEF abstract, Liberty at the slow and fast
-  corners, netlist, SPEF and SDC by mode) are built for the base revision by
-  ``make views``; the revision's have not been built.
+* The base revision is signed off (run 012). The revision with ECC
+  allowance misses setup by 1.6 ps at the slow corner on one matcher path
+  (run 012), and is not signed off. Its outline, every pin position and the
+  pin order are identical to the base's.
+* Neither revision has been built by one ``make signoff`` from a clean
+  checkout. A rebuild of the same files does not repeat the figures
+  exactly: the first difference seen was one instance more mirrored by the
+  clock tree stage's detailed placement. The figures of run 012 can
+  therefore move by a few ps in a clean build.
+* The SRAMs' timing and power views are typical only, so every path through
+  an SRAM, the power and the drop are estimates.

@@ -175,3 +175,30 @@ Runs
      - 0
      - 0 (router and deck)
      - 8,291 cells (58,815), die 26,655
+   * - 012 base, clock pin check on extracted nets, third ECO round, sign-off
+     - 13ce7bf
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +2.4
+     - 0
+     - +7.2 slow, +3.9 fast
+     - 0
+     - 0 (router and deck)
+     - 8,292 cells (58,826), die 26,655
+   * - 012 revision with ECC allowance, routed, three ECO rounds
+     - 13ce7bf
+     - GDS, whole sign-off run (SIGNOFF OPEN, slack)
+     - -1.6
+     - -2
+     - +14.8 slow, +4.0 fast
+     - 0
+     - 0 (router and deck)
+     - 8,572 cells (61,379), die 26,655
+   * - 012 revision with ECC allowance, fourth ECO round
+     - 9bba594
+     - ECO stage 5_6, taken out again
+     - -2.1
+     - -2
+     - +14.8 slow, +4.0 fast
+     - 0
+     - 0 (router)
+     - 8,572 cells (61,380)
