@@ -31,7 +31,7 @@ The base revision is **signed off**: run 012 gave **SIGNOFF PASS** (28 checks pa
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 99.4% of lines and 98.1% of branches |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles; the run without resets fails, as it must | 300 of 300 cycles; the run without resets fails, as it must |
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`) | SIGNOFF OPEN: every check passes but `slack` (listed); `antenna`, `rebuilt`, `levels` and `faults` not applicable |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`) | SIGNOFF OPEN: 28 passed, `slack` open (listed); `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`) |
 
 Every figure of the base is from run 012 on the flow files of 13ce7bf (sign-off with the `signoff/pending` of 518f25a); every figure of the revision is from run 012 on the same flow files, with the revision's sources of `make ecc-src` and its stages up to global routing kept from run 011. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/012-eco-rounds.rst`, and `runs/runs.rst` lists every run.
 
