@@ -63,7 +63,7 @@ Known weaknesses:
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. A clean clone of 518f25a passed it ("test: 11 passed, 0 failed") in about 38 minutes on a machine that was also running the flow; the later commits change documents, records and `signoff/pending`.
+`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. A clean clone of 518f25a passed it ("test: 11 passed, 0 failed") in about 38 minutes on a machine that was also running the flow; the later commits change documents, records and `signoff/pending` (a fourth ECO round was added and taken out again).
 
 | Target | Result |
 |---|---|
