@@ -34,7 +34,7 @@ round routed, and gives the pin a BUFx12 of its own::
 The buffer delays that flop's clock. Hold repair in the same round saw this
 on global-route estimates and closed it with 4 ps in hand, but after the
 round's routing and extraction the flop was 14.9 ps short of hold at the
-fast corner::
+fast corner (``report_checks``, condensed)::
 
   u_bank3.held_row[5]$_DFF_P_/CLK      303.2  launch clock
   hold3840/Y (HB4xp67_ASAP7_75t_R)     377.8
@@ -70,7 +70,7 @@ violation.
      - 58,826
      - +2.4
      - +7.2 / +3.9
-     - 0
+     - not counted (42.8 ps at most at the typical corner in sign-off)
 
 Base sign-off
 -------------
