@@ -210,8 +210,10 @@ LEF, Liberty at the slow and fast corners, netlist, SPEF, and the SDC of
 the functional and shift modes). ``signoff run signoff/derbylite_ra.toml
 --release`` on the base's final database gave ``SIGNOFF PASS
 derbylite_ra: 29 passed``, with ``record`` comparing 21 figures with
-``runs/signoff.csv``. It was not run on the revision, which has an open
-item.
+``runs/signoff.csv``. The same on the revision's final database gave
+``SIGNOFF FAIL derbylite_ra_ecc (not signed off): 29 passed; failed:
+slack``, since under ``--release`` the listed setup miss fails; its
+``record`` compared 21 figures and passed.
 
 What this run did not do
 ------------------------

@@ -10,7 +10,7 @@ Routed layouts of run 012: standard cells coloured by unit (counter banks in blu
 
 ## Targets and results
 
-The base revision is **signed off**: run 012 gave **SIGNOFF PASS** (28 checks passed, the rest not applicable) on its final layout, and the project's own scripts passed on it. The revision with ECC allowance is **not signed off**: run 012 gave **SIGNOFF OPEN** on its final layout, with every check passed but `slack`, which misses setup by 1.6 ps on 1 of 19,868 endpoints (listed in `signoff/pending`), and its `frozen` check found the outline, every pin and the pin order unchanged from the base's final layout. Neither result comes from one `make signoff` on an empty build folder: the stages were built in turn by `make`, and run 012 says which earlier builds they kept. Release 1.0 is therefore not made (see Status). `signoff run --release` on the base's configuration and final layout gave SIGNOFF PASS (29 passed, the run record figures among them).
+The base revision is **signed off**: run 012 gave **SIGNOFF PASS** (28 checks passed, the rest not applicable) on its final layout, and the project's own scripts passed on it. The revision with ECC allowance is **not signed off**: run 012 gave **SIGNOFF OPEN** on its final layout, with every check passed but `slack`, which misses setup by 1.6 ps on 1 of 19,868 endpoints (listed in `signoff/pending`), and its `frozen` check found the outline, every pin and the pin order unchanged from the base's final layout. Neither result comes from one `make signoff` on an empty build folder: the stages were built in turn by `make`, and run 012 says which earlier builds they kept. Release 1.0 is therefore not made (see Status). `signoff run --release` gave SIGNOFF PASS on the base (29 passed, the run record figures among them) and SIGNOFF FAIL on the revision (29 passed, `slack` failed, since a listed item fails under `--release`).
 
 | Target | Specification | Base revision | Revision with ECC allowance |
 |---|---|---|---|
