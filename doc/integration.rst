@@ -142,14 +142,17 @@ built from the final database and not committed.
      - abstract, with the occupied layers blocked
    * - ``derbylite_ra_slow.lib``, ``derbylite_ra_fast.lib``
      - timing model of the functional mode at the slow and fast corners, each
-       written with its own corner alone loaded
+       written with its own corner alone loaded, and from the constraints
+       without the input ports' driving cell, so that the next level adds
+       its own drivers once
    * - ``6_final.v``
      - netlist, without fill and taps
    * - ``6_final.spef``
      - parasitics
    * - ``derbylite_ra.func.sdc``, ``derbylite_ra.shift.sdc``
      - constraints of the functional and shift modes, with the port budgets
-       resolved against the layout's clock arrival
+       resolved against the layout's clock arrival; the functional file ends
+       with the input drivers that the timing model leaves out
 
 Open items
 ----------

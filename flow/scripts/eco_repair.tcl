@@ -101,8 +101,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_clock.rpt
 
 # setup
+# The round repairs on global-route estimates of the nets that it touches,
+# and its own detailed routing then moves endpoints by up to 5.1 ps: +1.3 to
+# -3.8 ps in run 010, and in run 012 the revision's third round left one
+# matcher endpoint at -1.6 ps and a fourth round left it at -2.1 ps, each
+# repaired to +2 ps before its routing. The margin covers that shift.
 global_route -start_incremental
-repair_timing -setup -setup_margin 2 -max_utilization 85 -verbose
+repair_timing -setup -setup_margin 6 -max_utilization 85 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_setup.rpt
 

@@ -26,7 +26,35 @@ foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
 read_db $flow_dir/6_final.odb
-read_constraints $project_root/flow/sdc/derbylite_ra.$mode.sdc
+
+# write_timing_model counts an input's driving cell into every arc from that
+# input, the clock port's too, so the next level would add its own driver
+# twice and read hold from the block too optimistic. The functional view is
+# written from the constraints without set_driving_cell; the hand-off
+# constraints get those lines back at their end.
+set sdc $project_root/flow/sdc/derbylite_ra.$mode.sdc
+set drivers {}
+if {$mode eq "func"} {
+  set file [open $sdc]
+  set kept {}
+  foreach line [split [read $file] "\n"] {
+    if {[string match "set_driving_cell *" [string trim $line]]} {
+      lappend drivers [string trim $line]
+    } else {
+      lappend kept $line
+    }
+  }
+  close $file
+  if {![llength $drivers]} {
+    error "views: no set_driving_cell line found in $sdc"
+  }
+  file mkdir $flow_dir/views
+  set sdc $flow_dir/views/derbylite_ra.$mode.undriven.sdc
+  set file [open $sdc w]
+  puts $file [join $kept "\n"]
+  close $file
+}
+read_constraints $sdc
 
 # constraints by mode, with the arrival helpers that they use resolved
 set views $flow_dir/views
@@ -40,5 +68,9 @@ if {$mode ne "func"} {
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/derbylite_ra.lef
     write_sdc -no_timestamp $views/derbylite_ra.func.sdc
+    set file [open $views/derbylite_ra.func.sdc a]
+    puts $file "# input drivers, left out of the timing model (views.tcl)"
+    puts $file [join $drivers "\n"]
+    close $file
   }
 }
