@@ -117,8 +117,8 @@ have the same grid.
 
 Fed at its M7 pins from ideal supplies, the base revision dropped at most
 3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run
-012, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%)
-at 96.4 mW on its own workload in the same run. The block therefore
+013, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%) at 96.4 mW
+on its own workload in the same run. The block therefore
 takes under 0.5% of the chip's 2.5% budget for each rail. Most of that power
 is the SRAMs' own (their Liberty power and the 4 mW that the specification
 allows each), and the SRAMs have typical views only, so power, drop and
@@ -149,6 +149,9 @@ built from the final database and not committed.
      - netlist, without fill and taps
    * - ``6_final.spef``
      - parasitics
+   * - ``derbylite_ra.func.undriven.sdc``
+     - the functional constraints without ``set_driving_cell``, from which
+       the timing models are written
    * - ``derbylite_ra.func.sdc``, ``derbylite_ra.shift.sdc``
      - constraints of the functional and shift modes, with the port budgets
        resolved against the layout's clock arrival; the functional file ends
@@ -157,14 +160,16 @@ built from the final database and not committed.
 Open items
 ----------
 
-* The base revision is signed off (run 012). The revision with ECC
-  allowance misses setup by 1.6 ps at the slow corner on one matcher path
-  (run 012), and is not signed off. Its outline, every pin position and the
-  pin order are identical to the base's.
-* Neither revision has been built by one ``make signoff`` from a clean
-  checkout. A rebuild of the same files does not repeat the figures
-  exactly: the first difference seen was one instance more mirrored by the
-  clock tree stage's detailed placement. The figures of run 012 can
-  therefore move by a few ps in a clean build.
+* The base revision is signed off by run 013, one ``make signoff`` from a
+  clean checkout with an empty build folder. In the same run the revision
+  with ECC allowance misses setup by 0.3 ps at the slow corner on one
+  matcher path, and is not signed off. The path's launch clock arrives
+  87 ps after its capture clock, between two gated branches of the
+  matcher. Its outline, every pin position and the pin order are identical
+  to the base's.
+* Release 1.0 is not made, since the revision is not signed off.
+* Two clean builds matched through global routing; a build folder built in
+  steps can differ, since the tree stage's detailed placement can mirror
+  one instance more or fewer.
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.

@@ -202,3 +202,21 @@ Runs
      - 0
      - 0 (router)
      - 8,572 cells (61,380)
+   * - 013 base, one ``make signoff`` from a clean checkout
+     - 58a50c4
+     - GDS, whole sign-off run (SIGNOFF PASS; with ``--release`` SIGNOFF PASS)
+     - +6.7
+     - 0
+     - +12.1 slow, +4.0 fast
+     - 0
+     - 0 (router and deck)
+     - 8,298 cells (58,884), die 26,655
+   * - 013 revision with ECC allowance, same run
+     - 58a50c4
+     - GDS, whole sign-off run (SIGNOFF OPEN, slack)
+     - -0.3
+     - -0.3
+     - +14.8 slow, +4.0 fast
+     - 0
+     - 0 (router and deck)
+     - 8,573 cells (61,379), die 26,655

@@ -4,36 +4,36 @@ Derbylite-RA is the repair analysis engine of one device under test in a memory 
 
 | Base revision | Revision with ECC allowance |
 |---|---|
-| ![Routed layout of the base revision, run 012](runs/012-base-final.png) | ![Routed layout of the revision with ECC allowance, run 012](runs/012-ecc-final.png) |
+| ![Routed layout of the base revision, run 013](runs/013-base-final.png) | ![Routed layout of the revision with ECC allowance, run 013](runs/013-ecc-final.png) |
 
-Routed layouts of run 012: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
+Routed layouts of run 013: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
 
 ## Targets and results
 
-The base revision is **signed off**: run 012 gave **SIGNOFF PASS** (28 checks passed, the rest not applicable) on its final layout, and the project's own scripts passed on it. The revision with ECC allowance is **not signed off**: run 012 gave **SIGNOFF OPEN** on its final layout, with every check passed but `slack`, which misses setup by 1.6 ps on 1 of 19,868 endpoints (listed in `signoff/pending`), and its `frozen` check found the outline, every pin and the pin order unchanged from the base's final layout. Neither result comes from one `make signoff` on an empty build folder: the stages were built in turn by `make`, and run 012 says which earlier builds they kept. Release 1.0 is therefore not made (see Status). `signoff run --release` gave SIGNOFF PASS on the base (29 passed, the run record figures among them) and SIGNOFF FAIL on the revision (29 passed, `slack` failed, since a listed item fails under `--release`).
+The base revision is **signed off**: run 013, one `make signoff` on a clean checkout of 58a50c4 with an empty build folder, gave **SIGNOFF PASS** (28 checks passed, the rest not applicable), and the project's own scripts passed on its final layout. `signoff run --release` on the same layout gave SIGNOFF PASS (29 passed). The revision with ECC allowance is **not signed off**: the same run gave **SIGNOFF OPEN** (28 passed; `slack` open, setup -0.3 ps on 1 of 19,868 endpoints, listed in `signoff/pending`), its `frozen` check found the outline, every pin and the pin order unchanged from the base's final layout, and the project's own scripts passed on its final layout. Release 1.0 is therefore not made (see Status).
 
 | Target | Specification | Base revision | Revision with ECC allowance |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +2.4 ps, hold +3.9 ps (worst over SS, TT and FF and both modes) | setup **-1.6 ps** on 1 endpoint in the matcher (listed), hold +4.0 ps |
+| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +6.7 ps, hold +4.0 ps (worst over SS, TT and FF and both modes) | setup **-0.3 ps** on 1 endpoint in the matcher (listed), hold +4.0 ps |
 | Fail word rate | at least 500 a kcycle | 500 (bench `workload`) | 500 (bench `ecc_workload`) |
 | Fail word to must-repair flag | at most 5 cycles | 5 | 5 |
 | Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | 1,000 |
-| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,585 routed, taps and fill aside (58,826 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,138 routed, taps and fill aside (61,379 routed with taps) |
+| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,643 routed, taps and fill aside (58,884 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,138 routed, taps and fill aside (61,379 routed with taps) |
 | Solvers | 1 to 3, nearest 49,000 cells | 1 (run 001) | 1 |
-| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.76% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.82% routed |
+| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.81% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.82% routed |
 | Outline and pins | five times taller than wide; the final revision's outline and every pin identical to the base's | core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at RTL freeze; goal `die_area_um2` met | `frozen` passes: outline, every pin position and the pin order unchanged from the base's final database; the floorplan check also finds all 14 macro places and orientations equal |
 | SLVT share | at most 32% of cells | 15.5% routed | 15.8% routed |
 | Signal routing | M1 to M7 | M2 to M7 with M1 for pin access, no overflow, no router violation; `routing` and `drc` pass | as the base; `routing` and `drc` pass |
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | 0.43% on VDD and 0.46% on VSS (3.0 and 3.2 mV) at 96.8 mW | 0.43% on VDD and 0.46% on VSS (3.0 and 3.2 mV) at 96.4 mW on its own workload |
-| Clock slew and electrical limits | 60 ps on clock pins at TT, Liberty's 320 ps on data | 42.8 ps at most on 8,964 register clock pins; `electrical` passes | 40.7 ps at most on 9,069 register clock pins; `electrical` passes |
+| Clock slew and electrical limits | 60 ps on clock pins at TT, Liberty's 320 ps on data | 45.2 ps at most on 8,964 register clock pins; `electrical` passes | 40.7 ps at most on 9,069 register clock pins; `electrical` passes |
 | DRC and LVS | no error beyond a stock block's | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | pass |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (the two survivors argued equivalent in the bench) | 28 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 99.4% of lines and 98.1% of branches |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles; the run without resets fails, as it must | 300 of 300 cycles; the run without resets fails, as it must |
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`) | SIGNOFF OPEN: 28 passed, `slack` open (listed); `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 29 passed | SIGNOFF OPEN: 28 passed, `slack` open (listed); `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`); with `--release` see Status |
 
-Every figure of the base is from run 012 on the flow files of 13ce7bf (sign-off with the `signoff/pending` of 518f25a); every figure of the revision is from run 012 on the same flow files, with the revision's sources of `make ecc-src` and its stages up to global routing kept from run 011. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/012-eco-rounds.rst`, and `runs/runs.rst` lists every run.
+Every figure of both revisions is from run 013, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 58a50c4 with an empty build folder; the `--release` runs were started by hand on the same build. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/013-clean-signoff.rst`, and `runs/runs.rst` lists every run.
 
 ## Revision with ECC allowance
 
@@ -47,23 +47,24 @@ The RTL is frozen at commit e9a09dd, after the changes that the second review of
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database, fill, GDS, the hand-off views of both revisions (with the SDC of each mode), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, the scan shift through every chain with its scan enable protocol check, and the base revision's sign-off. The rules, RTL, model and bench of the revision with ECC allowance, with its layout routed, repaired by the ECO rounds and filled, its GDS and views, its floorplan check against the base's places, and its `frozen` comparison with the base.
+Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database, fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, the scan shift through every chain with its scan enable protocol check, the closing run as one `make signoff` from a clean checkout with an empty build folder (run 013), and the base revision's sign-off by that run. The rules, RTL, model and bench of the revision with ECC allowance, with its layout routed, repaired by the ECO rounds and filled, its GDS and views, its floorplan check against the base's places, and its `frozen` comparison with the base.
 
 Open:
-- The closing run as one `make signoff` from a clean checkout with an empty build folder, and release 1.0 with `signoff run --release` on both configurations at that commit. A clean run of 13ce7bf was started and stopped when it could not end within the session; its stage reports matched the cached ones through detailed placement, and its clock tree stage mirrored one instance fewer (19,255 against 19,256), after which its global routing differed (58,686 cells against 58,590). The flow therefore does not repeat exactly, and a clean run's figures will differ by some ps from run 012's.
-- Revision with ECC allowance, setup: -1.6 ps at the slow corner on one matcher endpoint (`u_matcher.gen_tree[0].any[2]` to `u_matcher.column_match_q[13]`) after the third ECO round, listed in `signoff/pending`. Each ECO round closes its last endpoints on global-route estimates and its own routing moves them by 2 to 4 ps; a fourth round gave -2.1 ps and was taken out again.
+- Revision with ECC allowance, setup: -0.3 ps at the slow corner on one matcher endpoint (`u_matcher.gen_tree[0].any[2]` to `u_matcher.column_match_q[13]`) in run 013, listed in `signoff/pending`. The launch flop's gated clock arrives 87 ps after the capture flop's, and each ECO round repairs the path on the parasitics extracted before its own changes, which routing then makes 6 to 7 ps slower. Three ECO attempts of this kind missed by 0.3 to 2.1 ps (runs 012 and 013). The cause is the clock skew between the matcher's two gated branches, which the ECO rounds do not change.
+- Release 1.0: not made, since the revision is not signed off. `signoff run --release` gave SIGNOFF PASS on the base and no verdict (the run was stopped unfinished when the session landed; under `--release` a listed item fails, as run 012 showed) on the revision (run 013).
 
 Known weaknesses:
 - The clock tree's insertion delay (550 ps mean at the slow corner) and spread (126 ps) miss the aims of 400 ps and 60 ps. The clock enters at the north edge and runs to mid-height before the tree starts, so bank 0, next to the clock pin, is clocked from the middle of the strip; a trunk with taps balanced for each bank is not built. 2,540 hold buffers went in at the tree stage of the base.
-- The SRAM clock hookup takes the latest tree net within reach and does not give each SRAM a buffer of its own. In the base the bank 0 and bank 1 SRAMs share one gate's delay cell, and bank 0's SRAM clock pins have 95 to 98 ps of slew at the slow corner. In the revision four SRAMs are clocked up to 47 ps after their registers at the tree stage, and bank 3's column RAM has 213.5 ps of clock slew at the slow corner. SRAM clock pins are not among the register clock pins that `clocks` judges, and these figures rest on typical-only SRAM views.
-- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moved what its repair had closed on estimates.
+- The SRAM clock hookup takes the latest tree net within reach and does not give each SRAM a buffer of its own. In the base the bank 0 and bank 1 SRAMs share one gate's delay cell, and bank 0's SRAM clock pins have up to 99.0 ps of slew at the slow corner. In the revision four SRAMs are clocked up to 47 ps after their registers at the tree stage, and bank 3's column RAM has 213.5 ps of clock slew at the slow corner. SRAM clock pins are not among the register clock pins that `clocks` judges, and these figures rest on typical-only SRAM views.
+- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates. In run 013 the second round's clock buffer again left one bank 3 flop 19.1 ps short of hold after routing, which the third round closed.
+- The flow repeats itself from a clean checkout, but a build folder that was built in steps can differ: run 010's cached global routing had 58,590 cells where clean builds give 58,686.
 - Two mutants survive and are argued equivalent in the bench (`u_bank3.clear_request` during initialization, and the count tree's at-least-9 term).
 - The bench holds 12 runs, the most that `signoff` takes, so the revision's bench leaves out the base's `workload`, `solo` and three `random` seeds.
 - CI took about 38 minutes on a machine that was also running the flow, against an aim of 20.
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. A clean clone of 518f25a passed it ("test: 11 passed, 0 failed") in about 38 minutes on a machine that was also running the flow; the later commits change documents, records and `signoff/pending` (a fourth ECO round was added and taken out again).
+`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. A clean clone of 518f25a passed it ("test: 11 passed, 0 failed") in about 38 minutes on a machine that was also running the flow; the later commits change documents, records, `signoff/pending`, the later ECO rounds' setup margin and the views script (a fourth ECO round was added and taken out again); CI runs neither of those scripts, and was not run again on them.
 
 | Target | Result |
 |---|---|
