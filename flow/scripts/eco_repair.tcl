@@ -3,6 +3,7 @@ source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/hold_mend.tcl
 source [file dirname [info script]]/clock_slew.tcl
 source [file dirname [info script]]/clock_split.tcl
+source [file dirname [info script]]/useful_skew.tcl
 
 # Register clock pins are held to 50 ps at the slow corner, as in the first
 # round, now with the parasitics that its routing extracted.
@@ -47,7 +48,7 @@ if {$setup >= 0.0 && $hold >= 0.0 && $clock_misses == 0} {
   file copy -force $flow_dir/$input.spef $flow_dir/$stage.spef
   report_stage $stage
   set file [open $reports/$stage.rpt a]
-  puts $file "eco_cells 0\neco_nets 0\ndrc_violations 0"
+  puts $file "eco_cells 0\neco_nets 0\nuseful_skew_cells 0\ndrc_violations 0"
   clock_slew_report $file $stage $clock_slew_limit
   close $file
   exit
@@ -99,6 +100,19 @@ set clock_splits [split_clock_loads $clock_slew_limit]
 puts "$stage: $clock_resized clock drivers sized up, $clock_splits clock buffers added"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_clock.rpt
+
+# useful skew
+# A path between two gated branches that part near the root sees the clock
+# derate on both whole branches. In run 013 the revision's column_match_q[13]
+# was captured 87 ps ahead of its launch at the slow corner, where the two
+# clocks arrive 7 ps apart without derate, and every round left it within
+# 2 ps of zero. The registers behind its gate launch paths with over 200 ps
+# to spare, so such a gate is clocked one delay cell (about 25 ps) later, and
+# the hold repair below takes up what that costs hold into its registers.
+global_route -start_incremental
+set skew_cells [useful_skew $stage 6.0 100.0 BUFx4_ASAP7_75t_L]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_skew.rpt
 
 # setup
 # The round repairs on global-route estimates of the nets that it touches,
@@ -167,6 +181,6 @@ foreach corner {slow fast} {
 }
 report_stage $stage
 set file [open $reports/$stage.rpt a]
-puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"
+puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\nuseful_skew_cells $skew_cells\ndrc_violations $violations"
 clock_slew_report $file $stage $clock_slew_limit
 close $file
