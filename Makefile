@@ -12,7 +12,7 @@ FOUR_STATE_DIR := build/$(REVISION)/four_state
 endif
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision signoff-views-base signoff-views-ecc
+.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision signoff-base signoff-views-ecc
 
 all: place
 
@@ -113,24 +113,24 @@ early: build/flow/3_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_place.odb --out build/signoff/early
 
 # The whole sign-off: the flows of both revisions to GDS and their hand-off
-# views, side by side, then for each revision the command and the project's
+# views, side by side, and for each revision the command and the project's
 # own scripts on the final layout (scan shift through the final netlist,
 # routed utilization, SLVT share and chains, four-state run). The base is
-# judged first, since the revision's frozen outline, pins and macro places
-# are compared with the base's final layout and the places that its check
-# writes. A revision whose flow fails is still judged, and fails.
+# judged while the revision's flow still runs, and the revision after both,
+# since its frozen outline, pins and macro places are compared with the
+# base's final layout and the places that the base's check writes. A
+# revision whose flow fails is still judged, and fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory ecc-src || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-views-base signoff-views-ecc || status=1; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-views-ecc || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=ecc || status=1; \
 	exit $$status
 
-signoff-views-base:
-	$(MAKE) --no-print-directory views REVISION=base
+signoff-base:
+	$(MAKE) --no-print-directory signoff-revision REVISION=base
 
 signoff-views-ecc:
 	$(MAKE) --no-print-directory views REVISION=ecc
