@@ -117,8 +117,8 @@ have the same grid.
 
 Fed at its M7 pins from ideal supplies, the base revision dropped at most
 3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run
-013, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%) at 96.4 mW
-on its own workload in the same run. The block therefore
+014, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%)
+at 96.4 mW on its own workload in the same run. The block therefore
 takes under 0.5% of the chip's 2.5% budget for each rail. Most of that power
 is the SRAMs' own (their Liberty power and the 4 mW that the specification
 allows each), and the SRAMs have typical views only, so power, drop and
@@ -160,14 +160,14 @@ built from the final database and not committed.
 Open items
 ----------
 
-* The base revision is signed off by run 013, one ``make signoff`` from a
-  clean checkout with an empty build folder. In the same run the revision
-  with ECC allowance misses setup by 0.3 ps at the slow corner on one
-  matcher path, and is not signed off. The path's launch clock arrives
-  87 ps after its capture clock, between two gated branches of the
-  matcher. Its outline, every pin position and the pin order are identical
-  to the base's.
-* Release 1.0 is not made, since the revision is not signed off.
+* Both revisions are signed off by run 014 (SIGNOFF PASS each). The
+  revision's outline, every pin position and the pin order are identical
+  to the base's. Run 014 rebuilt only the stages from the second ECO round
+  on, in a copy of run 013's clean build, so release 1.0 waits for the same
+  result from an empty build folder.
+* The revision's hold margin at the fast corner is 1.4 ps, on a path from
+  the AXI registers into the fail-word registers of ``u_ingress``, whose
+  clock gate an ECO round delayed by one cell.
 * Two clean builds matched through global routing; a build folder built in
   steps can differ, since the tree stage's detailed placement can mirror
   one instance more or fewer.

@@ -220,3 +220,21 @@ Runs
      - 0
      - 0 (router and deck)
      - 8,573 cells (61,379), die 26,655
+   * - 014 base, useful skew in the later ECO rounds
+     - fbf8884 (sign-off at 601188b)
+     - GDS from 5_4_eco on, whole sign-off run (SIGNOFF PASS; with ``--release`` SIGNOFF PASS)
+     - +7.4
+     - 0
+     - +12.1 slow, +4.0 fast
+     - 0
+     - 0 (router and deck)
+     - 8,299 cells (58,890), die 26,655
+   * - 014 revision with ECC allowance, same run
+     - fbf8884 (sign-off at 601188b)
+     - GDS from 5_4_eco on, whole sign-off run (SIGNOFF PASS; with ``--release`` SIGNOFF PASS)
+     - +9.2
+     - 0
+     - +9.2 slow, +1.4 fast
+     - 0
+     - 0 (router and deck)
+     - 8,579 cells (61,441), die 26,655

@@ -4,23 +4,23 @@ Derbylite-RA is the repair analysis engine of one device under test in a memory 
 
 | Base revision | Revision with ECC allowance |
 |---|---|
-| ![Routed layout of the base revision, run 013](runs/013-base-final.png) | ![Routed layout of the revision with ECC allowance, run 013](runs/013-ecc-final.png) |
+| ![Routed layout of the base revision, run 014](runs/014-base-final.png) | ![Routed layout of the revision with ECC allowance, run 014](runs/014-ecc-final.png) |
 
-Routed layouts of run 013: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
+Routed layouts of run 014: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
 
 ## Targets and results
 
-The base revision is **signed off**: run 013, one `make signoff` on a clean checkout of 58a50c4 with an empty build folder, gave **SIGNOFF PASS** (28 checks passed, the rest not applicable), and the project's own scripts passed on its final layout. `signoff run --release` on the same layout gave SIGNOFF PASS (29 passed). The revision with ECC allowance is **not signed off**: the same run gave **SIGNOFF OPEN** (28 passed; `slack` open, setup -0.3 ps on 1 of 19,868 endpoints, listed in `signoff/pending`), its `frozen` check found the outline, every pin and the pin order unchanged from the base's final layout, and the project's own scripts passed on its final layout. Release 1.0 is therefore not made (see Status).
+Both revisions are **signed off** by run 014, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout: **SIGNOFF PASS** for the base (28 checks passed, the rest not applicable) and **SIGNOFF PASS** for the revision with ECC allowance (29 passed, `frozen` among them), and the project's own scripts passed on both final layouts. The revision's `frozen` check found the outline, every pin position and the pin order unchanged from the base's final layout. Run 014 did not start from an empty build folder: it reran the later ECO rounds, the final stage, the views and sign-off on a copy of run 013's clean build, whose earlier stages have the same input content. Release 1.0 waits for the same result from an empty build folder (see Status).
 
 | Target | Specification | Base revision | Revision with ECC allowance |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +6.7 ps, hold +4.0 ps (worst over SS, TT and FF and both modes) | setup **-0.3 ps** on 1 endpoint in the matcher (listed), hold +4.0 ps |
+| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +7.4 ps, hold +4.0 ps (worst over SS, TT and FF and both modes) | setup +9.2 ps, hold +1.4 ps |
 | Fail word rate | at least 500 a kcycle | 500 (bench `workload`) | 500 (bench `ecc_workload`) |
 | Fail word to must-repair flag | at most 5 cycles | 5 | 5 |
 | Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | 1,000 |
-| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,643 routed, taps and fill aside (58,884 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,138 routed, taps and fill aside (61,379 routed with taps) |
+| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,649 routed, taps and fill aside (58,890 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,200 routed, taps and fill aside (61,441 routed with taps) |
 | Solvers | 1 to 3, nearest 49,000 cells | 1 (run 001) | 1 |
-| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.81% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.82% routed |
+| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.81% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.86% routed |
 | Outline and pins | five times taller than wide; the final revision's outline and every pin identical to the base's | core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at RTL freeze; goal `die_area_um2` met | `frozen` passes: outline, every pin position and the pin order unchanged from the base's final database; the floorplan check also finds all 14 macro places and orientations equal |
 | SLVT share | at most 32% of cells | 15.5% routed | 15.8% routed |
 | Signal routing | M1 to M7 | M2 to M7 with M1 for pin access, no overflow, no router violation; `routing` and `drc` pass | as the base; `routing` and `drc` pass |
@@ -31,9 +31,9 @@ The base revision is **signed off**: run 013, one `make signoff` on a clean chec
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 99.4% of lines and 98.1% of branches |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles; the run without resets fails, as it must | 300 of 300 cycles; the run without resets fails, as it must |
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 29 passed | SIGNOFF OPEN: 28 passed, `slack` open (listed); `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`); with `--release` see Status |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 29 passed (`record` 21 of 21) | SIGNOFF PASS: 29 passed; `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`); with `--release` SIGNOFF PASS, 30 passed (`record` 21 of 21) |
 
-Every figure of both revisions is from run 013, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 58a50c4 with an empty build folder; the `--release` runs were started by hand on the same build. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/013-clean-signoff.rst`, and `runs/runs.rst` lists every run.
+Every figure of both revisions is from run 014, on the flow files of commit fbf8884 (sign-off from 601188b, which changes only `Makefile` and `signoff/pending`); the `--release` runs were started by hand on the same build. The cell counts through placement come from run 013's stages, which run 014 kept. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/014-useful-skew.rst`, and `runs/runs.rst` lists every run.
 
 ## Revision with ECC allowance
 
@@ -47,24 +47,24 @@ The RTL is frozen at commit e9a09dd, after the changes that the second review of
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database, fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, the scan shift through every chain with its scan enable protocol check, the closing run as one `make signoff` from a clean checkout with an empty build folder (run 013), and the base revision's sign-off by that run. The rules, RTL, model and bench of the revision with ECC allowance, with its layout routed, repaired by the ECO rounds and filled, its GDS and views, its floorplan check against the base's places, and its `frozen` comparison with the base.
+Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database (the later two with useful skew at clock gates), fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, and the scan shift through every chain with its scan enable protocol check. The rules, RTL, model and bench of the revision with ECC allowance, and its `frozen` comparison with the base. The sign-off of both revisions by run 014.
 
 Open:
-- Revision with ECC allowance, setup: -0.3 ps at the slow corner on one matcher endpoint (`u_matcher.gen_tree[0].any[2]` to `u_matcher.column_match_q[13]`) in run 013, listed in `signoff/pending`. The launch flop's gated clock arrives 87 ps after the capture flop's, and each ECO round repairs the path on the parasitics extracted before its own changes, which routing then makes 6 to 7 ps slower. Three ECO attempts of this kind missed by 0.3 to 2.1 ps (runs 012 and 013). The cause is the clock skew between the matcher's two gated branches, which the ECO rounds do not change.
-- Release 1.0: not made, since the revision is not signed off. `signoff run --release` gave SIGNOFF PASS on the base and no verdict (the run was stopped unfinished when the session landed; under `--release` a listed item fails, as run 012 showed) on the revision (run 013).
+- Release 1.0: not made. It needs one `make signoff` from a clean checkout with an empty build folder that gives these results, and `signoff run --release` on each configuration. Run 013 was such a run on 58a50c4; run 014 reran only the stages from the second ECO round on, in a copy of run 013's build. A clean run took 5 hours 40 minutes in run 013; `make signoff` now judges the base while the revision's flow still runs, which should save about half an hour, and this has not been timed. The `--release` runs on run 014's build gave SIGNOFF PASS for both configurations (29 and 30 checks passed).
 
 Known weaknesses:
-- The clock tree's insertion delay (550 ps mean at the slow corner) and spread (126 ps) miss the aims of 400 ps and 60 ps. The clock enters at the north edge and runs to mid-height before the tree starts, so bank 0, next to the clock pin, is clocked from the middle of the strip; a trunk with taps balanced for each bank is not built. 2,540 hold buffers went in at the tree stage of the base.
+- The revision's hold at the fast corner is +1.4 ps (`u_axi_regs.cfg_spare_columns[1]` to `u_ingress.word_spare_columns[1]`). The third ECO round put a delay cell on `u_ingress.u_word_gate` for a path from `fail_data[51]` that it read at -11.4 ps, and that cell cost this hold path. Sign-off read that path at +2.1 ps in run 013 and +24.1 ps in run 014. The flow's figure differs from sign-off's because each stage picks the register that the input budgets are referenced to (the one at the mean clock arrival) when it reads the constraints, before the extracted parasitics are loaded, and that round picked one about 20 ps late. The useful-skew step does not weigh hold into the gate's registers before it acts.
+- The clock tree misses the aims of 400 ps insertion and 60 ps spread: sign-off's clock latency figure is 516 ps in the base and 601 ps in the revision, and its clock skew 100 ps and 118 ps (run 014). The clock enters at the north edge and runs to mid-height before the tree starts, so bank 0, next to the clock pin, is clocked from the middle of the strip; a trunk with taps balanced for each bank is not built. 2,540 hold buffers went in at the tree stage of the base. Gated branches that part near the root lose about 40 ps to the derate on setup paths between them; the ECO rounds now offset that with useful skew where the launch side has room.
 - The SRAM clock hookup takes the latest tree net within reach and does not give each SRAM a buffer of its own. In the base the bank 0 and bank 1 SRAMs share one gate's delay cell, and bank 0's SRAM clock pins have up to 99.0 ps of slew at the slow corner. In the revision four SRAMs are clocked up to 47 ps after their registers at the tree stage, and bank 3's column RAM has 213.5 ps of clock slew at the slow corner. SRAM clock pins are not among the register clock pins that `clocks` judges, and these figures rest on typical-only SRAM views.
-- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates. In run 013 the second round's clock buffer again left one bank 3 flop 19.1 ps short of hold after routing, which the third round closed.
+- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates. In run 014 the second round's clock buffer again left one bank 3 flop of the base 15.8 ps short of hold after routing, which the third round closed.
 - The flow repeats itself from a clean checkout, but a build folder that was built in steps can differ: run 010's cached global routing had 58,590 cells where clean builds give 58,686.
 - Two mutants survive and are argued equivalent in the bench (`u_bank3.clear_request` during initialization, and the count tree's at-least-9 term).
 - The bench holds 12 runs, the most that `signoff` takes, so the revision's bench leaves out the base's `workload`, `solo` and three `random` seeds.
-- CI took about 38 minutes on a machine that was also running the flow, against an aim of 20.
+- CI took 33 minutes (1,997 s) on 6ea4fc0, against an aim of 20.
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. A clean clone of 518f25a passed it ("test: 11 passed, 0 failed") in about 38 minutes on a machine that was also running the flow; the later commits change documents, records, `signoff/pending`, the later ECO rounds' setup margin and the views script (a fourth ECO round was added and taken out again); CI runs neither of those scripts, and was not run again on them.
+`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. CI passed on 6ea4fc0 in 1,997 s. The later commits change the ECO rounds after the first (a useful-skew step), the order of `make signoff`, `signoff/pending`, documents and records; CI runs none of those targets, and was not run again on them.
 
 | Target | Result |
 |---|---|
@@ -75,12 +75,12 @@ Known weaknesses:
 | `make scan-shift`, `make scan-shift-bad`, `make scan-enable-bad` | every scan chain shifted in the placed netlist with a capture edge between clock stops, the same run with `scan_en` low, and a run that changes `scan_en` 1 ns ahead of a running edge; both must fail |
 | `make check-floorplan`, `make check-floorplan-bad`, `make check-places-bad` | floorplan and scan targets on the placed database, the spoiled case, and the comparison of outline, macro places and pins against a reference with one pin moved |
 | `make early` | `signoff run --early` on `build/flow/3_place.odb` |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | `4_cts.odb`, `5_1_grt.odb`, `5_2_route.odb`, the three ECO rounds `5_3_eco.odb` to `5_5_eco.odb`, `6_final.odb` and `6_final.gds` |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | `4_cts.odb`, `5_1_grt.odb`, `5_2_route.odb`, the three ECO rounds `5_3_eco.odb` to `5_5_eco.odb` (the second and third with useful skew at clock gates), `6_final.odb` and `6_final.gds` |
 | `make views` | GDS, abstract LEF, Liberty at both corners, netlist, SPEF and the SDC of each mode in `build/flow/views` |
 | `make picture` | `build/flow/reports/3_place.png`; with `PICTURE_STAGE=6_final` the routed layout, and with `REVISION=ecc` the revision's |
 | `make ecc-src`, `make ecc-bench` | the revision's sources in `build/ecc/src`, and its lock, design and bench checks |
 | `REVISION=ecc` with any flow target | the same stage for the revision, in `build/ecc/flow` |
-| `make signoff` | the flows of both revisions to GDS and their views side by side, then for the base and then the revision the whole sign-off run and the project's own scripts on the final layout (scan shift, floorplan check with routed utilization and, for the revision, the base's outline, macro places and pins, four-state run); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flows of both revisions to GDS and their views side by side, the base's whole sign-off run and the project's own scripts on its final layout while the revision's flow runs, then the same for the revision (scan shift, floorplan check with routed utilization and, for the revision, the base's outline, macro places and pins, four-state run); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Stages rerun only when the content of their inputs changes. Tools needed: `signoff` (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and GNU patch.
 
