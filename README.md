@@ -60,11 +60,11 @@ Known weaknesses:
 - The flow repeats itself from a clean checkout, but a build folder that was built in steps can differ: run 010's cached global routing had 58,590 cells where clean builds give 58,686.
 - Two mutants survive and are argued equivalent in the bench (`u_bank3.clear_request` during initialization, and the count tree's at-least-9 term).
 - The bench holds 12 runs, the most that `signoff` takes, so the revision's bench leaves out the base's `workload`, `solo` and three `random` seeds.
-- CI took 33 minutes (1,997 s) on 6ea4fc0, against an aim of 20.
+- CI took 33 minutes (1,997 s) on 6ea4fc0, and the dry run on 9199ef4 about 37, against an aim of 20.
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. CI passed on 6ea4fc0 in 1,997 s. The later commits change the ECO rounds after the first (a useful-skew step), the order of `make signoff`, `signoff/pending`, documents and records; CI runs none of those targets, and was not run again on them.
+`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. CI passed on 6ea4fc0 in 1,997 s, and a dry run of `.ci/run` on a clean clone of 9199ef4, with an empty `HOME`, gave "test: 11 passed, 0 failed" in about 37 minutes; the later commits change documents only.
 
 | Target | Result |
 |---|---|
