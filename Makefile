@@ -16,14 +16,30 @@ JOBS ?= 8
 
 all: place
 
-# the test command: lock, design and bench, mutants, the placed flow with the
-# floorplan check and its bad case, and the early sign-off on the placed database
-TEST_STEPS := bench mutants four-state four-state-bad check-floorplan check-floorplan-bad check-places-bad scan-shift scan-shift-bad scan-enable-bad early
+# The test command, in two lanes side by side: the command's lock, design,
+# bench, mutants and coverage checks with the four-state runs, and the flow
+# through detailed placement with the floorplan checks, the scan runs and the
+# early sign-off on the placed database. Each step's output goes to
+# build/test/STEP.log and is printed when both lanes have ended.
+TEST_LANE_RTL := bench mutants coverage four-state four-state-bad
+TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad scan-shift scan-shift-bad scan-enable-bad early
+TEST_STEPS := $(TEST_LANE_RTL) $(TEST_LANE_FLOW)
 
 test:
-	@passed=0; failed=0; \
+	@rm -rf build/test; mkdir -p build/test; \
+	lane() { for step in "$$@"; do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > build/test/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+		echo "$$result $$(( $$(date +%s) - start ))" > build/test/$$step.result; \
+		echo "step $$step $$result"; \
+	done; }; \
+	lane $(TEST_LANE_RTL) & lane $(TEST_LANE_FLOW) & wait; \
+	passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+		echo "==== $$step"; cat build/test/$$step.log; \
+		if [ -f build/test/$$step.result ]; then read result seconds < build/test/$$step.result; else result=failed; seconds=0; fi; \
+		echo "==== $$step $$result in $$seconds s"; \
+		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
