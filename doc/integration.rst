@@ -68,9 +68,10 @@ block's port registers, with a BUFx2 driver and a 5 fF load.
 ``axi_clk`` must be ``clk`` divided by two with its rising edges aligned to
 every other ``clk`` rising edge, because paths between the two domains are
 timed as one ``clk`` period. Inside the block the mean arrivals of the two
-trees' registers differ by 15.7 ps in the base (run 010) and 20.3 ps in
-the revision (run 011) at the slow corner, ``axi_clk`` later, so the phase
-at the boundary is that of the two clock pins. Every output is registered,
+trees' registers at the slow corner, as sign-off reads them in run 015,
+are 543.0 ps for ``clk`` and 515.2 ps for ``axi_clk`` in the base (27.8 ps
+apart) and 600.6 ps and 597.8 ps in the revision (2.8 ps apart), so the
+phase at the boundary is that of the two clock pins, within those figures. Every output is registered,
 so no path runs from an input port to an output port. ``rst_n`` and
 ``axi_rst_n`` are asynchronous
 and may be driven from any source, but each must stay low for at least two
@@ -117,7 +118,7 @@ have the same grid.
 
 Fed at its M7 pins from ideal supplies, the base revision dropped at most
 3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run
-014, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%)
+015, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%)
 at 96.4 mW on its own workload in the same run. The block therefore
 takes under 0.5% of the chip's 2.5% budget for each rail. Most of that power
 is the SRAMs' own (their Liberty power and the 4 mW that the specification
@@ -160,16 +161,17 @@ built from the final database and not committed.
 Open items
 ----------
 
-* Both revisions are signed off by run 014 (SIGNOFF PASS each). The
-  revision's outline, every pin position and the pin order are identical
-  to the base's. Run 014 rebuilt only the stages from the second ECO round
-  on, in a copy of run 013's clean build, so release 1.0 waits for the same
-  result from an empty build folder.
+* Both revisions are signed off and released as 1.0 by run 015, built from
+  an empty build folder (SIGNOFF PASS each, and SIGNOFF PASS with
+  ``--release``). The revision's outline, every pin position and the pin
+  order are identical to the base's. Nothing that the requirements ask
+  for is open; the items below are weaknesses.
 * The revision's hold margin at the fast corner is 1.4 ps, on a path from
   the AXI registers into the fail-word registers of ``u_ingress``, whose
   clock gate an ECO round delayed by one cell.
-* Two clean builds matched through global routing; a build folder built in
-  steps can differ, since the tree stage's detailed placement can mirror
-  one instance more or fewer.
+* Clean builds of the same files do not always repeat each other: the
+  tree stage's detailed placement can mirror one instance more or fewer,
+  and the base's layout after it then differs (run 015 against run 013).
+  The hand-off views are those of the build that was signed off.
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.

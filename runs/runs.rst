@@ -238,3 +238,21 @@ Runs
      - 0
      - 0 (router and deck)
      - 8,579 cells (61,441), die 26,655
+   * - 015 base, release 1.0 from an empty build folder
+     - fe3900c (flow files of fbf8884)
+     - GDS, whole sign-off run (SIGNOFF PASS; with ``--release`` SIGNOFF PASS)
+     - +15.9
+     - 0
+     - +7.2 slow, +4.1 fast
+     - 0
+     - 0 (router and deck)
+     - 8,296 cells (58,862), die 26,655
+   * - 015 revision with ECC allowance, same run
+     - fe3900c (flow files of fbf8884)
+     - GDS, whole sign-off run (SIGNOFF PASS; with ``--release`` SIGNOFF PASS)
+     - +9.2
+     - 0
+     - +9.2 slow, +1.4 fast
+     - 0
+     - 0 (router and deck)
+     - 8,579 cells (61,441), die 26,655

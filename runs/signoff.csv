@@ -5,19 +5,19 @@ derbylite_ra,bench_fail_words_per_kcycle,500
 derbylite_ra,bench_mrf_latency_cycles,5
 derbylite_ra,bench_traffic_end_ns,6449
 derbylite_ra,bench_traffic_start_ns,333
-derbylite_ra,cell_area_um2,8204.36
+derbylite_ra,cell_area_um2,8201.22
 derbylite_ra,core_area_um2,24811.1
 derbylite_ra,die_area_um2,26655.2
 derbylite_ra,excepted_endpoints,8
 derbylite_ra,exceptions,9
-derbylite_ra,hold_slack_ns,0.004034
+derbylite_ra,hold_slack_ns,0.004069
 derbylite_ra,max_delays_ns,13.528
 derbylite_ra,period_ns,1.176
-derbylite_ra,power_mw,96.7969
-derbylite_ra,setup_slack_ns,0.007437
+derbylite_ra,power_mw,96.8061
+derbylite_ra,setup_slack_ns,0.015901
 derbylite_ra,synth_cells,45744
 derbylite_ra,timed_endpoints,48767
-derbylite_ra,wire_length_um,465035
+derbylite_ra,wire_length_um,465165
 derbylite_ra_ecc,bench_assignments_per_kcycle,1000
 derbylite_ra_ecc,bench_cycles,3141
 derbylite_ra_ecc,bench_fail_words_per_kcycle,500

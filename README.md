@@ -4,28 +4,28 @@ Derbylite-RA is the repair analysis engine of one device under test in a memory 
 
 | Base revision | Revision with ECC allowance |
 |---|---|
-| ![Routed layout of the base revision, run 014](runs/014-base-final.png) | ![Routed layout of the revision with ECC allowance, run 014](runs/014-ecc-final.png) |
+| ![Routed layout of the base revision, run 015](runs/015-base-final.png) | ![Routed layout of the revision with ECC allowance, run 015](runs/015-ecc-final.png) |
 
-Routed layouts of run 014: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
+Routed layouts of run 015: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
 
 ## Targets and results
 
-Both revisions are **signed off** by run 014, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout: **SIGNOFF PASS** for the base (28 checks passed, the rest not applicable) and **SIGNOFF PASS** for the revision with ECC allowance (29 passed, `frozen` among them), and the project's own scripts passed on both final layouts. The revision's `frozen` check found the outline, every pin position and the pin order unchanged from the base's final layout. Run 014 did not start from an empty build folder: it reran the later ECO rounds, the final stage, the views and sign-off on a copy of run 013's clean build, whose earlier stages have the same input content. Release 1.0 waits for the same result from an empty build folder (see Status).
+Both revisions are **signed off** and **released as 1.0** by run 015, one `make signoff` on a clean checkout of fe3900c with an empty build folder, followed by the sign-off command on the same checkout and build: **SIGNOFF PASS** for the base (28 checks passed, the rest not applicable) and **SIGNOFF PASS** for the revision with ECC allowance (29 passed, `frozen` among them), and with `--release` SIGNOFF PASS for both (29 and 30 passed, `record` among them). The project's own scripts passed on both final layouts. The revision's `frozen` check found the outline, every pin position and the pin order unchanged from the base's final layout.
 
 | Target | Specification | Base revision | Revision with ECC allowance |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +7.4 ps, hold +4.0 ps (worst over SS, TT and FF and both modes) | setup +9.2 ps, hold +1.4 ps |
+| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +15.9 ps, hold +4.1 ps (worst over SS, TT and FF and both modes) | setup +9.2 ps, hold +1.4 ps |
 | Fail word rate | at least 500 a kcycle | 500 (bench `workload`) | 500 (bench `ecc_workload`) |
 | Fail word to must-repair flag | at most 5 cycles | 5 | 5 |
 | Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | 1,000 |
-| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,649 routed, taps and fill aside (58,890 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,200 routed, taps and fill aside (61,441 routed with taps) |
+| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,621 routed, taps and fill aside (58,862 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,200 routed, taps and fill aside (61,441 routed with taps) |
 | Solvers | 1 to 3, nearest 49,000 cells | 1 (run 001) | 1 |
-| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.81% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.86% routed |
+| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.79% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.86% routed |
 | Outline and pins | five times taller than wide; the final revision's outline and every pin identical to the base's | core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at RTL freeze; goal `die_area_um2` met | `frozen` passes: outline, every pin position and the pin order unchanged from the base's final database; the floorplan check also finds all 14 macro places and orientations equal |
 | SLVT share | at most 32% of cells | 15.5% routed | 15.8% routed |
 | Signal routing | M1 to M7 | M2 to M7 with M1 for pin access, no overflow, no router violation; `routing` and `drc` pass | as the base; `routing` and `drc` pass |
 | Static IR drop | 2.5% per rail, 4 mW an SRAM | 0.43% on VDD and 0.46% on VSS (3.0 and 3.2 mV) at 96.8 mW | 0.43% on VDD and 0.46% on VSS (3.0 and 3.2 mV) at 96.4 mW on its own workload |
-| Clock slew and electrical limits | 60 ps on clock pins at TT, Liberty's 320 ps on data | 45.2 ps at most on 8,964 register clock pins; `electrical` passes | 40.7 ps at most on 9,069 register clock pins; `electrical` passes |
+| Clock slew and electrical limits | 60 ps on clock pins at TT, Liberty's 320 ps on data | 42.8 ps at most on 8,964 register clock pins; `electrical` passes | 40.7 ps at most on 9,069 register clock pins; `electrical` passes |
 | DRC and LVS | no error beyond a stock block's | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | pass |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (the two survivors argued equivalent in the bench) | 28 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 99.4% of lines and 98.1% of branches |
@@ -33,7 +33,7 @@ Both revisions are **signed off** by run 014, one `make signoff SIGNOFF_ARGS=--r
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 29 passed (`record` 21 of 21) | SIGNOFF PASS: 29 passed; `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`); with `--release` SIGNOFF PASS, 30 passed (`record` 21 of 21) |
 
-Every figure of both revisions is from run 014, on the flow files of commit fbf8884 (sign-off from 601188b, which changes only `Makefile` and `signoff/pending`); the `--release` runs were started by hand on the same build. The cell counts through placement come from run 013's stages, which run 014 kept. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/014-useful-skew.rst`, and `runs/runs.rst` lists every run.
+Every figure of both revisions is from run 015 on commit fe3900c, whose flow files are those of fbf8884 (the later commits change `make test` and documents only). `make signoff` built both revisions to GDS, their views and the own scripts' results from an empty build folder in 3 hours 31 minutes; its own sign-off steps stopped at once, since it was given `--record` and `--release` together, which the command refuses, so the sign-off command was run by hand on the same checkout and build, first with `--record` and then with `--release`. The revision repeated run 014 exactly; the base's tree stage mirrored one instance more than in run 013, and its layout and figures differ from run 014's (setup +15.9 ps against +7.4). Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/015-release.rst`, and `runs/runs.rst` lists every run.
 
 ## Revision with ECC allowance
 
@@ -47,24 +47,25 @@ The RTL is frozen at commit e9a09dd, after the changes that the second review of
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database (the later two with useful skew at clock gates), fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, and the scan shift through every chain with its scan enable protocol check. The rules, RTL, model and bench of the revision with ECC allowance, and its `frozen` comparison with the base. The sign-off of both revisions by run 014.
+Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database (the later two with useful skew at clock gates), fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, and the scan shift through every chain with its scan enable protocol check. The rules, RTL, model and bench of the revision with ECC allowance, and its `frozen` comparison with the base. The sign-off of both revisions and release 1.0 by run 015.
 
-Open:
-- Release 1.0: not made. It needs one `make signoff` from a clean checkout with an empty build folder that gives these results, and `signoff run --release` on each configuration. Run 013 was such a run on 58a50c4; run 014 reran only the stages from the second ECO round on, in a copy of run 013's build. A clean run took 5 hours 40 minutes in run 013; `make signoff` now judges the base while the revision's flow still runs, which should save about half an hour, and this has not been timed. The `--release` runs on run 014's build gave SIGNOFF PASS for both configurations (29 and 30 checks passed).
+Open: nothing that the requirements ask for. The weaknesses below are listed for the next revision of the flow.
+
+Release procedure: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, then `signoff run signoff/derbylite_ra.toml --release --out build/signoff/release_base` and `signoff run signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc` on the same checkout and build, and commit `runs/signoff.csv`. The command refuses `--record` and `--release` in one run.
 
 Known weaknesses:
-- The revision's hold at the fast corner is +1.4 ps (`u_axi_regs.cfg_spare_columns[1]` to `u_ingress.word_spare_columns[1]`). The third ECO round put a delay cell on `u_ingress.u_word_gate` for a path from `fail_data[51]` that it read at -11.4 ps, and that cell cost this hold path. Sign-off read that path at +2.1 ps in run 013 and +24.1 ps in run 014. The flow's figure differs from sign-off's because each stage picks the register that the input budgets are referenced to (the one at the mean clock arrival) when it reads the constraints, before the extracted parasitics are loaded, and that round picked one about 20 ps late. The useful-skew step does not weigh hold into the gate's registers before it acts.
-- The clock tree misses the aims of 400 ps insertion and 60 ps spread: sign-off's clock latency figure is 516 ps in the base and 601 ps in the revision, and its clock skew 100 ps and 118 ps (run 014). The clock enters at the north edge and runs to mid-height before the tree starts, so bank 0, next to the clock pin, is clocked from the middle of the strip; a trunk with taps balanced for each bank is not built. 2,540 hold buffers went in at the tree stage of the base. Gated branches that part near the root lose about 40 ps to the derate on setup paths between them; the ECO rounds now offset that with useful skew where the launch side has room.
-- The SRAM clock hookup takes the latest tree net within reach and does not give each SRAM a buffer of its own. In the base the bank 0 and bank 1 SRAMs share one gate's delay cell, and bank 0's SRAM clock pins have up to 99.0 ps of slew at the slow corner. In the revision four SRAMs are clocked up to 47 ps after their registers at the tree stage, and bank 3's column RAM has 213.5 ps of clock slew at the slow corner. SRAM clock pins are not among the register clock pins that `clocks` judges, and these figures rest on typical-only SRAM views.
-- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates. In run 014 the second round's clock buffer again left one bank 3 flop of the base 15.8 ps short of hold after routing, which the third round closed.
-- The flow repeats itself from a clean checkout, but a build folder that was built in steps can differ: run 010's cached global routing had 58,590 cells where clean builds give 58,686.
+- The revision's hold at the fast corner is +1.4 ps (`u_axi_regs.cfg_spare_columns[1]` to `u_ingress.word_spare_columns[1]`). The third ECO round put a delay cell on `u_ingress.u_word_gate` for a path from `fail_data[51]` that it read at -11.4 ps, and that cell cost this hold path. Sign-off read that path at +2.1 ps in run 013 and +24.1 ps in run 014; run 015 repeated the revision's stage reports and its hold of +1.4 ps. The flow's figure differs from sign-off's because each stage picks the register that the input budgets are referenced to (the one at the mean clock arrival) when it reads the constraints, before the extracted parasitics are loaded, and that round picked one about 20 ps late. The useful-skew step does not weigh hold into the gate's registers before it acts.
+- The clock tree misses the aims of 400 ps insertion and 60 ps spread: sign-off's clock latency figure is 543 ps in the base and 601 ps in the revision, and its clock skew 95 ps and 118 ps (run 015). The clock enters at the north edge and runs to mid-height before the tree starts, so bank 0, next to the clock pin, is clocked from the middle of the strip; a trunk with taps balanced for each bank is not built. 2,540 hold buffers went in at the tree stage of the base. Gated branches that part near the root lose about 40 ps to the derate on setup paths between them; the ECO rounds now offset that with useful skew where the launch side has room.
+- The SRAM clock hookup takes the latest tree net within reach and does not give each SRAM a buffer of its own. In the base the bank 0 and bank 1 SRAMs share one gate's delay cell, and bank 0's SRAM clock pins have up to 97.7 ps of slew at the slow corner (run 015, flow's own report after the last ECO round). In the revision four SRAMs are clocked up to 47 ps after their registers at the tree stage, and bank 3's column RAM has 213.5 ps of clock slew at the slow corner (run 015, as in run 014). SRAM clock pins are not among the register clock pins that `clocks` judges, and these figures rest on typical-only SRAM views.
+- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates. In run 015 the base's second round again left hold at the fast corner 12.2 ps short after routing, which the third round closed.
+- Clean builds of the same files do not always repeat each other. The base's tree stage mirrored 19,256 instances in run 015 and 19,255 in run 013, from the same input; its global routing then ended with 58,590 cells against 58,686, and the layout and figures after it differ (setup +15.9 ps in run 015, +7.4 ps in run 014). The revision repeated exactly. The cause in the detailed placer's mirroring step has not been traced.
 - Two mutants survive and are argued equivalent in the bench (`u_bank3.clear_request` during initialization, and the count tree's at-least-9 term).
 - The bench holds 12 runs, the most that `signoff` takes, so the revision's bench leaves out the base's `workload`, `solo` and three `random` seeds.
-- CI took 33 minutes (1,997 s) on 6ea4fc0, and the dry run on 9199ef4 about 37, against an aim of 20.
+- The revision's final-stage report reads -5.4 ps of hold at the fast corner after fill and extraction, where sign-off's worst hold is +1.4 ps (run 015). Traced on the final database, the path runs from `fail_data[4]` to `u_ingress.word_mask[4]`, and its input delay is referenced to a clock arrival of 334.9 ps, from the register that the flow picks before the parasitics are loaded (the first weakness in this list). Sign-off, which picks that register with the parasitics loaded, passes every hold path.
 
 ## Use
 
-`make test` is the test command that CI runs: the lock, design and bench checks, mutants, the four-state run and its failing case, the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database. CI passed on 6ea4fc0 in 1,997 s, and a dry run of `.ci/run` on a clean clone of 9199ef4, with an empty `HOME`, gave "test: 11 passed, 0 failed" in about 37 minutes; the later commits change documents only.
+`make test` is the test command that CI runs, in two lanes side by side: the lock, design and bench checks, mutants and coverage with the four-state run and its failing case in one; the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database in the other. Each step's log goes to `build/test/` and is printed, with the step's time, when both lanes have ended. A dry run of `.ci/run` on a clean clone with the two lanes (commit defe6c4), with an empty `HOME`, gave "test: 12 passed, 0 failed" in 15 minutes 44 seconds, while run 015's flow used the machine's other cores; the longer lane took 944 s (bench 256 s, mutants 379 s, coverage 306 s). CI passed earlier on 6ea4fc0 in 1,997 s with the steps one after another and without coverage.
 
 | Target | Result |
 |---|---|
