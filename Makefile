@@ -155,9 +155,31 @@ signoff-revision: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=$(FLOW_DIR)/6_final.odb SCAN_DIR=build/scan_final_$(REVISION) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
+	$(MAKE) --no-print-directory clock-report clock-report-bad || status=1; \
 	exit $$status
 
 include flow/flow.mk
+
+# clock report of the final layout against flow/clock_targets.tcl, and the
+# same layout with three delay cells on one register's clock pin, which must
+# fail
+CLOCK_BAD_DIR ?= build/clock_bad
+.PHONY: clock-report clock-report-bad
+
+clock-report: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FLOW_DIR)/reports
+	$(FLOW_ENV) CLOCK_ODB=$(FLOW_DIR)/6_final.odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_REVISION=$(REVISION) \
+		CLOCK_REPORT=$(FLOW_DIR)/reports/clock_report.txt $(OPENROAD) -no_init -exit -threads 4 scripts/clock_report.tcl
+
+clock-report-bad: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(CLOCK_BAD_DIR)
+	GOOD_ODB=$(FLOW_DIR)/6_final.odb BAD_ODB=$(CLOCK_BAD_DIR)/$(REVISION).odb $(OPENROAD) -no_init -exit tests/cases/clock_report_bad.tcl
+	if $(FLOW_ENV) CLOCK_ODB=$(CLOCK_BAD_DIR)/$(REVISION).odb CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_REVISION=$(REVISION) \
+		CLOCK_REPORT=$(CLOCK_BAD_DIR)/$(REVISION)_report.txt $(OPENROAD) -no_init -exit -threads 4 scripts/clock_report.tcl; then \
+		echo "the clock report passed a layout with a delayed register clock"; exit 1; \
+	else \
+		echo "the clock report failed the layout with a delayed register clock, as it must"; \
+	fi
 
 # layout picture for the README and the run records, of the placed database
 # or, with PICTURE_STAGE=6_final, the final one (REVISION=ecc for the revision)
