@@ -1,6 +1,12 @@
-# Each chain is a band of the strip with an equal share of the flops, walked
-# in rows of alternating direction. A chain takes its clk flops first and its
-# axi_clk flops after a lockup latch, so it changes clock at most once.
+# Each chain is a band of the strip with an equal share of the flops. Within
+# a band the flops of one clock branch (one clock gate, or the free flops of
+# one unit) follow each other, walked in rows of alternating direction, and
+# the branches follow each other from north to south. A scan link between
+# branches is held to hold under the skew and derate of their separate clock
+# paths, and run 016's tree stage found 1,359 of them short at the fast
+# corner when the chains were walked across branches. A chain takes its clk
+# flops first and its axi_clk flops after a lockup latch, so it changes clock
+# at most once.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
@@ -40,6 +46,31 @@ proc clock_root {net} {
   return $root
 }
 
+# The clock gate that drives a clock pin's net, through buffers, or the unit
+# of a flop on a free-running clock.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "free [unit_of [$inst getName]]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return "free [unit_of [$inst getName]]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -49,7 +80,7 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]
   set box [$inst getBBox]
-  lappend flops [list $inst $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops [list $inst $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [clock_branch $inst]]
 }
 set total [llength $flops]
 if {$total < $chain_count} {
@@ -66,22 +97,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $end
 
   set order {}
+  set westward 0
   foreach clock {clk axi_clk} {
-    set rows {}
+    set branches {}
     foreach flop $band {
-      if {[lindex $flop 1] ne $clock} {
-        continue
+      if {[lindex $flop 1] eq $clock} {
+        dict lappend branches [lindex $flop 4] $flop
       }
-      dict lappend rows [expr {[lindex $flop 3] / $walk_row}] $flop
     }
-    set westward 0
-    foreach row [lsort -integer -decreasing [dict keys $rows]] {
-      if {$westward} {
-        lappend order {*}[lsort -integer -decreasing -index 2 [dict get $rows $row]]
-      } else {
-        lappend order {*}[lsort -integer -index 2 [dict get $rows $row]]
+    set heights {}
+    dict for {branch members} $branches {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 3]
       }
-      set westward [expr {!$westward}]
+      lappend heights [list $branch [expr {$sum / [llength $members]}]]
+    }
+    foreach entry [lsort -integer -decreasing -index 1 $heights] {
+      set rows {}
+      foreach flop [dict get $branches [lindex $entry 0]] {
+        dict lappend rows [expr {[lindex $flop 3] / $walk_row}] $flop
+      }
+      foreach row [lsort -integer -decreasing [dict keys $rows]] {
+        if {$westward} {
+          lappend order {*}[lsort -integer -decreasing -index 2 [dict get $rows $row]]
+        } else {
+          lappend order {*}[lsort -integer -index 2 [dict get $rows $row]]
+        }
+        set westward [expr {!$westward}]
+      }
     }
   }
   if {[llength $order] != [llength $band]} {
@@ -120,7 +164,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set previous ""
   foreach flop $order {
-    lassign $flop inst clock x y
+    lassign $flop inst clock x y branch
     set si [$inst findITerm SI]
     if {$previous eq ""} {
       $si connect $scan_in
