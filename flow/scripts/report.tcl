@@ -38,8 +38,35 @@ proc report_stage {stage} {
     }
   }
 
+  # digests
+  # Two builds of the same files are compared stage by stage on these
+  # listings and their sums: every instance's name, cell, place and
+  # orientation, and every net's pins and, once routed, its wire length.
+  set places {}
+  set mirrored 0
+  foreach inst [$block getInsts] {
+    lappend places "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {[$inst getOrient] ni {R0 R180}} {
+      incr mirrored
+    }
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    lappend connections "[$net getName] $length $pins"
+  }
+
   set file [open $reports/$stage.rpt w]
   puts $file [format "cells %d\ncell_area_um2 %.1f\nflops %d" $cells $area $flops]
+  puts $file "mirrored $mirrored"
+  foreach {kind lines} [list places $places nets $connections] {
+    set listing [open $reports/${stage}_$kind.txt w]
+    puts $listing [join [lsort $lines] \n]
+    close $listing
+    puts $file "${kind}_md5 [lindex [exec md5sum $reports/${stage}_$kind.txt] 0]"
+  }
   foreach flavour {L R SL} {
     set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]
     puts $file [format "vt_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / max(1, $cells)}]]
