@@ -538,28 +538,85 @@ grid of M5 straps every 2.16 um over each SRAM picks up its M4 supply bars.
 Clocking
 --------
 
-``clk`` and ``axi_clk`` enter on the north edge and run side by side as
-trunks of x16 buffers down the spine to a tap at mid-height, from which the
-register trees are built. Port budgets are taken from the mean clock arrival
-at the port registers. Clock gating uses the kit's ICG cell behind
-``ra_clock_gate``, with its test enable tied to ``scan_en``, and every gate
-with more than 16 registers is sized to x4 before the tree is built. Gated
-branches that arrive more than 20 ps ahead of the free-running registers get
-delay cells on their gate's clock pin, and the ``axi_clk`` tap is delayed
-until the mean arrivals of the two clocks meet at the slow corner. The SRAM
-clock pins are taken off before the tree is built and hung on the register
-tree afterwards, each on the latest ungated tree net within 30, 60 or 120 um
-that arrives about 50 ps ahead of the registers that drive the SRAM's inputs,
-so that the SRAMs' 50 ps of input hold is met mostly by skew (DR-11). The
-drivers of clock pins whose slew passes 70 ps at the slow corner are sized
-up, at the tree and again on the routed database, against the limit of 60 ps
-at the typical corner.
+The clock distribution follows the floorplan's three sections: the north
+section (banks 0 and 1, the AXI4-Lite slave and the reset synchronizers,
+above the bottom edge of the bank 1 macros), the centre section (the list
+macros, the classifier, ingress, solver and solution output) and the south
+section (banks 2 and 3, below the top edge of the bank 2 macros). Each
+section has a tap on the spine at its middle height, at 305.8 um, 177.6 um
+and 49.5 um above the core's bottom edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - Structure
+   * - Trunk
+     - ``clk`` enters at the north pin and runs down the spine in three
+       BUFx16f stages of 59.6 um to the height of the centre tap, where it
+       splits into three branches. The north and south branches are two
+       BUFx16f stages of 64.1 um each, so their taps see equal wire and
+       cells and arrive together at every corner. The centre branch is two
+       stages at the split. ``axi_clk`` runs beside ``clk`` down to the split
+       and back up beside the north branch, because all its registers are in
+       the north section, so it reaches the north tap through the same cells
+       and lengths as ``clk``.
+   * - Tap buffers
+     - Each tap drives BUFx12 tap buffers, each serving up to eight branch
+       roots that lie next to each other in height.
+   * - Branch roots
+     - Every clock gate is placed at the centre of its registers and is the
+       root of its branch. The free-running registers of each unit in a
+       section hang on a BUFx12 root buffer at their centre. Gates with more
+       than 16 registers are the x4 size.
+   * - Branch trees
+     - The tree builder gives each root a tree of BUFx12 buffers to its
+       registers. It does not touch the trunk, the taps or the tap buffers.
+   * - Balance
+     - Each branch whose registers arrive more than 12 ps ahead of the
+       latest branch at the slow corner gets BUFx4 or BUFx2 cells at its
+       root's input until it meets that branch. Buffers rather than the kit's
+       delay cells are used, because their delay scales between corners as
+       the rest of the tree does.
+   * - SRAMs
+     - Each SRAM has a BUFx6f driver beside its clock pin, driven from its
+       section's tap through BUFx4 or BUFx2 cells that set its arrival about
+       50 ps ahead of the mean arrival at the registers that drive its inputs
+       (DR-11), so that its input hold is met by skew rather than buffers.
+
+The insertion delay follows from the distance to the far sections. The north
+and south taps are 306 um of wire from the clock pin. At the slow corner the
+clock input with its driving cell takes about 50 ps, and each trunk stage 30
+to 37 ps, so the far taps arrive at about 262 ps and the centre tap at about
+249 ps. A tap buffer adds 40 to 80 ps, a gate or root buffer 35 to 40 ps, and
+the branch tree one to three levels of 25 to 35 ps. The largest branches
+(262 registers of a bank's column write data, spread over about 50 by 60 um)
+need three levels, so the latest branch, and with it the insertion of every
+register, is about 480 to 490 ps at the slow corner. An insertion of 400 ps
+would need the far section's branches to start at the tap with a single
+level, which their size does not allow. The register spread is set by the
+balancing step and the local skew of the branch trees, and is held to 60 ps
+at the slow corner.
+
+Port budgets are taken from the mean clock arrival at the port registers,
+and every stage reads the constraints again once its parasitics are in, so
+that the reference register is the one that sign-off picks. Scan chains are
+stitched branch by branch (see below), because a scan link between two
+branches is held to hold under the derate of their separate clock paths.
+Clock pin slew is held to 70 ps at the slow corner in the flow, against the
+limit of 60 ps at the typical corner, on register, clock gate and SRAM clock
+pins alike.
 
 ``scan_en`` changes only while both clocks are stopped, at least two ``clk``
 periods from any rising edge. The flow therefore times it at the functional
 clock with a two-period multicycle path, and the scan shift run checks that
 protocol on its own stimulus. The shift mode times it as an input with the
 shift budget. Full scan uses 8 chains of 1,118 or 1,119 flip-flops, stitched
-by location after global placement, with a lockup latch where a chain passes
-from ``clk`` to ``axi_clk`` flip-flops. The four reset synchronizer flip-flops
+after global placement. Each chain takes one band of the strip, north to
+south. Within a band the flip-flops of one clock branch (one clock gate, or
+the free-running flip-flops of one unit) follow each other, walked in rows of
+alternating direction, and the branches follow each other from north to
+south. A lockup latch stands where a chain passes from ``clk`` to
+``axi_clk`` flip-flops. The four reset synchronizer flip-flops
 are the only ones left out of the chains.

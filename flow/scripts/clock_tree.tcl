@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tree_cell BUFx12_ASAP7_75t_L
+set root_cell BUFx12_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
+set fine_delay_cell BUFx2_ASAP7_75t_L
+set sram_driver_cell BUFx6f_ASAP7_75t_L
 
 proc instance_pin {inst pin} {
   return [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==$pin"]
@@ -17,111 +20,38 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# True when the clock pin of an instance is reached from the port through
-# buffers alone, with no clock gate on the way.
-proc ungated_clock {inst port} {
-  set iterm [$inst findITerm A]
-  if {$iterm eq "NULL"} {
-    set iterm [$inst findITerm CLK]
-  }
-  while {1} {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0}]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set iterm [$inst findITerm A]
-  }
+proc center {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Follows a chain of single-load buffers from a port to the net that fans out.
-proc trunk_end {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      return $net
-    }
-    set net [[[lindex $loads 0] getInst] findITerm Y]
-    set net [$net getNet]
-  }
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
 }
 
-# srams off the tree
-# The tree builder would give the SRAM clock pins a macro tree of their own,
-# clocked well before their registers. They are taken off here and hung on the
-# register tree once it is built.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm clk] disconnect
-    lappend srams $inst
-  }
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# trunks
-# Both clocks enter at the north edge and run down the middle of the spine,
-# side by side, to a tap at mid-height. The trunk cell is kept off the tree
-# builder's list, so it keeps the trunk and builds its tree from the tap.
-set die [$block getDieArea]
-set spine_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set tap_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set top_y [expr {[$die yMax] / double($dbu) - 10.0}]
-set trunk_pitch 44.0
-foreach {clock offset} {clk -0.6 axi_clk 0.6} {
-  set stops {}
-  for {set y $tap_y} {$y < $top_y} {set y [expr {$y + $trunk_pitch}]} {
-    lappend stops $y
-  }
-  set index [llength $stops]
-  foreach y $stops {
-    incr index -1
-    insert_buffer -net $clock -buffer_cell $trunk_cell -location [list [expr {$spine_x + $offset}] $y] \
-      -buffer_name ${clock}_trunk_$index -net_name ${clock}_trunk_$index
-  }
+# a placed cell whose input A is on net $in, with a new net on its output Y
+proc clock_buffer {name master x y in} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $in
+  [$inst findITerm Y] connect $out
+  return $out
 }
 
-# clock gates
-# The RTL instantiates the smallest clock gate, whose output slew reached
-# 120 to 210 ps on the wire to its branch's root buffer. Gates with more than
-# 16 registers get the x4 size before the tree is built.
-set gate_sized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match ICGx1_* $master]} {
-    continue
-  }
-  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-  if {$sinks > 17} {
-    $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} $master]]
-    incr gate_sized
-  }
-}
-puts "clock_tree: $gate_sized clock gates sized to x4"
-
-# tree
-clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable -apply_ndr none
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# gated branches
-# The tree builder balances each clock gate as one sink, and some gated
-# branches come out well ahead of the free-running registers. Each branch
-# whose registers arrive more than 20 ps early gets delay cells on its gate's
-# clock pin until it meets their mean.
-proc branch_registers {inst} {
+# registers of a branch root's output net, through the tree's buffers
+proc branch_registers {root} {
   set found {}
-  set front [list [[$inst findITerm GCLK] getNet]]
+  set pin [expr {[is_gate $root] ? "GCLK" : "Y"}]
+  set front [list [[$root findITerm $pin] getNet]]
   while {[llength $front]} {
     set next {}
     foreach net $front {
@@ -133,10 +63,9 @@ proc branch_registers {inst} {
           continue
         }
         set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[string match BUF* $master]} {
+        if {[string match BUF* [[$load getMaster] getName]]} {
           lappend next [[$load findITerm Y] getNet]
-        } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+        } elseif {[is_register $load]} {
           lappend found $load
         }
       }
@@ -145,6 +74,7 @@ proc branch_registers {inst} {
   }
   return $found
 }
+
 proc registers_mean {registers} {
   set arrivals {}
   foreach register $registers {
@@ -152,91 +82,264 @@ proc registers_mean {registers} {
   }
   return [mean $arrivals]
 }
-set free {}
-set gates {}
+
+# srams off the tree
+# Each SRAM gets a driver of its own at its section's tap once the register
+# trees are built.
+set srams {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    lappend gates $inst
-  } elseif {[regexp {^(SDF|DFF)} $master] && [[$inst findITerm CLK] getNet] ne "NULL"} {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [ungated_clock [$driver getInst] clk]} {
-      lappend free $inst
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+# sections
+# The counter banks 0 and 1 form the north section, banks 2 and 3 the south
+# one, and the list macros with the classifier and solver the centre. Each
+# section has a tap on the spine at its middle height.
+set core [$block getCoreArea]
+set north_bottom [expr {[$core yMax] / double($dbu)}]
+set south_top [expr {[$core yMin] / double($dbu)}]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[regexp {u_bank[01]\.} [$inst getName]]} {
+    set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+  } elseif {[regexp {u_bank[23]\.} [$inst getName]]} {
+    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+  }
+}
+set spine_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set tap_y(north) [expr {($north_bottom + [$core yMax] / double($dbu)) / 2.0}]
+set tap_y(south) [expr {([$core yMin] / double($dbu) + $south_top) / 2.0}]
+set tap_y(centre) [expr {($tap_y(north) + $tap_y(south)) / 2.0}]
+puts [format "clock_tree: sections south below %.1f um, north above %.1f um, taps at %.1f, %.1f and %.1f um" \
+  $south_top $north_bottom $tap_y(south) $tap_y(centre) $tap_y(north)]
+
+proc section_of {y} {
+  global north_bottom south_top
+  if {$y >= $north_bottom} {
+    return north
+  }
+  if {$y < $south_top} {
+    return south
+  }
+  return centre
+}
+
+# clock loads
+# Every load of a clock port is a clock gate or a register. A gate belongs to
+# the section that holds most of its registers, a free register to the one
+# that holds it.
+foreach clock {clk axi_clk} {
+  set gates($clock) {}
+  set free($clock) {}
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend gates($clock) $inst
+    } elseif {[is_register $inst]} {
+      lappend free($clock) $iterm
+    } else {
+      error "clock_tree: unexpected load [$inst getName] on $clock"
     }
   }
 }
-set free_mean [registers_mean $free]
-set gate_delays 0
-set late_gates 0
-foreach gate $gates {
-  if {![ungated_clock $gate clk]} {
-    continue
+
+# clock gates
+# The RTL instantiates the smallest clock gate. Gates with more than 16
+# registers get the x4 size, which drives their branch root with a short
+# edge.
+set gate_sized 0
+foreach clock {clk axi_clk} {
+  foreach inst $gates($clock) {
+    set master [[$inst getMaster] getName]
+    if {[string match ICGx1_* $master] && [llength [branch_registers $inst]] > 16} {
+      $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} $master]]
+      incr gate_sized
+    }
   }
-  set registers [branch_registers $gate]
+}
+puts "clock_tree: $gate_sized clock gates sized to x4"
+
+# trunk
+# From the north pin the trunk runs down the spine to the centre tap height,
+# where it splits into three branches of three stages each. The north and
+# south branches are equal in length, so their taps arrive together at every
+# corner. The centre branch stays at the split and is matched by the branch
+# balancing below. axi_clk runs beside clk to the north tap, since all its
+# registers are in the north section.
+set trunk_stages 3
+set branch_stages 2
+set pin_y [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set trunk_pitch [expr {($pin_y - $tap_y(centre)) / $trunk_stages}]
+foreach {clock offset} {clk -1.2 axi_clk 1.2} {
+  set x [expr {$spine_x + $offset}]
+  set net [[$block findBTerm $clock] getNet]
+  for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+    set y [expr {$pin_y - ($stage + 1) * $trunk_pitch}]
+    set net [clock_buffer ${clock}_trunk_$stage $trunk_cell $x $y $net]
+  }
+  set split($clock) $net
+}
+foreach section {north centre south} {
+  set net $split(clk)
+  set pitch [expr {($tap_y($section) - $tap_y(centre)) / $branch_stages}]
+  for {set stage 0} {$stage < $branch_stages} {incr stage} {
+    set y [expr {$tap_y(centre) + ($stage + 1) * $pitch}]
+    set x [expr {$spine_x - 1.2 + ($section eq "centre" ? 2.4 * ($stage + 1) : 0.0)}]
+    set net [clock_buffer clk_${section}_$stage $trunk_cell $x $y $net]
+  }
+  set tap(clk,$section) $net
+}
+set net $split(axi_clk)
+set pitch [expr {($tap_y(north) - $tap_y(centre)) / $branch_stages}]
+for {set stage 0} {$stage < $branch_stages} {incr stage} {
+  set y [expr {$tap_y(centre) + ($stage + 1) * $pitch}]
+  set net [clock_buffer axi_clk_north_$stage $trunk_cell [expr {$spine_x + 1.2}] $y $net]
+}
+set tap(axi_clk,north) $net
+
+# branch roots
+# Every clock gate moves to the centre of its registers, the root of its
+# branch. The free registers of each unit in a section get a root buffer of
+# their own at their centre, so every branch starts with one cell and a tree
+# of its own.
+set roots {}
+set section_roots {}
+foreach clock {clk axi_clk} {
+  foreach inst $gates($clock) {
+    set xs {}
+    set ys {}
+    foreach register [branch_registers $inst] {
+      lassign [center $register] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [mean $xs]
+    set y [mean $ys]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set section [expr {$clock eq "axi_clk" ? "north" : [section_of $y]}]
+    lappend roots $inst
+    dict lappend section_roots $clock,$section [list $inst CLK $x $y]
+  }
+  set groups {}
+  foreach iterm $free($clock) {
+    set inst [$iterm getInst]
+    set y [lindex [center $inst] 1]
+    set section [expr {$clock eq "axi_clk" ? "north" : [section_of $y]}]
+    dict lappend groups [list $section [unit_of [$inst getName]]] $iterm
+  }
+  set index 0
+  foreach key [lsort [dict keys $groups]] {
+    set iterms [dict get $groups $key]
+    set section [lindex $key 0]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set name ${clock}_free_$index
+    incr index
+    set net [clock_buffer $name $root_cell [mean $xs] [mean $ys] $tap($clock,$section)]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set inst [$block findInst $name]
+    lappend roots $inst
+    dict lappend section_roots $clock,$section [list $inst A [mean $xs] [mean $ys]]
+  }
+}
+
+# tap buffers
+# A tap drives its section's roots through buffers of its own, each serving
+# up to eight roots that lie next to each other in height, so that no tap
+# net carries more than a few pins.
+set tap_buffers 0
+dict for {key entries} $section_roots {
+  set entries [lsort -real -index 3 $entries]
+  for {set first 0} {$first < [llength $entries]} {incr first 8} {
+    set group [lrange $entries $first [expr {$first + 7}]]
+    set xs [lmap entry $group {lindex $entry 2}]
+    set ys [lmap entry $group {lindex $entry 3}]
+    set name [string map {, _} $key]_tap_$tap_buffers
+    incr tap_buffers
+    set net [clock_buffer $name $tree_cell [mean $xs] [mean $ys] $tap($key)]
+    foreach entry $group {
+      set iterm [[lindex $entry 0] findITerm [lindex $entry 1]]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+set branch_nets {}
+foreach root $roots {
+  lappend branch_nets [[$root findITerm [expr {[is_gate $root] ? "GCLK" : "Y"}]] getNet]
+}
+puts "clock_tree: [llength $roots] branch roots on $tap_buffers tap buffers"
+
+# local trees
+# Each branch gets a tree of its own from its root at the tap. The trunk and
+# tap nets are left out, so they keep their cells.
+clock_tree_synthesis -clk_nets [join [lmap net $branch_nets {$net getName}] " "] -buf_list $tree_cell -root_buf $tree_cell \
+  -sink_clustering_enable -apply_ndr none
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# taps
+set file [open $flow_dir/reports/4_cts_clock.rpt w]
+foreach name [array names tap] {
+  set driver [[$tap($name) getFirstOutput] getInst]
+  set pin [instance_pin $driver Y]
+  puts $file [format "tap %-14s slow %6.1f fast %6.1f" $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# branch balancing
+# Branches differ in size and so in depth. Each branch whose registers
+# arrive more than 12 ps ahead of the latest branch gets delay cells at its
+# root's clock input until it meets that branch, which keeps every register
+# within about one delay cell and the local skew of its tree.
+set branch_means {}
+foreach root $roots {
+  set registers [branch_registers $root]
   if {![llength $registers]} {
     continue
   }
-  set clock_pin [instance_pin $gate CLK]
-  for {set count 0} {$count < 10} {incr count} {
-    set shortfall [expr {$free_mean - [registers_mean $registers]}]
-    if {$shortfall < 20.0} {
-      break
-    }
-    insert_buffer -load_pins $clock_pin -buffer_cell $delay_cell -buffer_name gate_clock_delay -net_name gate_clock_delay
-    incr gate_delays
-  }
-  if {[registers_mean $registers] > $free_mean + 30.0} {
-    incr late_gates
-  }
+  dict set branch_means [$root getName] [list $root $registers [registers_mean $registers]]
 }
-puts "clock_tree: free registers at [format %.1f $free_mean] ps, $gate_delays delay cells on gate clocks, $late_gates branches more than 30 ps late"
+set latest 0.0
+dict for {name entry} $branch_means {
+  set latest [expr {max($latest, [lindex $entry 2])}]
+}
+set delay_cells 0
+foreach name [lsort [dict keys $branch_means]] {
+  lassign [dict get $branch_means $name] root registers branch_mean
+  set input [instance_pin $root [expr {[is_gate $root] ? "CLK" : "A"}]]
+  set location [center $root]
+  set before $branch_mean
+  set count 0
+  while {$count < 16 && $latest - $branch_mean > 12.0} {
+    set cell [expr {$latest - $branch_mean > 40.0 ? $delay_cell : $fine_delay_cell}]
+    insert_buffer -load_pins $input -buffer_cell $cell -location $location \
+      -buffer_name branch_delay -net_name branch_delay
+    incr count
+    set branch_mean [registers_mean $registers]
+  }
+  incr delay_cells $count
+  puts $file [format "branch %-64s registers %4d mean %6.1f balanced %6.1f delay_cells %d" \
+    $name [llength $registers] $before $branch_mean $count]
+}
+puts "clock_tree: latest branch at [format %.1f $latest] ps, $delay_cells delay cells on branch roots"
 
-# clk against axi_clk
-# The axi_clk registers sit at the north edge and its tree is far shallower
-# than the one of clk, so delay cells go in at its tap until the two mean
-# arrivals meet at the slow corner. Paths between the clocks have one clk
-# period and see no other margin for skew.
-proc clock_mean {clock} {
-  set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  return [mean $arrivals]
-}
-set axi_tap [trunk_end axi_clk]
-set axi_tap_driver [[$axi_tap getFirstOutput] getInst]
-set location [[$axi_tap_driver getBBox] xMin]
-set location [list [expr {$location / double($dbu)}] [expr {[[$axi_tap_driver getBBox] yMin] / double($dbu)}]]
-set clk_mean [clock_mean clk]
-set axi_added 0
-for {set step 0} {$step < 24} {incr step} {
-  set gap [expr {$clk_mean - [clock_mean axi_clk]}]
-  if {$step == 1} {
-    set per_cell [expr {$first_gap - $gap}]
-  }
-  if {$step == 0} {
-    set first_gap $gap
-  }
-  if {$gap < 8.0} {
-    break
-  }
-  set count 1
-  if {$step >= 1 && $per_cell > 1.0} {
-    set count [expr {max(1, int(round($gap / $per_cell)) - 1)}]
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -net [[trunk_end axi_clk] getName] -buffer_cell $delay_cell -location $location \
-      -buffer_name axi_clk_delay_$axi_added -net_name axi_clk_delay_$axi_added
-    incr axi_added
-  }
-}
-puts "clock_tree: axi_clk tap delayed by $axi_added cells, gap [format %.1f $gap] ps"
-
-# srams on the register tree
+# srams
 # Each SRAM is clocked about 50 ps ahead of the registers that drive its
-# inputs, so that their 55 ps of hold is met by the skew rather than by
-# buffers. Its clock pin goes to the nearest ungated tree net that arrives
-# no later than that, and delay cells on the pin make up the rest.
+# inputs, so that its 55 ps of input hold is met by skew rather than buffers
+# (DR-11). Its own driver stands at its clock pin and hangs on its section's
+# tap, with delay cells beside it to set the lead.
 # registers that drive an instance's inputs, through at most eight levels of logic
 proc input_registers {inst} {
   set found {}
@@ -259,7 +362,7 @@ proc input_registers {inst} {
         continue
       }
       dict set seen [$source getName] 1
-      if {[regexp {^(SDF|DFF|DLL)} [[$source getMaster] getName]]} {
+      if {[is_register $source]} {
         lappend found $source
         continue
       }
@@ -274,74 +377,37 @@ proc input_registers {inst} {
   return $found
 }
 
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master] && [[$inst findITerm A] getNet] ne "NULL"} {
-    if {[ungated_clock $inst clk] && ![string match *_trunk_* [$inst getName]]} {
-      lappend tree_buffers $inst
-    }
-  }
-}
-puts "clock_tree: [llength $tree_buffers] ungated tree buffers"
 set sram_lead 50.0
-set sram_report {}
+set sram_index 0
 foreach sram $srams {
   set name [$sram getName]
-  set arrivals {}
-  foreach register [input_registers $sram] {
-    lappend arrivals [get_property [instance_pin $register CLK] arrival_max_rise]
-  }
-  set registers_mean [mean $arrivals]
+  set registers_mean [registers_mean [input_registers $sram]]
   set target [expr {$registers_mean - $sram_lead}]
   set pin_box [[$sram findITerm clk] getBBox]
-  set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  # The latest ungated tree net within reach that arrives no later than the
-  # target is taken, nearest first. Run 010's first tree hung two bank 0
-  # SRAMs on early nets 90 um away, whose wires gave their clock pins 280 ps
-  # of slew and made them 30 to 56 ps late.
-  set chosen ""
-  foreach radius {30 60 120} {
-    foreach inst $tree_buffers {
-      set box [$inst getBBox]
-      set distance [expr {(abs([$box xMin] - $sram_x) + abs([$box yMin] - $sram_y)) / double($dbu)}]
-      if {$distance > $radius} {
-        continue
-      }
-      set arrival [get_property [instance_pin $inst Y] arrival_max_rise]
-      if {$arrival <= $target + 15.0 && ($chosen eq "" || $arrival > $chosen_arrival)} {
-        set chosen $inst
-        set chosen_arrival $arrival
-      }
-    }
-    if {$chosen ne ""} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen [[[trunk_end clk] getFirstOutput] getInst]
-  }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set section [section_of $pin_y]
+  # the driver stands a little inside the spine from the pin, off the macro's halo
+  set driver_x [expr {$pin_x < $spine_x ? $pin_x + 2.0 : $pin_x - 2.5}]
+  set net [clock_buffer sram_clock_driver_$sram_index $sram_driver_cell $driver_x $pin_y $tap(clk,$section)]
+  [$sram findITerm clk] connect $net
+  set driver_input [instance_pin [$block findInst sram_clock_driver_$sram_index] A]
+  incr sram_index
   set clock_pin [instance_pin $sram clk]
-  [$sram findITerm clk] connect [[$chosen findITerm Y] getNet]
-  estimate_parasitics -placement
   set delays 0
-  while {$delays < 8 && [get_property $clock_pin arrival_max_rise] < $target - 15.0} {
-    insert_buffer -load_pins $clock_pin -buffer_cell $delay_cell \
+  while {$delays < 12 && [get_property $clock_pin arrival_max_rise] < $target - 10.0} {
+    set cell [expr {$target - [get_property $clock_pin arrival_max_rise] > 40.0 ? $delay_cell : $fine_delay_cell}]
+    insert_buffer -load_pins $driver_input -buffer_cell $cell -location [list $driver_x $pin_y] \
       -buffer_name sram_clock_delay -net_name sram_clock_delay
     incr delays
   }
   set arrival [get_property $clock_pin arrival_max_rise]
-  lappend sram_report [format "%-52s registers %6.1f sram %6.1f lead %5.1f delay_cells %d" \
-    $name $registers_mean $arrival [expr {$registers_mean - $arrival}] $delays]
-}
-foreach line $sram_report {
-  puts "clock_tree: $line"
+  puts $file [format "sram %-52s section %-6s registers %6.1f sram %6.1f lead %5.1f delay_cells %d" \
+    $name $section $registers_mean $arrival [expr {$registers_mean - $arrival}] $delays]
 }
 
 # clock pin slew
-# Run 009 left 13 clock pins at 306 ps at the typical corner. Drivers of
-# clock pins over the flow's limit are sized up, a step a round.
+# Drivers of clock pins over the flow's limit are sized up, a step a round.
 set slew_rounds 0
 for {set round 0} {$round < 4} {incr round} {
   set misses [clock_slew_misses $clock_slew_limit]
@@ -370,7 +436,9 @@ proc clock_figures {file stage} {
     foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
       set arrivals {}
       foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-        lappend arrivals [get_property $pin $property]
+        if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend arrivals [get_property $pin $property]
+        }
       }
       set arrivals [lsort -real $arrivals]
       puts $file [format "%s %s %s registers %d insertion_min %.1f insertion_mean %.1f insertion_max %.1f skew %.1f" \
@@ -384,30 +452,22 @@ proc clock_figures {file stage} {
       [expr {[dict get $means clk $corner] - [dict get $means axi_clk $corner]}]]
   }
 }
-set file [open $flow_dir/reports/4_cts_clock.rpt w]
-puts $file "axi_clk delay cells $axi_added"
-foreach line $sram_report {
-  puts $file "sram $line"
-}
 clock_figures $file tree
 clock_slew_report $file tree $clock_slew_limit
+flush $file
 write_db $flow_dir/4_cts_tree.odb
 report_stage 4_cts_tree
 
 # repair
 # The utilization limit counts the macros, which take 41% of the core, so 80
-# leaves the standard cells about 66% of the rest.
+# leaves the standard cells about 66% of the rest. Hold repair has no buffer
+# cap: a repair that stops fails the stage.
 set before_hold [llength [get_cells -quiet hold*]]
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 80 -verbose
 # The kit's delay cells are among the barred xp cells. Freed for hold repair,
 # one of them replaces two or three buffers on a scan link or an SRAM input.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Hold repair stops at 6.5% of the cells in buffers. Beyond that it spent
-# most of its time on a few endpoints that it could not mend, which the
-# routed-database stage takes up.
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 6.5 -verbose} message]} {
-  puts "clock_tree: hold repair stopped: $message"
-}
+repair_timing -hold -hold_margin 5 -max_utilization 80 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 optimize_mirroring
