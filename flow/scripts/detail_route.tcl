@@ -33,9 +33,7 @@ write_db $flow_dir/5_2_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_2_route.spef
-}
+read_parasitics $flow_dir/5_2_route.spef
 report_stage 5_2_route
 set file [open $reports/5_2_route.rpt a]
 puts $file "drc_violations $violations\nantenna_nets $antenna_nets"

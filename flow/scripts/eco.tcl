@@ -14,9 +14,7 @@ set ::clock_tree_built 1
 load_design $flow_dir/5_2_route.odb
 set block [ord::get_db_block]
 set reports $flow_dir/reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_2_route.spef
-}
+read_parasitics $flow_dir/5_2_route.spef
 report_stage 5_3_eco_start
 
 # Timing repair on the routed database with extracted parasitics. Cells that
@@ -74,6 +72,7 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 2 -max_utilization 85 -max_iterations 600 -verbose
 mend_hold eco 2.0
+check_hold eco 2.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
@@ -120,9 +119,7 @@ write_db $flow_dir/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_3_eco.spef
-}
+read_parasitics $flow_dir/5_3_eco.spef
 report_stage 5_3_eco
 set file [open $reports/5_3_eco.rpt a]
 puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"

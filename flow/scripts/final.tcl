@@ -37,7 +37,5 @@ write_verilog -remove_cells $physical $flow_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_final.spef
-}
+read_parasitics $flow_dir/6_final.spef
 report_stage 6_final

@@ -30,7 +30,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global_route stops on any overflow that its iterations leave.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 report_stage 5_1_grt_routed
 
 # repair
@@ -42,22 +42,22 @@ if {[dict size $misses]} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Hold repair is bounded in iterations, because it spends them on a few
-# endpoints that it cannot mend. The routed-database stage takes those up.
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 5 -max_iterations 1200 -verbose} message]} {
-  puts "global_route: hold repair stopped: $message"
-}
+# Hold repair runs without a cap. It stops with an error on the buffer or area
+# limit, but with a warning only (RSZ-0064) when it runs out of moves, so the
+# endpoints that it leaves are checked after the delay cells.
+repair_timing -hold -hold_margin 5 -max_utilization 80 -verbose
 mend_hold global_route 5.0
+check_hold global_route 5.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so the check is run

@@ -70,14 +70,39 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 }
 
-proc load_design {odb} {
+proc read_flow_constraints {} {
   global func_sdc flow_sdc
-  read_libraries
-  read_db $odb
   read_constraints $func_sdc
   read_constraints $flow_sdc
+}
+
+proc load_design {odb} {
+  read_libraries
+  read_db $odb
+  read_flow_constraints
   set_flow_rc
   set_flow_dont_use
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. They are read again once the
+# parasitics are in, and the parasitics once more after them, because a load
+# set after the parasitics is timed wrongly until those are read again.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_flow_constraints
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# the same on global-route estimates
+proc estimate_routed_parasitics {} {
+  estimate_parasitics -global_routing
+  read_flow_constraints
+  estimate_parasitics -global_routing
 }
 
 # fails on any endpoint or clock pin that the constraints leave untimed

@@ -54,7 +54,14 @@ if {$mode eq "func"} {
   puts $file [join $kept "\n"]
   close $file
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so they are read with the
+# parasitics in. The parasitics are read once more after them, because the
+# output loads that they set are timed wrongly until then.
+read_spef $flow_dir/6_final.spef
 read_constraints $sdc
+read_spef $flow_dir/6_final.spef
 
 # constraints by mode, with the arrival helpers that they use resolved
 set views $flow_dir/views
@@ -62,7 +69,6 @@ file mkdir $views
 if {$mode ne "func"} {
   write_sdc -no_timestamp $views/derbylite_ra.$mode.sdc
 } else {
-  read_spef $flow_dir/6_final.spef
   set_propagated_clock [all_clocks]
   write_timing_model -library_name derbylite_ra_$corner -cell_name derbylite_ra $views/derbylite_ra_$corner.lib
   if {$corner eq "slow"} {
