@@ -17,9 +17,7 @@ set ::clock_tree_built 1
 load_design $flow_dir/$input.odb
 set block [ord::get_db_block]
 set reports $flow_dir/reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/$input.spef
-}
+read_parasitics $flow_dir/$input.spef
 report_stage ${stage}_start
 
 # register clock pins over the limit, the SRAMs' aside
@@ -107,10 +105,15 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 # was captured 87 ps ahead of its launch at the slow corner, where the two
 # clocks arrive 7 ps apart without derate, and every round left it within
 # 2 ps of zero. The registers behind its gate launch paths with over 200 ps
-# to spare, so such a gate is clocked one delay cell (about 25 ps) later, and
-# the hold repair below takes up what that costs hold into its registers.
+# to spare, so such a gate is clocked one delay cell (about 25 ps) later.
+# In run 015 the second round's cell on u_ingress.u_word_gate took hold at
+# the fast corner into u_ingress.word_mask[50] from +10.2 to -4.6 ps, and hold
+# repair took that up on estimates. A cell goes in only where hold into
+# the gate's registers keeps 10 ps after it, and stays only where it also
+# gains the endpoint 5 ps. The 10 ps are this round's hold margin of 4 ps and
+# the 5 ps by which its routing moves an endpoint, rounded up.
 global_route -start_incremental
-set skew_cells [useful_skew $stage 6.0 100.0 BUFx4_ASAP7_75t_L]
+set skew_cells [useful_skew $stage 6.0 100.0 10.0 5.0 BUFx4_ASAP7_75t_L]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_skew.rpt
 
@@ -130,6 +133,7 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 4 -max_utilization 85 -max_iterations 600 -verbose
 mend_hold $stage 4.0
+check_hold $stage 4.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
@@ -176,9 +180,7 @@ write_db $flow_dir/$stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/$stage.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/$stage.spef
-}
+read_parasitics $flow_dir/$stage.spef
 report_stage $stage
 set file [open $reports/$stage.rpt a]
 puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\nuseful_skew_cells $skew_cells\ndrc_violations $violations"
