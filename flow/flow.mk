@@ -76,7 +76,7 @@ $(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_DONT_USE),$(FLOW_RTL) flow/config.
 $(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO) $(FLOW_CORE_SIZE),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl pdn.tcl),$(FLOW_DIR)/1_synth.md5))
 $(eval $(call flow_stamp,3_place_global,$(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl scan_stitch.tcl fanout_tree.tcl),$(FLOW_DIR)/2_floorplan.md5))
 $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_DIR)/3_place_global.md5))
-$(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_slew.tcl,$(FLOW_DIR)/3_place.md5))
+$(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl,$(FLOW_DIR)/3_place.md5))
 $(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl,$(FLOW_DIR)/4_cts.md5))
 $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/5_1_grt.md5))
 $(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))

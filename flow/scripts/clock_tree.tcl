@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/clock_slew.tcl
+source [file dirname [info script]]/hold_mend.tcl
 
 load_design $flow_dir/3_place.odb
 set block [ord::get_db_block]
@@ -468,9 +469,12 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 80 -verbo
 # one of them replaces two or three buffers on a scan link or an SRAM input.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_utilization 80 -verbose
+check_hold 4_cts 5.0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# No optimize_mirroring here. Two builds of run 016 from the same tree, with
+# the same wire length before it, came out of it with one cell turned
+# differently (17,737 and 17,738 cells mirrored), as runs 013 and 015 did.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 check_supplies
