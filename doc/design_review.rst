@@ -11,7 +11,10 @@ revision with ECC allowance, made after the base revision's RTL freeze from
 the requirements and the documents alone. They were fixed in the
 specification, the interface document and the integration notes before the
 revision's RTL was written, and their bench cases are in the revision's test
-plan (specification, section Revision with ECC allowance). Each finding names
+plan (specification, section Revision with ECC allowance). DR-25 to DR-33
+come from a review of the clock distribution of release 1.1 (specification,
+section Clocking), made from the requirements and the specification alone
+after the distribution's first tree-stage runs. Each finding names
 the bench case or run that shows the fix. The bench runs are those of the
 top-level testbench (``+test=`` names).
 
@@ -264,3 +267,82 @@ top-level testbench (``+test=`` names).
        once.
      - Revision's test plan, DR-24 cases: ``last`` on an even word with one
        bit, and on an odd word that completes a two-bit codeword.
+   * - DR-25
+     - serious
+     - The SRAM lead of 50 ps is set at the slow corner. Buffers run at 0.54
+       to 0.59 of their slow delay at the fast corner, so the lead is about
+       28 ps there, while the SRAM's hold from its typical-only view stays
+       55 ps with the derate: an estimated -9 ps for the mean input register.
+     - None in the plan. The tree stage's hold repair takes up what remains,
+       and its report counts the hold buffers on SRAM inputs.
+     - Run 016: no hold buffer on an SRAM input at the tree stage of either
+       revision; sign-off's hold at the fast corner.
+   * - DR-26
+     - serious
+     - Port budgets count from the mean arrival of the port registers, and
+       the plan holds the spread to 60 ps, so a port register could stand
+       59.4 ps from the mean, past 30 ps and 5% of the period.
+     - None in the plan. Sign-off's ``clocks`` check holds every port
+       register at every corner.
+     - Run 016, sign-off ``clocks`` on both revisions.
+   * - DR-27
+     - serious
+     - Chains walked from north to south would meet the ``axi_clk``
+       flip-flops first and pass from ``axi_clk`` to ``clk`` without a
+       latch.
+     - Not a fault of the design: each chain takes its ``clk`` flip-flops
+       first. The plan now says so.
+     - Scan stitching of run 016 (one lockup latch); the scan shift of the
+       final netlist.
+   * - DR-28
+     - serious (estimate)
+     - The ``clk`` and ``axi_clk`` trunks run 2.4 um apart over 306 um. If
+       they route on adjacent tracks, coupling could move odd ``clk`` edges
+       against even ones by tens of ps, which sign-off does not analyze.
+     - Open. Run 016 routes the trunks without spacing rules. The next
+       build should give the trunk nets a spacing rule or separate them by
+       layer.
+     - None run.
+   * - DR-29
+     - serious
+     - The plan states no transfer rule for signals between ``clk`` and
+       ``axi_clk``, and the core cannot know the phase of ``axi_clk``: a
+       one-cycle ``clk`` pulse can be missed and a one-cycle ``axi_clk``
+       strobe seen twice.
+     - Open. The RTL is frozen and was not examined against this case in
+       this job.
+     - None run. A bench run with ``axi_clk`` started in each phase against
+       the core reset's release is not in the testbench.
+   * - DR-30
+     - minor
+     - The two clocks share no clock path, so paths between them get the
+       derate on their whole insertion, and the plan states no tolerated skew
+       between the two clock pins.
+     - The integration notes state that the block is timed with the two
+       clock pins' rising edges aligned, and that any skew between them at
+       the pins comes out of the crossing paths' margins.
+     - Sign-off's setup and hold of run 016, crossing paths included.
+   * - DR-31
+     - minor
+     - The insertion derivation's stage delays did not add up to its tap
+       arrivals (five stages of 30 to 37 ps after 50 ps give at most 235 ps,
+       not 262 ps), and it placed the largest branch on a 50 by 60 um area
+       that the spine beside a bank does not have.
+     - The derivation is restated from the measured stage delays, with the
+       branch's real extent.
+     - Run 016, tree stage report.
+   * - DR-32
+     - minor
+     - The balance window of 12 ps is finer than the smallest cell (about
+       20 to 28 ps), so a branch can overshoot the latest branch.
+     - One pass against a fixed target: a branch ends up to about 15 ps
+       behind the latest, and the plan states the 30 ps band.
+     - Run 016, tree stage: register spread of 47.6 ps at the slow corner.
+   * - DR-33
+     - minor
+     - The Clocking section placed the reset synchronizers in the north
+       section, and the Floorplan section fixes the core one at the centre of
+       the spine.
+     - The Clocking section names only the ``axi_clk`` synchronizer in the
+       north section.
+     - CI floorplan check.

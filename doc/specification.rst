@@ -539,8 +539,8 @@ Clocking
 --------
 
 The clock distribution follows the floorplan's three sections: the north
-section (banks 0 and 1, the AXI4-Lite slave and the reset synchronizers,
-above the bottom edge of the bank 1 macros), the centre section (the list
+section (banks 0 and 1, the AXI4-Lite slave and the ``axi_clk`` reset
+synchronizer, above the bottom edge of the bank 1 macros), the centre section (the list
 macros, the classifier, ingress, solver and solution output) and the south
 section (banks 2 and 3, below the top edge of the bank 2 macros). Each
 section has a tap on the spine at its middle height, at 305.8 um, 177.6 um
@@ -576,9 +576,11 @@ and 49.5 um above the core's bottom edge.
    * - Balance
      - Each branch whose registers arrive more than 12 ps ahead of the
        latest branch at the slow corner gets BUFx4 or BUFx2 cells at its
-       root's input until it meets that branch. Buffers rather than the kit's
-       delay cells are used, because their delay scales between corners as
-       the rest of the tree does.
+       root's input until it is within 12 ps of that branch, in one pass.
+       The smallest cell adds about 20 ps, so a branch can end up to about
+       15 ps behind the latest, and the branch means lie within about 30 ps.
+       Buffers rather than the kit's delay cells are used, because their
+       delay scales between corners as the rest of the tree does.
    * - SRAMs
      - Each SRAM has a BUFx6f driver beside its clock pin, driven from its
        section's tap through BUFx4 or BUFx2 cells that set its arrival about
@@ -587,13 +589,17 @@ and 49.5 um above the core's bottom edge.
 
 The insertion delay follows from the distance to the far sections. The north
 and south taps are 306 um of wire from the clock pin. At the slow corner the
-clock input with its driving cell takes about 50 ps, and each trunk stage 30
-to 37 ps, so the far taps arrive at about 262 ps and the centre tap at about
-249 ps. A tap buffer adds 40 to 80 ps, a gate or root buffer 35 to 40 ps, and
-the branch tree one to three levels of 25 to 35 ps. The largest branches
-(262 registers of a bank's column write data, spread over about 50 by 60 um)
-need three levels, so the latest branch, and with it the insertion of every
-register, is about 480 to 490 ps at the slow corner. An insertion of 400 ps
+clock input with its driving cell takes about 54 ps, each of the three trunk
+stages 33 to 38 ps and each branch stage about 50 ps (the last one drives the
+tap buffers), so the far taps arrive at about 262 ps and the centre tap, two
+short stages after the split, at about 249 ps. A tap buffer adds 45 to 80 ps,
+a gate or root buffer 35 to 40 ps, and the branch tree one to three levels of
+25 to 35 ps. The largest branches (262 registers of a bank's column write
+data, spread over about 30 by 50 um beside the bank's macros) need three
+levels, so the latest branch, and with it the insertion of every register,
+is about 480 to 490 ps at the slow corner on placement estimates. Routing
+added 5% to release 1.0's tree (550 to 579 ps), so the routed figure is held
+to 515 ps. An insertion of 400 ps
 would need the far section's branches to start at the tap with a single
 level, which their size does not allow. The register spread is set by the
 balancing step and the local skew of the branch trees, and is held to 60 ps
@@ -617,6 +623,7 @@ after global placement. Each chain takes one band of the strip, north to
 south. Within a band the flip-flops of one clock branch (one clock gate, or
 the free-running flip-flops of one unit) follow each other, walked in rows of
 alternating direction, and the branches follow each other from north to
-south. A lockup latch stands where a chain passes from ``clk`` to
-``axi_clk`` flip-flops. The four reset synchronizer flip-flops
+south. Each chain takes its ``clk`` flip-flops first and its ``axi_clk``
+flip-flops last, with a lockup latch between them, so it changes clock once
+at most and only from ``clk`` to ``axi_clk``. The four reset synchronizer flip-flops
 are the only ones left out of the chains.
