@@ -188,6 +188,15 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_TXT=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 
+# picture of the clock distribution down to the branch roots and the SRAM
+# clock pins, of the database that the clock tree stage writes before repair
+CLOCK_PICTURE_STAGE ?= 4_cts_tree
+.PHONY: clock-picture
+clock-picture: $(FLOW_DIR)/$(CLOCK_PICTURE_STAGE).odb
+	mkdir -p $(FLOW_DIR)/reports
+	PICTURE_ODB=$(FLOW_DIR)/$(CLOCK_PICTURE_STAGE).odb PICTURE_TXT=$(FLOW_DIR)/reports/$(CLOCK_PICTURE_STAGE)_clock.txt openroad -no_init -exit -threads 1 scripts/clock_dump.tcl
+	python3 scripts/clock_picture.py $(FLOW_DIR)/reports/$(CLOCK_PICTURE_STAGE)_clock.txt $(FLOW_DIR)/reports/$(CLOCK_PICTURE_STAGE)_clock.png
+
 # Revision with ECC allowance. Its sources are the base's rtl/, model/ and tb/
 # with the patches of eco/ecc applied to a copy in build/ecc/src, rtl.patch
 # first and then the rest in name order. Each patch is a diff -ruN of the
