@@ -79,9 +79,9 @@ $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tc
 $(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl,$(FLOW_DIR)/3_place.md5))
 $(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl,$(FLOW_DIR)/4_cts.md5))
 $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/5_1_grt.md5))
-$(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
-$(eval $(call flow_stamp,5_4_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
-$(eval $(call flow_stamp,5_5_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
+$(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
+$(eval $(call flow_stamp,5_4_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
+$(eval $(call flow_stamp,5_5_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
 $(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_5_eco.md5))
 
 # ORFS judges by file dates, so its results are cleared and it runs whole

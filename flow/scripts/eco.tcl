@@ -3,6 +3,7 @@ source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/hold_mend.tcl
 source [file dirname [info script]]/clock_slew.tcl
 source [file dirname [info script]]/clock_split.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 # The routed clock nets are held to 50 ps at the slow corner. On a net whose
 # slew comes from its wire the typical corner gives nearly the same figure:
@@ -78,28 +79,7 @@ detailed_placement
 check_placement -verbose
 set after [cell_places]
 
-set touched 0
-set rerouted {}
-dict for {name place} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-    continue
-  }
-  incr touched
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set rerouted [$net getName] $net
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $touched cells added, resized or moved, [dict size $rerouted] nets routed again"
+lassign [reroute_changed eco $before $after] touched rerouted
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -122,6 +102,6 @@ write_spef $flow_dir/5_3_eco.spef
 read_parasitics $flow_dir/5_3_eco.spef
 report_stage 5_3_eco
 set file [open $reports/5_3_eco.rpt a]
-puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\ndrc_violations $violations"
+puts $file "eco_cells $touched\neco_nets $rerouted\ndrc_violations $violations"
 clock_slew_report $file eco $clock_slew_limit
 close $file

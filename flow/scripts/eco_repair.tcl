@@ -3,6 +3,7 @@ source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/hold_mend.tcl
 source [file dirname [info script]]/clock_slew.tcl
 source [file dirname [info script]]/clock_split.tcl
+source [file dirname [info script]]/eco_route.tcl
 source [file dirname [info script]]/useful_skew.tcl
 
 # Register clock pins are held to 50 ps at the slow corner, as in the first
@@ -139,28 +140,7 @@ detailed_placement
 check_placement -verbose
 set after [cell_places]
 
-set touched 0
-set rerouted {}
-dict for {name place} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-    continue
-  }
-  incr touched
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set rerouted [$net getName] $net
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "$stage: $touched cells added, resized or moved, [dict size $rerouted] nets routed again"
+lassign [reroute_changed $stage $before $after] touched rerouted
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -183,6 +163,6 @@ write_spef $flow_dir/$stage.spef
 read_parasitics $flow_dir/$stage.spef
 report_stage $stage
 set file [open $reports/$stage.rpt a]
-puts $file "eco_cells $touched\neco_nets [dict size $rerouted]\nuseful_skew_cells $skew_cells\ndrc_violations $violations"
+puts $file "eco_cells $touched\neco_nets $rerouted\nuseful_skew_cells $skew_cells\ndrc_violations $violations"
 clock_slew_report $file $stage $clock_slew_limit
 close $file
