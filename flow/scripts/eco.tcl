@@ -81,7 +81,7 @@ set after [cell_places]
 
 lassign [reroute_changed eco $before $after] touched rerouted
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-route_eco 5_3_eco $reports/5_3_eco_drc.rpt
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0
 if {[file exists $reports/5_3_eco_drc.rpt]} {

@@ -142,7 +142,7 @@ set after [cell_places]
 
 lassign [reroute_changed $stage $before $after] touched rerouted
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-route_eco $stage $reports/${stage}_drc.rpt
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0
 if {[file exists $reports/${stage}_drc.rpt]} {
