@@ -67,7 +67,10 @@ block's port registers, with a BUFx2 driver and a 5 fF load.
 
 ``axi_clk`` must be ``clk`` divided by two with its rising edges aligned to
 every other ``clk`` rising edge, because paths between the two domains are
-timed as one ``clk`` period. Inside the block the mean arrivals of the two
+timed as one ``clk`` period. The block is timed with the two clock pins'
+rising edges aligned exactly, and the two clocks share no path inside it, so
+any skew between them at the pins comes straight out of the setup and hold
+margins of the paths between the domains. Inside the block the mean arrivals of the two
 trees' registers at the slow corner, as sign-off reads them in run 015,
 are 543.0 ps for ``clk`` and 515.2 ps for ``axi_clk`` in the base (27.8 ps
 apart) and 600.6 ps and 597.8 ps in the revision (2.8 ps apart), so the
@@ -77,6 +80,23 @@ so no path runs from an input port to an output port. ``rst_n`` and
 and may be driven from any source, but each must stay low for at least two
 cycles of its running clock, because both assertion and release are
 synchronized.
+
+Clock latency
+-------------
+
+Release 1.0 (run 015) is the signed-off hand-off, and its figures above are
+the ones that chip integration balances against. The clock distribution of
+release 1.1 (specification, section Clocking) moves the block's clock
+latency: in run 016, on placement estimates at the tree stage, the mean
+``clk`` insertion at the registers was 501.3 ps at the slow corner and
+258.2 ps at the fast corner in the base (499.2 ps and 258.6 ps in the
+revision), with ``axi_clk`` within 1.1 ps of ``clk`` at the slow corner and
+7 ps at the fast corner, against 550.4 ps and 287.6 ps for release 1.0's
+tree on the same estimates. On the revision's final layout of run 016, with
+its extracted parasitics, the clock report reads a mean ``clk`` insertion of
+549.6 ps at the slow corner and 282.9 ps at the fast corner, with the
+``axi_clk`` registers' mean 16.4 ps after ``clk``'s at the slow corner.
+Release 1.1's figures will be those of its release run.
 
 Fail stream order
 -----------------
@@ -169,9 +189,11 @@ Open items
 * The revision's hold margin at the fast corner is 1.4 ps, on a path from
   the AXI registers into the fail-word registers of ``u_ingress``, whose
   clock gate an ECO round delayed by one cell.
-* Clean builds of the same files do not always repeat each other: the
-  tree stage's detailed placement can mirror one instance more or fewer,
-  and the base's layout after it then differs (run 015 against run 013).
-  The hand-off views are those of the build that was signed off.
+* Clean builds of release 1.0's files do not always repeat each other: the
+  tree stage's mirroring step can turn one cell differently from the same
+  input, and the base's layout after it then differs (run 015 against run
+  013). The hand-off views are those of the build that was signed off. The
+  tree stage on ``main`` no longer runs that step (run 016).
+* Release 1.1, with the clock distribution of run 016, is not made yet.
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.

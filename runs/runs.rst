@@ -256,3 +256,21 @@ Runs
      - 0
      - 0 (router and deck)
      - 8,579 cells (61,441), die 26,655
+   * - 016 base, clock distribution from the floorplan
+     - 67faf7d to 317c7ad
+     - first ECO round (stopped on DRT-1231, then 1,630 violations after a retry)
+     - -4.3 routed, +4.6 after the round
+     - -4.8 routed
+     - +18.7 slow, -3.3 fast routed
+     - 0
+     - 0 after detailed routing
+     - 56,955 cells routed (taps included), die 26,655
+   * - 016 revision with ECC allowance, same run
+     - 67faf7d to 317c7ad
+     - GDS and views; sign-off without ``frozen`` and the RTL checks
+     - +6.1
+     - 0
+     - +18.8 slow, +4.0 fast
+     - 0
+     - 0 (router)
+     - 59,203 cells (55,962 without taps), die 26,655

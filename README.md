@@ -8,7 +8,34 @@ Derbylite-RA is the repair analysis engine of one device under test in a memory 
 
 Routed layouts of run 015: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
 
-## Targets and results
+## Release 1.1 in progress: the clock distribution
+
+Release 1.1 replaces release 1.0's clock tree, which grew from one tap at mid-height, with a distribution designed from the floorplan (specification, section Clocking): a BUFx16f trunk down the spine that splits at the centre tap's height into equal north and south branches, three section taps with BUFx12 tap buffers, clock gates at the centre of their registers as branch roots, a root buffer for each unit's free registers, the tree builder on each branch alone, branch balancing with BUFx4 and BUFx2 cells, and a driver of its own for each SRAM. The scan chains are stitched branch by branch, which took the hold buffers at the tree stage from 2,540 to 252, every stage reads the constraints again once its parasitics are in, hold repair has no cap, and useful skew weighs hold before it acts. The project's clock report (`make clock-report`, with `flow/clock_targets.tcl`) measures the job's targets. Run 016 (`runs/016-clock-distribution.rst`) built both revisions on these files from the floorplan on; release 1.1 is not made yet, and the figures below are run 016's.
+
+| Clock distribution of the base, run 016 | Routed layout of the revision with ECC allowance, run 016 |
+|---|---|
+| ![Clock distribution of the base at the tree stage, run 016](runs/016-base-clock.png) | ![Routed layout of the revision with ECC allowance, run 016](runs/016-ecc-final.png) |
+
+Left: the `clk` trunk (red) and `axi_clk` trunk (blue) from the north pins, the three section taps (outlined squares), the tap buffers (orange) and the lines to their branch roots (clock gates and free-register root buffers, brown), and the SRAM drivers (green) with their lines from the taps; registers in lilac, SRAMs dark grey. Right: the revision's final layout, coloured by unit as below.
+
+| Figure (slow corner unless marked) | 1.0, base / revision (run 015) | Run 016, base | Run 016, revision | Target |
+|---|---|---|---|---|
+| `clk` insertion, mean over registers | 550.4 / not measured at the tree stage; final 579.0 / 640.2 (sign-off latency 543.0 / 600.6) | 501.3 at the tree stage | 499.2 at the tree stage; 549.6 final (miss) | 515 ps, derived (specification, section Clocking); 400 ps asked |
+| Spread over register clock pins, useful skew apart | 71.1 / not measured at the tree stage; final 100.9 / 127.5 | 47.6 at the tree stage | 52.0 at the tree stage; 163.5 final (miss; 8,169 of 9,019 registers within 520 to 560 ps, a tail to 688 ps) | 60 ps |
+| Hold buffers in the final netlist | 2,994 / 4,387 | 486 through global route (252 at the tree stage); no final netlist | 1,523 (1,521 from hold repair, 2 from hold mending) | 1,497 / 2,193 (half of 1.0's) |
+| SRAM clock pin slew, worst, typical corner | 88.7 / 210.3 (final) | 29.5 at the tree stage | 29.4 at the tree stage; 31.0 final | 60 ps |
+| Power on the workload, total and clock | 96.8 / 96.4 mW, clock 3.33 / 3.38 mW | not run | ECC_FINAL_POWER | below 1.0's |
+| Routed cells, taps and fill aside | 55,621 / 58,200 | not routed through the ECO rounds | 55,962 | below 1.0's |
+| `clk` less `axi_clk`, mean, slow / fast | -15.6 / -19.9 (base, tree stage) | +0.5 / -6.9 at the tree stage | -1.1 / -6.9 at the tree stage | phase kept at the port registers |
+
+The 1.0 column is the clock report on run 015's databases (base tree stage and both final layouts), counted the same way as run 016's. Tree-stage figures rest on placement estimates. The sign-off figures of 1.0 are those of the table further down.
+
+Where run 016 stands:
+- The base went through the tree stage (setup +38.6 ps, hold +4.1 ps), global routing (no overflow; setup +5.4 ps, hold +4.6 ps) and detailed routing (no violation; setup -4.3 ps and hold -3.3 ps extracted). Its first ECO round stopped with `DRT-1231` on a scan enable pin whose flop, neighbours and net the round had not changed; the record traces it and the two fixes tried. The base has no final layout from run 016 and is not signed off on the new distribution.
+- The revision with ECC allowance went through every stage to GDS and its views. Its ECO rounds needed all three (first round -14.1 ps of setup and -5.9 ps of hold, second +6.1 and -3.0, third +6.1 and +4.0, no routing violation), and its final stage reads setup +6.1 ps and hold +4.0 ps. On its final layout the clock report meets the hold-buffer, SRAM clock slew and cell targets and misses insertion, spread and three SRAM leads (93 to 127 ps against the 30 to 70 ps window). Most registers arrive within 520 to 560 ps; the tail to 688 ps comes from balancing cells that ended up driving long wires and from the ECO rounds' clock slew repairs, and the trunk ran 10% slower routed than on placement estimates (record, section Revision: final layout). SIGNOFF_ECC_README
+- Release 1.1 is not made: it needs the base's ECO rounds through, one `make signoff` from an empty build folder and the sign-off command with `--record` and `--release` on both revisions. Release 1.0 (tag v1.0) stays the signed-off hand-off.
+
+## Targets and results of release 1.0
 
 Both revisions are **signed off** and **released as 1.0** by run 015, one `make signoff` on a clean checkout of fe3900c with an empty build folder, followed by the sign-off command on the same checkout and build: **SIGNOFF PASS** for the base (28 checks passed, the rest not applicable) and **SIGNOFF PASS** for the revision with ECC allowance (29 passed, `frozen` among them), and with `--release` SIGNOFF PASS for both (29 and 30 passed, `record` among them). The project's own scripts passed on both final layouts. The revision's `frozen` check found the outline, every pin position and the pin order unchanged from the base's final layout.
 
@@ -33,7 +60,7 @@ Both revisions are **signed off** and **released as 1.0** by run 015, one `make 
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 29 passed (`record` 21 of 21) | SIGNOFF PASS: 29 passed; `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`); with `--release` SIGNOFF PASS, 30 passed (`record` 21 of 21) |
 
-Every figure of both revisions is from run 015 on commit fe3900c, whose flow files are those of fbf8884 (the later commits change `make test` and documents only). `make signoff` built both revisions to GDS, their views and the own scripts' results from an empty build folder in 3 hours 31 minutes; its own sign-off steps stopped at once, since it was given `--record` and `--release` together, which the command refuses, so the sign-off command was run by hand on the same checkout and build, first with `--record` and then with `--release`. The revision repeated run 014 exactly; the base's tree stage mirrored one instance more than in run 013, and its layout and figures differ from run 014's (setup +15.9 ps against +7.4). Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/015-release.rst`, and `runs/runs.rst` lists every run.
+These are release 1.0's figures (tag v1.0); the flow on `main` has changed since (run 016, above). Every figure of both revisions is from run 015 on commit fe3900c, whose flow files are those of fbf8884 (the later commits change `make test` and documents only). `make signoff` built both revisions to GDS, their views and the own scripts' results from an empty build folder in 3 hours 31 minutes; its own sign-off steps stopped at once, since it was given `--record` and `--release` together, which the command refuses, so the sign-off command was run by hand on the same checkout and build, first with `--record` and then with `--release`. The revision repeated run 014 exactly; the base's tree stage mirrored one instance more than in run 013, and its layout and figures differ from run 014's (setup +15.9 ps against +7.4). Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/015-release.rst`, and `runs/runs.rst` lists every run.
 
 ## Revision with ECC allowance
 
@@ -49,19 +76,21 @@ The RTL is frozen at commit e9a09dd, after the changes that the second review of
 
 Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database (the later two with useful skew at clock gates), fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, and the scan shift through every chain with its scan enable protocol check. The rules, RTL, model and bench of the revision with ECC allowance, and its `frozen` comparison with the base. The sign-off of both revisions and release 1.0 by run 015.
 
-Open: nothing that the requirements ask for. The weaknesses below are listed for the next revision of the flow.
+Closed on `main` since release 1.0 (run 016): the clock distribution designed from the floorplan and written in the specification (section Clocking) with its derivation, reviewed as DR-25 to DR-33; the SRAM drivers; scan chains stitched branch by branch; the port budgets read with each stage's own parasitics (on release 1.0's revision the final stage now reads hold +1.4 ps, as sign-off does, where it read -5.4); hold repair without a cap, with a failing check on what it leaves; useful skew that weighs hold; the tree stage without the mirroring step that made clean builds part (traced in run 016); stage reports with sums and listings for comparing builds; the clock report with its failing case; the clock picture.
+
+Open: release 1.1, which needs the base's ECO rounds through `DRT-1231`, the misses above, and one clean `make signoff` of both revisions with the sign-off command's `--record` and `--release`; and the review findings DR-28 (coupling between the two trunks) and DR-29 (transfer rule between the clocks). Release 1.0 is the signed-off hand-off until then. The weaknesses below are listed for the next revision of the flow.
 
 Release procedure: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, then `signoff run signoff/derbylite_ra.toml --release --out build/signoff/release_base` and `signoff run signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc` on the same checkout and build, and commit `runs/signoff.csv`. The command refuses `--record` and `--release` in one run.
 
 Known weaknesses:
-- The revision's hold at the fast corner is +1.4 ps (`u_axi_regs.cfg_spare_columns[1]` to `u_ingress.word_spare_columns[1]`). The third ECO round put a delay cell on `u_ingress.u_word_gate` for a path from `fail_data[51]` that it read at -11.4 ps, and that cell cost this hold path. Sign-off read that path at +2.1 ps in run 013 and +24.1 ps in run 014; run 015 repeated the revision's stage reports and its hold of +1.4 ps. The flow's figure differs from sign-off's because each stage picks the register that the input budgets are referenced to (the one at the mean clock arrival) when it reads the constraints, before the extracted parasitics are loaded, and that round picked one about 20 ps late. The useful-skew step does not weigh hold into the gate's registers before it acts.
-- The clock tree misses the aims of 400 ps insertion and 60 ps spread: sign-off's clock latency figure is 543 ps in the base and 601 ps in the revision, and its clock skew 95 ps and 118 ps (run 015). The clock enters at the north edge and runs to mid-height before the tree starts, so bank 0, next to the clock pin, is clocked from the middle of the strip; a trunk with taps balanced for each bank is not built. 2,540 hold buffers went in at the tree stage of the base. Gated branches that part near the root lose about 40 ps to the derate on setup paths between them; the ECO rounds now offset that with useful skew where the launch side has room.
-- The SRAM clock hookup takes the latest tree net within reach and does not give each SRAM a buffer of its own. In the base the bank 0 and bank 1 SRAMs share one gate's delay cell, and bank 0's SRAM clock pins have up to 97.7 ps of slew at the slow corner (run 015, flow's own report after the last ECO round). In the revision four SRAMs are clocked up to 47 ps after their registers at the tree stage, and bank 3's column RAM has 213.5 ps of clock slew at the slow corner (run 015, as in run 014). SRAM clock pins are not among the register clock pins that `clocks` judges, and these figures rest on typical-only SRAM views.
-- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates. In run 015 the base's second round again left hold at the fast corner 12.2 ps short after routing, which the third round closed.
-- Clean builds of the same files do not always repeat each other. The base's tree stage mirrored 19,256 instances in run 015 and 19,255 in run 013, from the same input; its global routing then ended with 58,590 cells against 58,686, and the layout and figures after it differ (setup +15.9 ps in run 015, +7.4 ps in run 014). The revision repeated exactly. The cause in the detailed placer's mirroring step has not been traced.
+- Release 1.0's clock tree misses the aims of 400 ps insertion and 60 ps spread (sign-off latency 543 and 601 ps, skew 95 and 118 ps in run 015), and its SRAM clock pins have up to 97.7 ps (base) and 213.5 ps (revision) of slew at the slow corner. Run 016's distribution brings these down at the tree stage, but not yet on a final layout (above).
+- Release 1.0's revision holds at +1.4 ps at the fast corner, on a path whose clock gate an ECO round delayed by one cell; that round acted on a figure read before the parasitics were in. The stages on `main` read the constraints with their parasitics and weigh hold before useful skew acts.
+- Clean builds of release 1.0's files do not always repeat each other: the tree stage's `optimize_mirroring` can turn one cell differently from the same input (19,255 against 19,256 mirrored in runs 013 and 015; 17,737 against 17,738 in two builds of run 016's tree stage). The tree stage on `main` no longer runs it; a whole clean build has not yet been compared with another.
+- The ECO rounds count routing violations without failing on them, so a round that leaves some writes its database and the flow goes on; the final stage and sign-off's `routing` and `drc` checks catch them.
+- An ECO round can stop on `DRT-1231` on a pin that the round did not change (run 016, base). A retry in the same session routes the whole block again and left 1,630 violations, so a stop fails the round.
+- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates.
 - Two mutants survive and are argued equivalent in the bench (`u_bank3.clear_request` during initialization, and the count tree's at-least-9 term).
 - The bench holds 12 runs, the most that `signoff` takes, so the revision's bench leaves out the base's `workload`, `solo` and three `random` seeds.
-- The revision's final-stage report reads -5.4 ps of hold at the fast corner after fill and extraction, where sign-off's worst hold is +1.4 ps (run 015). Traced on the final database, the path runs from `fail_data[4]` to `u_ingress.word_mask[4]`, and its input delay is referenced to a clock arrival of 334.9 ps, from the register that the flow picks before the parasitics are loaded (the first weakness in this list). Sign-off, which picks that register with the parasitics loaded, passes every hold path.
 
 ## Use
 
@@ -76,12 +105,16 @@ Known weaknesses:
 | `make scan-shift`, `make scan-shift-bad`, `make scan-enable-bad` | every scan chain shifted in the placed netlist with a capture edge between clock stops, the same run with `scan_en` low, and a run that changes `scan_en` 1 ns ahead of a running edge; both must fail |
 | `make check-floorplan`, `make check-floorplan-bad`, `make check-places-bad` | floorplan and scan targets on the placed database, the spoiled case, and the comparison of outline, macro places and pins against a reference with one pin moved |
 | `make early` | `signoff run --early` on `build/flow/3_place.odb` |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | `4_cts.odb`, `5_1_grt.odb`, `5_2_route.odb`, the three ECO rounds `5_3_eco.odb` to `5_5_eco.odb` (the second and third with useful skew at clock gates), `6_final.odb` and `6_final.gds` |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | `4_cts_tree.odb` and `4_cts.odb`, `5_1_grt.odb`, `5_2_route.odb`, the three ECO rounds `5_3_eco.odb` to `5_5_eco.odb` (the second and third with useful skew at clock gates where hold allows), `6_final.odb` and `6_final.gds`; each stage's report in `build/flow/reports` carries sums over every instance's place and every net, with the listings beside them, for comparing two builds |
 | `make views` | GDS, abstract LEF, Liberty at both corners, netlist, SPEF and the SDC of each mode in `build/flow/views` |
 | `make picture` | `build/flow/reports/3_place.png`; with `PICTURE_STAGE=6_final` the routed layout, and with `REVISION=ecc` the revision's |
+| `make clock-picture` | `build/flow/reports/4_cts_tree_clock.png`: the trunk, section taps, tap buffers, branch roots and SRAM drivers of the tree stage |
+| `make clock-report`, `make clock-report-bad` | the clock report of the final layout against `flow/clock_targets.tcl` (insertion, spread, hold buffers, SRAM clock pin slew and lead, standard cells) in `build/flow/reports/clock_report.txt`, and the same layout with three delay cells on one register's clock pin, which it must reject |
 | `make ecc-src`, `make ecc-bench` | the revision's sources in `build/ecc/src`, and its lock, design and bench checks |
 | `REVISION=ecc` with any flow target | the same stage for the revision, in `build/ecc/flow` |
-| `make signoff` | the flows of both revisions to GDS and their views side by side, the base's whole sign-off run and the project's own scripts on its final layout while the revision's flow runs, then the same for the revision (scan shift, floorplan check with routed utilization and, for the revision, the base's outline, macro places and pins, four-state run); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flows of both revisions to GDS and their views side by side, the base's whole sign-off run and the project's own scripts on its final layout while the revision's flow runs, then the same for the revision (scan shift, floorplan check with routed utilization and, for the revision, the base's outline, macro places and pins, four-state run, clock report and its failing case); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+
+Release 1.0 stays buildable from its tag: `git checkout v1.0` in a clean clone, an empty build folder, then the release procedure of that commit's README (`make signoff SIGNOFF_ARGS=--record`, then `signoff run` with `--release` on each configuration). Its flow files, scan stitching and clock tree are those of run 015.
 
 Stages rerun only when the content of their inputs changes. Tools needed: `signoff` (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and GNU patch.
 
@@ -95,8 +128,8 @@ Stages rerun only when the content of their inputs changes. Tools needed: `signo
 | `model/` | reference model |
 | `tb/` | top-level testbench, model self-check, unit benches, four-state and scan shift benches, clock gate models |
 | `flow/` | ORFS synthesis settings, constraints by mode, the project's OpenROAD stages |
-| `scripts/` | floorplan check, scan netlist, layout picture |
+| `scripts/` | floorplan check, clock report, scan netlist, layout and clock pictures |
 | `signoff/` | locked limits, configuration, open items |
 | `runs/` | run table and run records |
 | `eco/ecc/` | the revision with ECC allowance as patches to the RTL, model and bench, and its bench runs |
-| `tests/cases/` | the spoiled floorplan and the moved pin for the floorplan check |
+| `tests/cases/` | the spoiled floorplan and the moved pin for the floorplan check, and the spoiled clock for the clock report |
