@@ -284,7 +284,9 @@ top-level testbench (``+test=`` names).
        59.4 ps from the mean, past 30 ps and 5% of the period.
      - None in the plan. Sign-off's ``clocks`` check holds every port
        register at every corner.
-     - Run 016, sign-off ``clocks`` on both revisions.
+     - Run 016: on the revision's final layout ``clocks`` fails on one port
+       register, ``u_bank1.row_word[6]`` at 60.2 ps from the mean at the slow
+       corner against 58.8 ps; open.
    * - DR-27
      - serious
      - Chains walked from north to south would meet the ``axi_clk``

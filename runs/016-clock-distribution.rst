@@ -268,7 +268,48 @@ mean insertion came out 10% over the tree stage's, not the 5% allowed for.
 Sign-off of the revision
 ------------------------
 
-SIGNOFF_ECC016
+``signoff run signoff/derbylite_ra_ecc.toml -j 12 --only`` with every
+layout, logic and timing check but ``frozen`` (its reference is the base's
+final layout, which this run did not build); the RTL-level checks (lock,
+design, bench, coverage, mutants) were left out, since the revision's
+sources are release 1.0's::
+
+  FAIL  clocks       14 of 16 items passed, 766 s
+        fail port_skew/func/SS/clk: 0.060183 ns (at most 0.0588), u_bank1.row_word[6]$_DFF_P_/CLK at 0.5744, mean 0.5142; 1 of 244 port registers over
+  SIGNOFF FAIL derbylite_ra_ecc (not signed off): 20 passed; failed: clocks; not applicable: antenna; not run: lock, design, bench, coverage, mutants, size, frozen, rebuilt, levels, goals, faults, record
+
+Every other check passed, ``slack``, ``electrical``, ``routing``, ``drc``,
+``lvs``, ``power``, ``ir``, ``gatesim``, ``equiv`` and ``rtl`` among them.
+
+.. list-table:: Revision, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 015)
+     - Run 016
+   * - Setup / hold
+     - +9.2 / +1.4 ps
+     - +6.1 / +4.0 ps (the flow's final report: +6.1 / +4.0)
+   * - Clock latency / clock skew
+     - 600.6 / 118.2 ps
+     - 531.7 / 153.9 ps
+   * - Clock pin slew
+     - 40.7 ps
+     - 44.3 ps
+   * - Power / clock power
+     - 96.4 / 3.38 mW
+     - 97.2 / 4.16 mW
+   * - Static drop
+     - 0.43% and 0.46%
+     - 0.52% (3.7 mV)
+
+The flow's final report and sign-off now agree on setup and hold to the
+0.1 ps. Setup margin is smaller than release 1.0's (+6.1 against +9.2 ps),
+so the revision would not meet the job's bar of margins no smaller than
+1.0's even with ``clocks`` passing. Power rose: the balancing cells, about
+540 BUFx4 and BUFx2 in front of the branch roots, switch every cycle ahead of
+the clock gates, and they outweigh the hold buffers saved, which switch at
+data activity.
 
 What was not run or not met
 ---------------------------

@@ -267,7 +267,7 @@ Runs
      - 56,955 cells routed (taps included), die 26,655
    * - 016 revision with ECC allowance, same run
      - 67faf7d to 317c7ad
-     - GDS and views; sign-off without ``frozen`` and the RTL checks
+     - GDS and views; sign-off without ``frozen`` and the RTL checks (SIGNOFF FAIL: ``clocks``, one port register)
      - +6.1
      - 0
      - +18.8 slow, +4.0 fast

@@ -24,15 +24,15 @@ Left: the `clk` trunk (red) and `axi_clk` trunk (blue) from the north pins, the 
 | Spread over register clock pins, useful skew apart | 71.1 / not measured at the tree stage; final 100.9 / 127.5 | 47.6 at the tree stage | 52.0 at the tree stage; 163.5 final (miss; 8,169 of 9,019 registers within 520 to 560 ps, a tail to 688 ps) | 60 ps |
 | Hold buffers in the final netlist | 2,994 / 4,387 | 486 through global route (252 at the tree stage); no final netlist | 1,523 (1,521 from hold repair, 2 from hold mending) | 1,497 / 2,193 (half of 1.0's) |
 | SRAM clock pin slew, worst, typical corner | 88.7 / 210.3 (final) | 29.5 at the tree stage | 29.4 at the tree stage; 31.0 final | 60 ps |
-| Power on the workload, total and clock | 96.8 / 96.4 mW, clock 3.33 / 3.38 mW | not run | ECC_FINAL_POWER | below 1.0's |
+| Power on the workload, total and clock | 96.8 / 96.4 mW, clock 3.33 / 3.38 mW | not run | 97.2 mW, clock 4.16 mW (miss) | below 1.0's |
 | Routed cells, taps and fill aside | 55,621 / 58,200 | not routed through the ECO rounds | 55,962 | below 1.0's |
-| `clk` less `axi_clk`, mean, slow / fast | -15.6 / -19.9 (base, tree stage) | +0.5 / -6.9 at the tree stage | -1.1 / -6.9 at the tree stage | phase kept at the port registers |
+| `clk` less `axi_clk`, mean, slow / fast | -15.6 / -19.9 (base, tree stage); final +31.8 / +10.0 and +5.6 / -6.2 | +0.5 / -6.9 at the tree stage | -1.1 / -6.9 at the tree stage; -16.4 / -22.5 final | phase kept at the port registers |
 
 The 1.0 column is the clock report on run 015's databases (base tree stage and both final layouts), counted the same way as run 016's. Tree-stage figures rest on placement estimates. The sign-off figures of 1.0 are those of the table further down.
 
 Where run 016 stands:
 - The base went through the tree stage (setup +38.6 ps, hold +4.1 ps), global routing (no overflow; setup +5.4 ps, hold +4.6 ps) and detailed routing (no violation; setup -4.3 ps and hold -3.3 ps extracted). Its first ECO round stopped with `DRT-1231` on a scan enable pin whose flop, neighbours and net the round had not changed; the record traces it and the two fixes tried. The base has no final layout from run 016 and is not signed off on the new distribution.
-- The revision with ECC allowance went through every stage to GDS and its views. Its ECO rounds needed all three (first round -14.1 ps of setup and -5.9 ps of hold, second +6.1 and -3.0, third +6.1 and +4.0, no routing violation), and its final stage reads setup +6.1 ps and hold +4.0 ps. On its final layout the clock report meets the hold-buffer, SRAM clock slew and cell targets and misses insertion, spread and three SRAM leads (93 to 127 ps against the 30 to 70 ps window). Most registers arrive within 520 to 560 ps; the tail to 688 ps comes from balancing cells that ended up driving long wires and from the ECO rounds' clock slew repairs, and the trunk ran 10% slower routed than on placement estimates (record, section Revision: final layout). SIGNOFF_ECC_README
+- The revision with ECC allowance went through every stage to GDS and its views. Its ECO rounds needed all three (first round -14.1 ps of setup and -5.9 ps of hold, second +6.1 and -3.0, third +6.1 and +4.0, no routing violation), and its final stage reads setup +6.1 ps and hold +4.0 ps. On its final layout the clock report meets the hold-buffer, SRAM clock slew and cell targets and misses insertion, spread and three SRAM leads (93 to 127 ps against the 30 to 70 ps window). Most registers arrive within 520 to 560 ps; the tail to 688 ps comes from balancing cells that ended up driving long wires and from the ECO rounds' clock slew repairs, and the trunk ran 10% slower routed than on placement estimates (record, section Revision: final layout). Sign-off on the revision, run without `frozen` (whose reference, the base's final layout, was not built) and without the RTL-level checks, gave SIGNOFF FAIL with 20 checks passed and `clocks` failed on one port register (`u_bank1.row_word[6]` 60.2 ps from the mean at the slow corner against 58.8 ps, the case of DR-26). Its setup +6.1 ps and hold +4.0 ps equal the flow's final report; its clock latency is 531.7 ps (600.6 in release 1.0) and its clock skew 153.9 ps (118.2). Power rose to 97.2 mW (96.4 in release 1.0) and clock power to 4.16 mW (3.38): the balancing cells, about 540 in front of the branch roots, switch every cycle ahead of the clock gates.
 - Release 1.1 is not made: it needs the base's ECO rounds through, one `make signoff` from an empty build folder and the sign-off command with `--record` and `--release` on both revisions. Release 1.0 (tag v1.0) stays the signed-off hand-off.
 
 ## Targets and results of release 1.0
