@@ -78,12 +78,12 @@ Closed: the specification (`doc/`), the reference model, the full RTL with one s
 
 Closed on `main` since release 1.0 (run 016): the clock distribution designed from the floorplan and written in the specification (section Clocking) with its derivation, reviewed as DR-25 to DR-33; the SRAM drivers; scan chains stitched branch by branch; the port budgets read with each stage's own parasitics (on release 1.0's revision the final stage now reads hold +1.4 ps, as sign-off does, where it read -5.4); hold repair without a cap, with a failing check on what it leaves; useful skew that weighs hold; the tree stage without the mirroring step that made clean builds part (traced in run 016); stage reports with sums and listings for comparing builds; the clock report with its failing case; the clock picture.
 
-Open: release 1.1, which needs the base's ECO rounds through `DRT-1231`, the misses above, and one clean `make signoff` of both revisions with the sign-off command's `--record` and `--release`; and the review findings DR-28 (coupling between the two trunks) and DR-29 (transfer rule between the clocks). Release 1.0 is the signed-off hand-off until then. The weaknesses below are listed for the next revision of the flow.
+Open: release 1.1, which needs the base's ECO rounds through `DRT-1231`, the misses above, and one clean `make signoff` of both revisions with the sign-off command's `--record` and `--release`; and the review findings DR-28 (coupling between the two trunks) and DR-29 (transfer rule between the clocks). The misses stand in `signoff/pending`. Release 1.0 is the signed-off hand-off until then. The weaknesses below are listed for the next revision of the flow.
 
 Release procedure: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, then `signoff run signoff/derbylite_ra.toml --release --out build/signoff/release_base` and `signoff run signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc` on the same checkout and build, and commit `runs/signoff.csv`. The command refuses `--record` and `--release` in one run.
 
 Known weaknesses:
-- Release 1.0's clock tree misses the aims of 400 ps insertion and 60 ps spread (sign-off latency 543 and 601 ps, skew 95 and 118 ps in run 015), and its SRAM clock pins have up to 97.7 ps (base) and 213.5 ps (revision) of slew at the slow corner. Run 016's distribution brings these down at the tree stage, but not yet on a final layout (above).
+- Release 1.0's clock tree misses the aims of 400 ps insertion and 60 ps spread (sign-off latency 543 and 601 ps, skew 95 and 118 ps in run 015), and its SRAM clock pins have up to 97.7 ps (base) and 213.5 ps (revision) of slew at the slow corner. Run 016's distribution brings insertion and SRAM clock slew down on the revision's final layout (sign-off latency 531.7 ps, SRAM clock pins 31.0 ps at the typical corner), but not the spread (above).
 - Release 1.0's revision holds at +1.4 ps at the fast corner, on a path whose clock gate an ECO round delayed by one cell; that round acted on a figure read before the parasitics were in. The stages on `main` read the constraints with their parasitics and weigh hold before useful skew acts.
 - Clean builds of release 1.0's files do not always repeat each other: the tree stage's `optimize_mirroring` can turn one cell differently from the same input (19,255 against 19,256 mirrored in runs 013 and 015; 17,737 against 17,738 in two builds of run 016's tree stage). The tree stage on `main` no longer runs it; a whole clean build has not yet been compared with another.
 - The ECO rounds count routing violations without failing on them, so a round that leaves some writes its database and the flow goes on; the final stage and sign-off's `routing` and `drc` checks catch them.
@@ -94,7 +94,7 @@ Known weaknesses:
 
 ## Use
 
-`make test` is the test command that CI runs, in two lanes side by side: the lock, design and bench checks, mutants and coverage with the four-state run and its failing case in one; the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database in the other. Each step's log goes to `build/test/` and is printed, with the step's time, when both lanes have ended. A dry run of `.ci/run` on a clean clone with the two lanes (commit defe6c4), with an empty `HOME`, gave "test: 12 passed, 0 failed" in 15 minutes 44 seconds, while run 015's flow used the machine's other cores; the longer lane took 944 s (bench 256 s, mutants 379 s, coverage 306 s). A second dry run on 22cf521, with the machine otherwise idle, gave "test: 12 passed, 0 failed" in 16 minutes 27 seconds (longer lane 985 s: bench 299 s, mutants 370 s, coverage 315 s). CI passed earlier on 6ea4fc0 in 1,997 s with the steps one after another and without coverage.
+`make test` is the test command that CI runs, in two lanes side by side: the lock, design and bench checks, mutants and coverage with the four-state run and its failing case in one; the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database in the other. Each step's log goes to `build/test/` and is printed, with the step's time, when both lanes have ended. A dry run of `.ci/run` on a clean clone with the two lanes (commit defe6c4), with an empty `HOME`, gave "test: 12 passed, 0 failed" in 15 minutes 44 seconds, while run 015's flow used the machine's other cores; the longer lane took 944 s (bench 256 s, mutants 379 s, coverage 306 s). A second dry run on 22cf521, with the machine otherwise idle, gave "test: 12 passed, 0 failed" in 16 minutes 27 seconds (longer lane 985 s: bench 299 s, mutants 370 s, coverage 315 s). CI passed earlier on 6ea4fc0 in 1,997 s with the steps one after another and without coverage. With the chains stitched branch by branch, a dry run on a clean clone of d987459, with an empty `HOME` while run 016's flows used the machine, gave "test: 12 passed, 0 failed" in 17 minutes 51 seconds.
 
 | Target | Result |
 |---|---|
