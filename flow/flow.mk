@@ -79,9 +79,9 @@ $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tc
 $(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/hold_mend.tcl,$(FLOW_DIR)/3_place.md5))
 $(eval $(call flow_stamp,5_1_grt,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl,$(FLOW_DIR)/4_cts.md5))
 $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/5_1_grt.md5))
-$(eval $(call flow_stamp,5_3_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
-$(eval $(call flow_stamp,5_4_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
-$(eval $(call flow_stamp,5_5_eco,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
+$(eval $(call flow_stamp,5_3_eco,$(FLOW_ECO_ALL_WIRES),$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
+$(eval $(call flow_stamp,5_4_eco,$(FLOW_ECO_ALL_WIRES),$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
+$(eval $(call flow_stamp,5_5_eco,$(FLOW_ECO_ALL_WIRES),$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
 $(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_5_eco.md5))
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
@@ -171,21 +171,26 @@ define flow_run
 	@test -f $@ || { echo "$(2): no $@ written"; exit 1; }
 endef
 
-# $(1) script, $(2) stage, $(3) settings: an ECO round. When its detailed
-# routing stops with DRT-1231 (a pin without access point), the round runs
-# again from its input in a new session with every net's wires taken out
-# (ECO_ALL_WIRES=1), so that the router routes the whole block within the
-# round's global routes; the named pin's instance is written to
-# $(2)_access.txt. In run 018 tries that took out only the named
-# instance's wires stopped on a new pin each time. Two tries at most; the
-# first try's log is kept as $(2).log.1.
+# $(1) script, $(2) stage, $(3) settings: an ECO round. Its detailed
+# routing takes out the wires of every net but the supplies
+# (FLOW_ECO_ALL_WIRES=1, ECO_ALL_WIRES in eco_route.tcl) and routes the
+# whole block again within the round's global routes. In run 018 every
+# round that took out only the changed nets' wires stopped with DRT-1231 (a
+# pin without access point) on a scan enable pin of a flop that had not
+# moved, 28 minutes in, and each try that also took out the named
+# instance's wires stopped on a new pin; the revision's first round with
+# every wire out passed pin access. With FLOW_ECO_ALL_WIRES=0 the round
+# takes out only the changed nets' wires, and after a stop on DRT-1231 runs
+# once more with the named instance's wires and every other wire taken out;
+# the first try's log is kept as $(2).log.1.
+FLOW_ECO_ALL_WIRES ?= 1
 define eco_run
 	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	rm -f $@ $(FLOW_DIR)/$(2)_access.txt $(FLOW_DIR)/logs/$(2).log.*
-	all=0; for try in 1 2; do \
+	all=$(FLOW_ECO_ALL_WIRES); for try in 1 2; do \
 		if $(3) ECO_ACCESS=$(abspath $(FLOW_DIR))/$(2)_access.txt ECO_ALL_WIRES=$$all $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1; then break; fi; \
 		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_DIR)/logs/$(2).log | head -1); \
-		if [ -z "$$pin" ] || [ $$try = 2 ]; then tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; fi; \
+		if [ -z "$$pin" ] || [ $$all = 1 ] || [ $$try = 2 ]; then tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; fi; \
 		cp $(FLOW_DIR)/logs/$(2).log $(FLOW_DIR)/logs/$(2).log.$$try; \
 		printf '%s\n' "$${pin%/*}" >> $(FLOW_DIR)/$(2)_access.txt; \
 		all=1; \

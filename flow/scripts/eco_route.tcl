@@ -67,10 +67,11 @@ proc reroute_changed {stage before after} {
     close $file
   }
 
-  # After a try that stopped on DRT-1231 (ECO_ALL_WIRES=1), every net but
-  # the supplies loses its wires and the router routes the whole block again
-  # within the global routes of this session. In run 018 the rounds stopped
-  # on a new pin in each try that took out only the named instance's wires.
+  # With ECO_ALL_WIRES=1 (the flow's default, FLOW_ECO_ALL_WIRES in
+  # flow.mk), every net but the supplies loses its wires and the router
+  # routes the whole block again within the global routes of this session.
+  # In run 018 the rounds stopped on a new pin in each try that took out only
+  # the named instance's wires.
   if {[info exists ::env(ECO_ALL_WIRES)] && $::env(ECO_ALL_WIRES) eq "1"} {
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
