@@ -611,11 +611,20 @@ foreach sram $srams {
   set section [section_of $pin_y]
   # the driver stands a little inside the spine from the pin, off the macro's halo
   set driver_x [expr {$pin_x < $spine_x ? $pin_x + 2.0 : $pin_x - 2.5}]
-  # the tap driver with the fewest loads
-  set feed [lindex $tap_nets(clk,$section) 0]
+  # The tap driver that still stands at its tap, with the fewest loads. The
+  # leaf repetition above can move a tap driver to the centre of its loads:
+  # in run 018 gen_cluster[1]'s driver hung on a centre tap driver that
+  # stood 57 um north of the tap, and its lead came out 21 ps.
+  lassign $tap_xy(clk,$section) tap_x tap_y_section
+  set feed ""
+  set feed_distance 0.0
   foreach candidate $tap_nets(clk,$section) {
-    if {[llength [$candidate getITerms]] < [llength [$feed getITerms]]} {
+    lassign [center [[$candidate getFirstOutput] getInst]] x y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y_section)}]
+    if {$feed eq "" || $distance < $feed_distance - 5.0 ||
+        ($distance < $feed_distance + 5.0 && [llength [$candidate getITerms]] < [llength [$feed getITerms]])} {
       set feed $candidate
+      set feed_distance $distance
     }
   }
   set net [clock_buffer sram_clock_driver_$sram_index $sram_driver_cell $driver_x $pin_y $feed]
@@ -623,16 +632,20 @@ foreach sram $srams {
   set driver_input [instance_pin [$block findInst sram_clock_driver_$sram_index] A]
   incr sram_index
   set clock_pin [instance_pin $sram clk]
+  # The new nets get their parasitics before each reading: in run 018 the
+  # arrivals read here without them were 28 ps early at gen_cluster[1].
+  estimate_parasitics -placement
   set delays 0
   while {$delays < 12 && [get_property $clock_pin arrival_max_rise] < $target - 10.0} {
     set cell [expr {$target - [get_property $clock_pin arrival_max_rise] > 40.0 ? $delay_cell : $fine_delay_cell}]
     insert_buffer -load_pins $driver_input -buffer_cell $cell -location [list $driver_x $pin_y] \
       -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
     incr delays
   }
   set arrival [get_property $clock_pin arrival_max_rise]
-  puts $file [format "sram %-52s section %-6s registers %6.1f sram %6.1f lead %5.1f delay_cells %d" \
-    $name $section $registers_mean $arrival [expr {$registers_mean - $arrival}] $delays]
+  puts $file [format "sram %-52s section %-6s registers %6.1f sram %6.1f lead %5.1f delay_cells %d feed %s at %.1f um from its tap" \
+    $name $section $registers_mean $arrival [expr {$registers_mean - $arrival}] $delays [$feed getName] $feed_distance]
 }
 
 # clock pin slew
