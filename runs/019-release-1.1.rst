@@ -8,12 +8,18 @@ stopped on ``DRT-1231`` about 28 minutes in, on the scan enable pin of a
 flop that the round had not changed, and the build could not reach
 sign-off in its session. This run is the next release build: one
 ``make signoff`` of both revisions from a clean checkout with an empty
-build folder, on the flow of 35e5c09.
+build folder. A first start on 35e5c09 was stopped at global routing to
+take in the fix of the SRAM drivers' feed, judged at the tree stage on
+that start's placement (below), and the release build proper runs on
+61420c9.
 
-The change
-----------
+The changes
+-----------
 
-The only flow change from run 018's build is the ECO rounds' routing
+ECO routing
+~~~~~~~~~~~
+
+The first flow change from run 018's build is the ECO rounds' routing
 (``eco_run`` in ``flow/flow.mk``, ``ECO_ALL_WIRES`` in
 ``flow/scripts/eco_route.tcl``): each round now takes out the wires of
 every net but the supplies from its first try and routes the whole block
@@ -22,6 +28,63 @@ the rounds' stamps). In run 018 that way passed pin access on the
 revision's first round, where three incremental tries had stopped, and
 saves one try of about 28 minutes a round. The repair before routing is
 unchanged. A stop on ``DRT-1231`` with every wire out fails the round.
+
+SRAM drivers' feed
+~~~~~~~~~~~~~~~~~~
+
+Run 018 traced the miss of ``gen_cluster[1]``'s SRAM lead (21.2 ps in the
+base, against 30 to 70 ps) to its driver's feed, a copy of the centre tap's
+driver that the leaf repetition had moved 57 um north of the tap, and to
+arrivals read after each delay cell without the new nets' parasitics. The
+tree stage (``flow/scripts/clock_tree.tcl``, section srams) now hangs each
+SRAM driver on the tap driver that stands nearest its section's tap (the
+fewest loads among those within 5 um of the nearest), and estimates
+parasitics after connecting the driver and after each delay cell before it
+reads the SRAM's arrival. Its lines in ``4_cts_clock.rpt`` name the feed and
+its distance from the tap.
+
+It was judged on the base's tree stage, run from the first start's
+``3_place.odb`` in a copy of the build with the change, against that start's
+own tree stage (equal to run 018's); the clock report
+(``scripts/clock_report.tcl``) read both ``4_cts.odb`` on placement
+estimates:
+
+.. list-table:: Base tree stage (``4_cts``), SRAM feed before and after
+   :header-rows: 1
+
+   * - Figure
+     - 35e5c09 (as run 018)
+     - 61420c9
+   * - Cells
+     - 56,418
+     - 56,366
+   * - Hold buffers
+     - 385
+     - 327
+   * - Setup / hold slow / hold fast, ps
+     - +31.2 / +10.0 / +4.9
+     - +30.1 / +13.0 / +4.9
+   * - ``clk`` insertion mean, spread, ps
+     - 428.6, 55.7
+     - 431.0, 56.1
+   * - SRAM lead, least and most, ps (clock report)
+     - 21.2 (``gen_cluster[1]``, miss)
+     - 37.2 (``u_bank1.u_column_ram``) to 59.6 (``gen_cluster[1]``)
+   * - SRAM clock pin slew, worst, typical corner, ps
+     - 29.3
+     - 29.5
+   * - Clock report targets missed
+     - 1
+     - 0
+
+Each SRAM's feed now stands 0.7 to 3.1 um from its tap
+(``gen_cluster[1]``: ``clk_centre_copy_1_net``, 1.9 um). The stage's own
+lead figures now agree with the clock report's within 12 ps, where the
+stage read 47.8 ps for ``gen_cluster[1]`` and the report 21.2 before
+(the remaining gap is the detailed placement and repair after the SRAM
+section, which the report sees and the stage's line does not). The
+revision's tree stage was not run with the change before the release
+build.
 
 The tools were OpenROAD 26Q2, Yosys 0.69 and signoff 1.6d, on 15 cores and
 47 GB, with every OpenROAD stage pinned to 8 threads and the two revisions'
@@ -33,4 +96,17 @@ The run
 ``make signoff SIGNOFF_ARGS=--record JOBS=14`` started at 17:56 UTC on a
 clean clone of 35e5c09 in an empty build folder under ``/var/cache``, with
 an empty ``HOME`` and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``,
-``PYTHON_EXE`` and ``TMPDIR`` set.
+``PYTHON_EXE`` and ``TMPDIR`` set. It reached the tree stage of both
+revisions and the base's global routing, and was stopped at 18:17 for the
+SRAM feed change. ``make stage-compare`` on it against run 018's figures
+(``runs/stages-base.txt``, ``runs/stages-ecc.txt``)::
+
+  base:     stage_figures: 8 stages equal        (through 5_1_grt)
+  revision: stage_figures: 7 stages equal        (through 5_1_grt_routed)
+
+so a third clean build of the same flow files repeated the two before it,
+place for place and net for net, as far as it went.
+
+The release build proper, ``make signoff SIGNOFF_ARGS=--record JOBS=14``
+on a clean clone of 61420c9 in an empty build folder with the same
+environment, started at 18:20 UTC.
