@@ -79,7 +79,7 @@ estimates:
 
 Each SRAM's feed now stands 0.7 to 3.1 um from its tap
 (``gen_cluster[1]``: ``clk_centre_copy_1_net``, 1.9 um). The stage's own
-lead figures now agree with the clock report's within 12 ps, where the
+lead figures now agree with the clock report's within 7.6 ps (``u_bank1.u_column_ram``), where the
 stage read 47.8 ps for ``gen_cluster[1]`` and the report 21.2 before
 (the remaining gap is the detailed placement and repair after the SRAM
 section, which the report sees and the stage's line does not). The
