@@ -12,7 +12,7 @@ Routed layouts of run 015: standard cells coloured by unit (counter banks in blu
 
 Release 1.1 replaces release 1.0's clock tree, which grew from one tap at mid-height, with a distribution designed from the floorplan (specification, section Clocking): a BUFx16f trunk from a first stage at the clock pin down the spine, split at the centre tap's height into equal north and south branches; the last stage of each branch repeated at its tap so that no tap net drives more than eight loads; branches of more than 128 registers on the tap directly and the rest through BUFx12 tap buffers; clock gates at the centre of their registers as branch roots and a root buffer for each unit's free registers; the tree builder on each branch alone, its drivers sized to 45 ps and wide leaves repeated; branch balancing with BUFx4 and BUFx2 cells, shared in front of a tap buffer where its roots all lack the same; and a driver of its own for each SRAM. The scan chains are stitched branch by branch, every stage reads the constraints again once its parasitics are in, hold repair has no cap, useful skew weighs hold before it acts, and the ECO rounds repair towards release 1.0's margins, fail on any routing violation and run again from their input when the router stops on `DRT-1231`. The project's clock report (`make clock-report`, with `flow/clock_targets.tcl`) measures the job's targets.
 
-**Release 1.1 is not made.** Run 016 (`runs/016-clock-distribution.rst`) built the first version of the distribution; run 017 (`runs/017-release-1.1.rst`) judged the second version at the tree stage in six attempts; run 018 (`runs/018-release-1.1.rst`) is the release build of that version from a clean checkout of 8eddecb (flow files of b05226b) with an empty build folder, and it had not reached the sign-off command when this README was written (below). Release 1.0 (tag v1.0) stays the signed-off hand-off.
+**Release 1.1 is not made.** Run 016 (`runs/016-clock-distribution.rst`) built the first version of the distribution; run 017 (`runs/017-release-1.1.rst`) judged the second version at the tree stage in six attempts; run 018 (`runs/018-release-1.1.rst`) was the release build of that version, stopped in its ECO rounds, where every incremental try stopped on `DRT-1231`. Run 019 (`runs/019-release-1.1.rst`) is the next release build, on 61420c9: its ECO rounds take out every wire from their first try, and each SRAM driver now hangs on a tap driver at its tap, with its arrival read on fresh parasitics. It had not reached the sign-off command when this README was written (below). Release 1.0 (tag v1.0) stays the signed-off hand-off.
 
 | Clock distribution of the base at the tree stage, runs 017 and 018 | Routed layout of the base before its ECO rounds, run 018 |
 |---|---|
@@ -34,13 +34,13 @@ Left: the `clk` trunk (red) and `axi_clk` trunk (blue) from the north pins, the 
 
 The 1.0 column is the clock report on run 015's databases, counted the same way. Tree-stage figures rest on placement estimates; run 016's revision lost 10% of insertion and most of its spread between its tree stage and its final layout, so the tree-stage figures say nothing yet about the final ones.
 
-Where run 018 stands:
-- `make signoff SIGNOFF_ARGS=--record JOBS=14` started at 14:04 UTC on a clean clone of 8eddecb in an empty build folder, with an empty `HOME`. Every stage's figures (`make stage-figures`, committed as `runs/stages-base.txt` and `runs/stages-ecc.txt`) equal those that run 017 recorded for the same files: the tree stage of both revisions (56,418 and 57,532 cells, 385 and 458 hold buffers) and global routing on b05226b (56,995 and 58,330 cells, setup +26.4 and +3.0 ps, hold +4.6 and +3.7 ps).
-- Detailed routing ended with no violation on both revisions: the base in 33 minutes (7 passes, 10.7 GB peak) with setup +7.3 ps and hold -4.6 ps (slow) and -3.4 ps (fast) on extracted parasitics, as in run 017.
-- Both revisions' first ECO rounds stopped once on `DRT-1231` (the base on a scan enable pin of the matcher's `scan_row_q[3]`, the revision on `match_row_q[8]`) and ran again from their input with that instance's wires taken out, as the flow does.
-- The second tries stopped on `DRT-1231` at new scan enable pins (`u_bank0.write_column_data[91]`, the solver's `outstanding[0]`). The base's third try routed its first round clean: 57,054 cells, setup +22.4 ps, hold +18.0 ps (slow) and +3.5 ps (fast), 37 hold buffers; its second round's first try routed (below). The revision's third try was stopped to try another way: the try after a stop takes out every wire and routes the whole block within the round's global routes (now on `main`, two tries a round). On the revision's first round that try passed pin access and was in detailed routing when the work was landed (run 018's record).; its passes read 18,677, 2,290 and 68 violations (first pass 13 minutes 47 seconds, 12.1 GB) when it was stopped at 17:32 to land the work. The base's second round had reached 0 violations in its first try's routing when it was stopped, before writing its database.
+Where run 019 stands:
+- A first start on 35e5c09 repeated run 018's stage figures through the base's global routing and the revision's tree stage (`make stage-compare`: 8 and 7 stages equal), the third clean build of those flow files to do so. It was stopped at 18:17 UTC to take in the SRAM feed fix, which on the base's tree stage brought every SRAM lead within 37.2 to 59.6 ps (`gen_cluster[1]` 59.6, was 21.2), hold buffers from 385 to 327 and the clock report's misses from 1 to 0, at 1.1 ps of setup (placement estimates; run 019's record).
+- `make signoff SIGNOFF_ARGS=--record JOBS=14` on a clean clone of 61420c9 in an empty build folder, with an empty `HOME`, started at 18:20 UTC.
 
-Open for release 1.1: the end of run 018's build and the sign-off command with `--record` and `--release` on both revisions; the job's targets on final layouts; the revision's spread at the tree stage (66.6 ps) and the lead of `gen_cluster[1]` in both revisions (traced in run 018's record to a feed 57 um from its tap); the cost of the trunk rule in detailed routing (DR-28); DR-29 (transfer rule between the clocks). The misses of run 016 stand in `signoff/pending`.
+Run 018's ECO rounds (its record): each incremental try stopped on `DRT-1231` at the scan enable pin of a flop that the round had not changed, about 28 minutes in, three tries in a row in both revisions; the base's third try routed its first round clean (setup +22.4 ps, hold +3.5 ps fast, 37 hold buffers), and a try with every wire out passed pin access on the revision's first round (18,677, 2,290 and 68 violations in its first three passes when stopped).
+
+Open for release 1.1: the end of run 019's build and the sign-off command with `--record` and `--release` on both revisions; the job's targets on final layouts; the revision's spread at the tree stage (66.6 ps in run 018); the cost of the trunk rule in detailed routing (DR-28); DR-29 (transfer rule between the clocks). The misses of run 016 stand in `signoff/pending`.
 
 ## Targets and results of release 1.0
 
