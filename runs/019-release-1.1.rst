@@ -110,3 +110,50 @@ place for place and net for net, as far as it went.
 The release build proper, ``make signoff SIGNOFF_ARGS=--record JOBS=14``
 on a clean clone of 61420c9 in an empty build folder with the same
 environment, started at 18:20 UTC.
+
+Tree stage
+----------
+
+The release build's base tree stage equals the trial's above, report for
+report (``4_cts.rpt`` identical: 56,366 cells, places sum acc77fb2...). Both
+revisions reached it 17 minutes after the start. The clock report on both
+``4_cts.odb`` (placement estimates):
+
+.. list-table:: Clock report on ``4_cts.odb``, slow corner unless marked
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision
+     - Target
+   * - ``clk`` insertion, mean
+     - 431.0
+     - 441.5
+     - 475
+   * - Spread over register clock pins
+     - 56.1
+     - 66.6 (miss)
+     - 60
+   * - ``clk`` less ``axi_clk``, mean, slow
+     - +3.9
+     - +9.6
+     - phase kept
+   * - Hold buffers
+     - 327
+     - 438
+     - 1,497 / 2,193 on the final layout
+   * - SRAM lead over its input registers, least to most
+     - 37.2 to 59.6
+     - 39.4 to 64.7
+     - 30 to 70
+   * - Standard cells, taps aside
+     - 53,125
+     - 54,277
+     - 55,621 / 58,200 routed
+   * - Targets missed
+     - 0
+     - 1
+     -
+
+The revision's spread is where run 018 left it (66.6 ps): the fix moved
+only the SRAM drivers.
