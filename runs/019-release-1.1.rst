@@ -115,8 +115,7 @@ Tree stage
 ----------
 
 The release build's base tree stage equals the trial's above, report for
-report (``4_cts.rpt`` identical: 56,366 cells, places sum acc77fb2...). Both
-revisions reached it 17 minutes after the start. The clock report on both
+report (``4_cts.rpt`` identical: 56,366 cells, places sum acc77fb2...). The base wrote it 16 minutes after the start and the revision 17. The clock report on both
 ``4_cts.odb`` (placement estimates):
 
 .. list-table:: Clock report on ``4_cts.odb``, slow corner unless marked
