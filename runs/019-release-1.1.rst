@@ -156,3 +156,50 @@ report (``4_cts.rpt`` identical: 56,366 cells, places sum acc77fb2...). The base
 
 The revision's spread is where run 018 left it (66.6 ps): the fix moved
 only the SRAM drivers.
+
+Global and detailed routing
+---------------------------
+
+Global routing ended at 18:51 (base) and 18:58 (revision), detailed
+routing at 19:12 and 19:22: 7 passes in both, 17 minutes 35 seconds at
+10.7 GB peak for the base (17,568, 2,569, 1,926, 34, 4, 4 and 0
+violations) and 19 minutes 55 seconds at 12.3 GB for the revision (19,096
+to 0), about half of run 018's times, whose routing shared the machine with
+the other revision's ECO tries.
+
+.. list-table:: Slow-corner setup, hold at both corners (ps), against run 018
+   :header-rows: 1
+
+   * - Stage
+     - Base, run 018
+     - Base, run 019
+     - Revision, run 018
+     - Revision, run 019
+   * - Global routing (``5_1_grt``): cells, hold buffers
+     - 56,995, 393
+     - 56,883, 330
+     - 58,330, 111
+     - 58,446, 126
+   * - Global routing: setup / hold slow / hold fast
+     - +26.4 / - / +4.6
+     - +25.3 / +14.6 / +3.9
+     - +3.0 / - / +3.7
+     - -16.7 / +10.1 / -2.1
+   * - Detailed routing (``5_2_route``), extracted
+     - +7.3 / -4.6 / -3.4
+     - -10.8 / +14.5 / +1.3
+     - -1.0 / +10.6 / +3.9
+     - -14.8 / +7.2 / +2.6
+
+The revision's global routing ends 19.7 ps of setup below run 018's. Its
+worst path there runs from ``u_bank0.held_mask[22]`` to
+``u_bank0.result_stored[59]`` through a 95.8 ps delay cell
+(``hold5141``, HB4xp67) that hold repair put on the start register's
+output at the tree stage, where placement estimates gave the path room for
+it; on routed estimates before repair (``5_1_grt_routed``) the same bank's
+compare paths read -197.2 ps with 224 to 244 ps slews on two long nets,
+which repair brought to -16.7 ps. Detailed routing leaves the same path
+worst at -14.8 ps (TNS -58.3 ps). The base's worst path after detailed
+routing is in the matcher (``gen_tree[0].any[2]`` to ``row_match_q[58]``,
+-10.8 ps). The ECO rounds repair setup towards 22 ps and hold towards 7 ps
+(``flow/scripts/eco.tcl``).
