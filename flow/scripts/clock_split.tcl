@@ -29,6 +29,10 @@ proc clone_clock_leaves {limit} {
     set groups [expr {min([llength $sinks], max(2, int(ceil($span / 30.0))))}]
     set chunk [expr {([llength $sinks] + $groups - 1) / $groups}]
     set master [$leaf getMaster]
+    # Copies take the next free number: an ECO round can repeat a leaf that
+    # the tree stage repeated before, and in run 019 the base's first round
+    # stopped on a copy's name that the tree stage had taken.
+    set index 1
     for {set group 0} {$group < $groups} {incr group} {
       set members [lrange $sinks [expr {$group * $chunk}] [expr {($group + 1) * $chunk - 1}]]
       if {![llength $members]} {
@@ -45,10 +49,14 @@ proc clone_clock_leaves {limit} {
         $leaf setLocation {*}$location
         continue
       }
-      set copy [odb::dbInst_create $block $master ${name}_copy_$group]
+      while {[$block findInst ${name}_copy_$index] ne "NULL" || [$block findNet ${name}_copy_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set copy [odb::dbInst_create $block $master ${name}_copy_$index]
       $copy setLocation {*}$location
       $copy setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_copy_${group}_net]
+      set net [odb::dbNet_create $block ${name}_copy_${index}_net]
+      incr index
       $net setSigType CLOCK
       [$copy findITerm A] connect $feed
       [$copy findITerm Y] connect $net
