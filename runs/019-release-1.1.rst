@@ -203,3 +203,30 @@ worst at -14.8 ps (TNS -58.3 ps). The base's worst path after detailed
 routing is in the matcher (``gen_tree[0].any[2]`` to ``row_match_q[58]``,
 -10.8 ps). The ECO rounds repair setup towards 22 ps and hold towards 7 ps
 (``flow/scripts/eco.tcl``).
+
+The base's first ECO round: a taken name
+----------------------------------------
+
+The base's first ECO round (``5_3_eco``) stopped at 19:27, eight minutes
+in, before its routing::
+
+  clock_slew: clkbuf_leaf_7_clk_free_10_net BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, 51.1 ps
+  clock_slew: clkbuf_3_4_0_u_bank3.u_word_gate.gclk BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, 56.4 ps
+  eco: 2 clock drivers sized up
+  Error: eco.tcl, 60 invalid command name "NULL"
+
+Line 60 is the leaf repetition (``clone_clock_leaves`` in
+``flow/scripts/clock_split.tcl``), which named each copy of a leaf
+``LEAF_copy_N`` with N its group. The tree stage had already repeated ten
+leaves under those names, and when an ECO round repeats one of them again,
+``odb::dbInst_create`` refuses the taken name and returns ``NULL``. Copies
+now take the next free number for both the instance and its net
+(7a1e027); names at the tree stage, where no copy exists before, are
+unchanged, so the tree stage's output is the same.
+
+Since ``clock_split.tcl`` is an input of the tree stage, the fix starts
+both revisions again from the tree stage, and the release build was
+started again from a clean clone of 7a1e027 at 19:30 UTC. The revision's
+first round of 61420c9, which had passed the leaf repetition (one leaf,
+``clkbuf_3_7__f_clk_free_4_net``, repeated in 3), was left to run to
+learn how a round with every wire out ends.
