@@ -224,6 +224,16 @@ now take the next free number for both the instance and its net
 (7a1e027); names at the tree stage, where no copy exists before, are
 unchanged, so the tree stage's output is the same.
 
+A probe ran the round's first steps with the fixed procedure on the same
+``5_2_route.odb`` and parasitics; the leaf that had stopped the round is
+bank 0's row write leaf, whose copy ``_copy_1`` the tree stage had made::
+
+  clock_split: leaf clkbuf_3_1__f_u_bank0.row_write_clk at 50.9 ps drives 2 pins over 60.5 um, repeated in 2
+  clock_split: leaf clkbuf_3_4_0_u_bank3.u_word_gate.gclk at 54.4 ps drives 9 pins over 62.4 um, repeated in 3
+
+and the new copy took ``clkbuf_3_1__f_u_bank0.row_write_clk_copy_3``, after
+the tree stage's ``_copy_1`` and ``_copy_2``.
+
 Since ``clock_split.tcl`` is an input of the tree stage, the fix starts
 both revisions again from the tree stage, and the release build was
 started again from a clean clone of 7a1e027 at 19:30 UTC. The revision's
