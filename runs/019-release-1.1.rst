@@ -240,3 +240,27 @@ started again from a clean clone of 7a1e027 at 19:30 UTC. The revision's
 first round of 61420c9, which had passed the leaf repetition (one leaf,
 ``clkbuf_3_7__f_clk_free_4_net``, repeated in 3), was left to run to
 learn how a round with every wire out ends.
+
+The revision's first ECO round with every wire out (61420c9)
+-------------------------------------------------------------
+
+The revision's first round of the first release start ran to its end:
+repair to +23.1 ps of setup on estimates (15 cells resized), 99 hold
+buffers for 100 endpoints, then every wire out::
+
+  eco: 380 cells added, resized or moved, 56329 nets routed again, 1866 of them beside those cells, 53953 on instances without pin access before or, after such a try, on every other net
+  [INFO DRT-0199]   Number of violations = 18997.
+  [INFO DRT-0199]   Number of violations = 3030.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing took 18 minutes 10 seconds at 13.0 GB peak with no
+``DRT-1231``, and the whole round 27 minutes (19:22 to 19:49), against
+about 28 minutes for each incremental try of run 018 that stopped. On its
+extracted parasitics: 58,579 cells, setup +13.1 ps (from -14.8), hold
++14.3 ps (slow) and +1.4 ps (fast), no clock pin over 50 ps (worst 44.4 ps
+at ``gen_cluster[1]``'s SRAM), no routing violation.
+
+The restarted build's tree stages equal those of 61420c9, report for report
+(``4_cts.rpt`` of both revisions identical), as the fix of the copy names
+meant them to.
