@@ -264,3 +264,42 @@ at ``gen_cluster[1]``'s SRAM), no routing violation.
 The restarted build's tree stages equal those of 61420c9, report for report
 (``4_cts.rpt`` of both revisions identical), as the fix of the copy names
 meant them to.
+
+ECO rounds of the release build (7a1e027)
+-----------------------------------------
+
+Both revisions' global and detailed routing repeated those of 61420c9
+(``5_1_grt.rpt`` and ``5_2_route.rpt`` identical), and both closed their ECO
+stage in two rounds: the third round's input met release 1.0's margins (16
+and 4.5 ps) and the clock pin limit, so it wrote its input out unchanged.
+Every round took out every wire, and none stopped on ``DRT-1231``.
+
+.. list-table:: ECO rounds (slow-corner setup, hold at both corners, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Revision
+   * - Detailed routing (``5_2_route``)
+     - 56,883 cells; -10.8 / +14.5 / +1.3
+     - 58,446 cells; -14.8 / +7.2 / +2.6
+   * - First round (``5_3_eco``)
+     - 56,995; +22.7 / +15.2 / +4.3; 84 hold buffers, 274 cells changed,
+       2 clock drivers sized, 3 leaves repeated, 1 clock buffer; ended 20:49
+     - 58,579; +13.1 / +14.3 / +1.4; 99 hold buffers, 380 cells changed;
+       ended 21:02
+   * - Second round (``5_4_eco``)
+     - 57,005; +17.3 / +15.3 / +7.2; 10 hold buffers, 22 cells changed;
+       ended 21:16
+     - 58,673; +19.1 / +14.5 / +6.6; 33 hold buffers, 234 cells changed,
+       useful skew removed at one gate (``u_bank3.u_result_gate``); ended
+       21:31
+   * - Third round (``5_5_eco``)
+     - input met the margins, written unchanged
+     - input met the margins, written unchanged
+
+The rounds' detailed routing took 18 to 19 minutes each (base first round:
+19 minutes 1 second, 12.8 GB peak), and a round about 28 minutes with both
+revisions side by side. No register clock pin is over 50 ps at the slow
+corner after the second round (worst 48.7 ps in the base, 44.4 ps at
+``gen_cluster[1]``'s SRAM in the revision).
