@@ -303,3 +303,172 @@ The rounds' detailed routing took 18 to 19 minutes each (base first round:
 revisions side by side. No register clock pin is over 50 ps at the slow
 corner after the second round (worst 48.7 ps in the base, 44.4 ps at
 ``gen_cluster[1]``'s SRAM in the revision).
+
+Final layouts and sign-off
+--------------------------
+
+The base's final layout was written at 21:21 and the revision's at 21:36.
+Both went through GDS, views and their own scripts: the scan shift of every
+chain in the final netlist (8 passed, 0 failed in both, and both failing
+cases failed), the floorplan check (``meets the floorplan and scan
+targets``; routed 59.36% and 60.85%, SLVT 16.2% and 16.7%, the revision's
+outline, 14 macro places and orientations and every pin equal the base's),
+the four-state run (300 of 300 cycles, and the run without resets failed),
+and the clock report's failing case (failed, as it must). The clock report
+itself failed on both, on the targets below.
+
+``make signoff`` judged the base at 21:26: **SIGNOFF PASS**, 27 passed,
+``record`` writing ``runs/signoff.csv``. It judged the revision at 21:52:
+SIGNOFF FAIL, 27 passed, ``clocks`` failed on one item::
+
+  fail pending/port_skew/*: nothing fails under the pending row derbylite_ra_ecc:clocks:port_skew/*: remove the row
+
+that is, run 016's port skew miss no longer fails, and a row under which
+nothing fails must go. The row was removed (5809d9e, which changes
+``signoff/pending`` and documents only; the clone was brought to it), and
+the sign-off command was run again on the same build: ``signoff run
+signoff/derbylite_ra_ecc.toml --record`` at 22:03, **SIGNOFF PASS**, 28
+passed (``frozen`` 3 of 3). Then ``--release`` with an ``--out`` of its
+own: the base at 21:46, **SIGNOFF PASS**, 28 passed (``record`` 21 of 21);
+the revision at 22:36 (below). ``lock`` is not applicable in the build's
+clone, which has no locked set beside it; ``signoff lock`` in the working
+checkout gave ``LOCK PASS`` (0 of 19 locked files missing or changed, no
+pending row off the locked list).
+
+.. list-table:: Sign-off figures, release 1.0 (run 015) against this run
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.0
+     - Base 1.1
+     - Revision 1.0
+     - Revision 1.1
+   * - Setup slack, worst, ps
+     - +15.9
+     - +17.3
+     - +9.2
+     - +19.1
+   * - Hold slack, worst, ps
+     - +4.1
+     - +7.2
+     - +1.4
+     - +6.6
+   * - Clock latency (``clock_latency_ns``), ps
+     - 543.0
+     - 402.3
+     - 600.6
+     - 430.7
+   * - ``clk`` mean arrival, slow corner, ps
+     - 
+     - 397.8
+     - 
+     - 417.7
+   * - Clock skew (``clock_skew_ns``), ps
+     - 95.1
+     - 78.1
+     - 118.2
+     - 129.1
+   * - Register clock slew, worst, ps
+     - 42.8
+     - 44.7
+     - 40.7
+     - 39.6
+   * - Power on the workload, mW
+     - 96.81
+     - 97.14
+     - 96.43
+     - 96.97
+   * - Clock power, mW
+     - 3.33
+     - 3.65
+     - 3.38
+     - 3.90
+   * - Cells, taps and fill aside (``placed_cells``)
+     - 55,621
+     - 53,764
+     - 58,200
+     - 55,432
+   * - Cell area, um2
+     - 8,201.2
+     - 8,006.3
+     - 8,484.2
+     - 8,209.6
+   * - Wire length, um
+     - 465,165
+     - 474,584
+     - 485,408
+     - 499,565
+   * - IR drop, worst rail
+     - 0.46%
+     - 0.49% (3.4 mV)
+     - 0.46%
+     - 0.65% (4.5 mV)
+
+The clock report (``scripts/clock_report.tcl``, ``make clock-report``) on
+the final layouts with their extracted parasitics, slow corner unless
+marked:
+
+.. list-table:: Targets of the job on the final layouts
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision
+     - Target
+   * - ``clk`` insertion, mean (min to max)
+     - 427.8 (399.2 to 483.3)
+     - 448.9 (410.9 to 549.0)
+     - 475 (derived), 400 asked
+   * - Spread over register clock pins
+     - 84.1 (miss)
+     - 138.1 (miss)
+     - 60
+   * - ``clk`` less ``axi_clk``, mean, slow / fast
+     - -3.2 / -10.5
+     - -12.2 / -
+     - phase kept
+   * - Hold buffers in the final netlist
+     - 751
+     - 1,112
+     - 1,497 / 2,193
+   * - SRAM clock pin slew, worst, typical corner
+     - 30.3
+     - 30.3
+     - 60
+   * - SRAM lead, least
+     - 27.3 at ``u_bank1.u_column_ram`` (miss)
+     - 18.3, 21.5 and 24.4 at ``u_bank1.u_column_ram``, ``u_bank2.u_column_ram``, ``gen_cluster[0]`` (miss)
+     - 30 to 70
+   * - Standard cells, taps and fill aside
+     - 53,764
+     - 55,432
+     - 55,621 / 58,200
+   * - Targets missed
+     - 2
+     - 4
+     -
+
+Where the spread comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe listed every ``clk`` register's arrival on both final layouts
+(slow corner, the clock report's libraries and parasitics). In the base,
+7,824 of 8,915 registers arrive within 400 to 440 ps; 413 arrive after
+460 ps, and the latest are bank 0's column write data registers (481 to
+483 ps), whose clock runs::
+
+  clk_north_1 253.8 -> i_branch_delay3888 281.3 -> i_branch_delay3889 305.0
+  -> u_bank0.u_column_write_gate 334.5 -> clkbuf_0 365.2
+  -> clkbuf_1_1__f 432.9 -> clkbuf_leaf_4 481.7   (arrivals at each output, ps)
+
+The branch's two tree levels below its root take 67.7 and 48.8 ps on
+routed wires, and the balancing put two delay cells (48 ps) in front of
+its gate at the tree stage, where placement estimates gave the branch less.
+The revision's latest registers are the same branch's (549.0 ps at
+``write_column_address``; 96.8 and 76.6 ps for the same two levels) and
+1,667 of its registers arrive after 460 ps. The earliest in both are free
+registers of bank 0 and bank 1 at 399 to 411 ps. The cause of most of the
+spread is therefore one wide branch, whose routed delay the tree stage does
+not foresee and which no later stage rebalances; moving or removing the
+branch delay cells in the first ECO round, on extracted parasitics, is the
+fix that this run points to, and it was not tried.
