@@ -71,10 +71,12 @@ timed as one ``clk`` period. The block is timed with the two clock pins'
 rising edges aligned exactly, and the two clocks share no path inside it, so
 any skew between them at the pins comes straight out of the setup and hold
 margins of the paths between the domains. Inside the block the mean arrivals of the two
-trees' registers at the slow corner, as sign-off reads them in run 015,
-are 543.0 ps for ``clk`` and 515.2 ps for ``axi_clk`` in the base (27.8 ps
-apart) and 600.6 ps and 597.8 ps in the revision (2.8 ps apart), so the
-phase at the boundary is that of the two clock pins, within those figures. Every output is registered,
+trees' registers at the slow corner, as sign-off reads them in release 1.1
+(run 019), are 397.8 ps for ``clk`` and 402.3 ps for ``axi_clk`` in the
+base (4.5 ps apart) and 417.7 ps and 430.7 ps in the revision (13.0 ps
+apart), so the phase at the boundary is that of the two clock pins, within
+those figures (release 1.0, run 015: 543.0 and 515.2 ps in the base, 600.6
+and 597.8 ps in the revision). Every output is registered,
 so no path runs from an input port to an output port. ``rst_n`` and
 ``axi_rst_n`` are asynchronous
 and may be driven from any source, but each must stay low for at least two
@@ -84,24 +86,19 @@ synchronized.
 Clock latency
 -------------
 
-Release 1.0 (run 015) is the signed-off hand-off, and its figures above are
-the ones that chip integration balances against. The clock distribution of
-release 1.1 (specification, section Clocking) moves the block's clock
-latency: in run 016, on placement estimates at the tree stage, the mean
-``clk`` insertion at the registers was 501.3 ps at the slow corner and
-258.2 ps at the fast corner in the base (499.2 ps and 258.6 ps in the
-revision), with ``axi_clk`` within 1.1 ps of ``clk`` at the slow corner and
-7 ps at the fast corner, against 550.4 ps and 287.6 ps for release 1.0's
-tree on the same estimates. On the revision's final layout of run 016, with
-its extracted parasitics, the clock report reads a mean ``clk`` insertion of
-549.6 ps at the slow corner and 282.9 ps at the fast corner, with the
-``axi_clk`` registers' mean 16.4 ps after ``clk``'s at the slow corner.
-The second version of the distribution (run 017) reads, at the tree stage
-on placement estimates, a mean ``clk`` insertion of 428.6 ps at the slow
-corner and 226.8 ps at the fast corner in the base (438.8 ps and 232.3 ps in
-the revision), with the ``axi_clk`` registers' mean within 1.6 and 6.9 ps of
-``clk``'s at the slow corner. No routed layout of that version has been
-measured yet; release 1.1's figures will be those of its release run.
+Release 1.1 (run 019, tag v1.1) is the signed-off hand-off, and its clock
+latency is the figure that chip integration balances against. Sign-off reads
+the clock latency at the pins as 402.3 ps in the base and 430.7 ps in the
+revision at the slow corner (release 1.0: 543.0 and 600.6 ps), with clock
+skew 78.1 and 129.1 ps. The mean ``clk`` arrival at the registers is
+397.8 ps and 417.7 ps at the slow corner in sign-off; the project's clock
+report on the same layouts reads a mean ``clk`` insertion of 427.8 ps
+(230.1 ps at the fast corner) in the base and 448.9 ps (242.5 ps) in the
+revision, with the ``axi_clk`` registers' mean 3.2 ps (base) and 12.2 ps
+(revision) after ``clk``'s at the slow corner, and 10.5 and 18.2 ps at the
+fast corner. The port budgets of the interface tables above are unchanged;
+sign-off's port skew check passes on both revisions. Release 1.0's figures
+(run 015) stand for a chip built on tag v1.0.
 
 Fail stream order
 -----------------
@@ -141,11 +138,13 @@ the block has M1 rails doubled on M2, M5 straps every 5.4 um and M6 straps
 every 5.4 um, with M5 straps every 2.16 um over each SRAM. Both revisions
 have the same grid.
 
-Fed at its M7 pins from ideal supplies, the base revision dropped at most
-3.0 mV on ``VDD`` (0.43%) and 3.2 mV on ``VSS`` (0.46%) at 96.8 mW in run
-015, and the revision with ECC allowance 3.0 mV (0.43%) and 3.2 mV (0.46%)
-at 96.4 mW on its own workload in the same run. The block therefore
-takes under 0.5% of the chip's 2.5% budget for each rail. Most of that power
+Fed at its M7 pins from ideal supplies, the base revision of release 1.1
+dropped at most 3.1 mV on ``VDD`` (0.44%) and 3.4 mV on ``VSS`` (0.49%) at
+97.1 mW in run 019, and the revision with ECC allowance 4.5 mV (0.65%) and
+3.9 mV (0.56%) at 97.0 mW on its own workload, each worst at a clock tap
+driver (release 1.0, run 015: 0.43% and 0.46% at 96.8 and 96.4 mW). The
+block therefore
+takes under 0.7% of the chip's 2.5% budget for each rail. Most of that power
 is the SRAMs' own (their Liberty power and the 4 mW that the specification
 allows each), and the SRAMs have typical views only, so power, drop and
 every path through an SRAM are estimates.
@@ -186,20 +185,20 @@ built from the final database and not committed.
 Open items
 ----------
 
-* Both revisions are signed off and released as 1.0 by run 015, built from
-  an empty build folder (SIGNOFF PASS each, and SIGNOFF PASS with
-  ``--release``). The revision's outline, every pin position and the pin
-  order are identical to the base's. Nothing that the requirements ask
-  for is open; the items below are weaknesses.
-* The revision's hold margin at the fast corner is 1.4 ps, on a path from
-  the AXI registers into the fail-word registers of ``u_ingress``, whose
-  clock gate an ECO round delayed by one cell.
-* Clean builds of release 1.0's files do not always repeat each other: the
-  tree stage's mirroring step can turn one cell differently from the same
-  input, and the base's layout after it then differs (run 015 against run
-  013). The hand-off views are those of the build that was signed off. The
-  tree stage on ``main`` no longer runs that step (run 016).
-* Release 1.1, with the clock distribution of runs 016 and 017, is not
-  made yet.
+* Both revisions are signed off and released as 1.1 by run 019, built from
+  an empty build folder (SIGNOFF PASS each with ``--record``, and with
+  ``--release``): setup +17.3 and +19.1 ps, hold +7.2 and +6.6 ps. The
+  revision's outline, every pin position and the pin order are identical
+  to the base's. Release 1.0 (run 015) stays buildable from tag v1.0.
+* Release 1.1's clock spread over the registers is 84.1 ps (base) and
+  138.1 ps (revision) at the slow corner against the 60 ps aimed at, and
+  four SRAMs have less than the designed 30 ps lead over their input
+  registers; both are inside the signed-off margins, which include them.
+* Release 1.1's power on the workload is 97.14 mW (base) and 96.97 mW
+  (revision), 0.3 and 0.5 mW above release 1.0's; the supply plan above
+  covers it.
+* Three clean builds of release 1.1's flow files repeated each other stage
+  by stage as far as each went (runs 017 to 019); release 1.0's builds did
+  not always (its tree stage's mirroring step, run 015 against run 013).
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.

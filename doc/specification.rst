@@ -598,7 +598,8 @@ and 49.5 um above the core's bottom edge.
        the rest of the tree does.
    * - SRAMs
      - Each SRAM has a BUFx6f driver beside its clock pin, driven from the
-       least loaded driver of its section's tap through BUFx4 or BUFx2 cells
+       least loaded of the tap drivers that stand at its section's tap
+       (within 5 um of the nearest) through BUFx4 or BUFx2 cells
        that set its arrival about 50 ps ahead of the mean arrival at the
        registers that drive its inputs (DR-11), so that its input hold is
        met by skew rather than buffers.
@@ -620,7 +621,11 @@ insertion of 400 ps would need the far branches to start at the tap with a
 single level below their gates: the trunk and branches take 237 ps, which
 leaves 163 ps for a tap buffer, a gate and a tree of two or three levels.
 The register spread is set by the balancing step and the local skew of the
-branch trees, and is held to 60 ps at the slow corner.
+branch trees, and is held to 60 ps at the slow corner. Release 1.1 met the
+derived insertion (427.8 and 448.9 ps on the final layouts) but not the
+spread (84.1 and 138.1 ps): the balancing acts on placement estimates, and
+a wide branch whose routed wires are slower than estimated, bank 0's column
+write branch, ends up to 100 ps after the body of the registers.
 
 Port budgets are taken from the mean clock arrival at the port registers,
 and every stage reads the constraints again once its parasitics are in, so

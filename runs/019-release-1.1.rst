@@ -425,7 +425,7 @@ marked:
      - 60
    * - ``clk`` less ``axi_clk``, mean, slow / fast
      - -3.2 / -10.5
-     - -12.2 / -
+     - -12.2 / -18.2
      - phase kept
    * - Hold buffers in the final netlist
      - 751

@@ -319,3 +319,30 @@ Runs
      - 0
      - 0 (router, detailed routing)
      - 58,330 cells after detailed routing (taps included), die 26,655
+   * - 019 revision with ECC allowance, first ECO round with every wire out (first start)
+     - 61420c9
+     - first ECO round
+     - +13.1
+     - 0
+     - +14.3 slow, +1.4 fast
+     - 0
+     - 0 (router)
+     - 58,579 cells (taps included), die 26,655
+   * - 019 base, release 1.1
+     - 7a1e027 (sign-off on 5809d9e)
+     - sign-off, SIGNOFF PASS, --release PASS
+     - +17.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (sign-off)
+     - cells 8,006.3, die 26,655
+   * - 019 revision with ECC allowance, release 1.1
+     - 7a1e027 (sign-off on 5809d9e)
+     - sign-off, SIGNOFF PASS with --record
+     - +19.1
+     - 0
+     - +6.6
+     - 0
+     - 0 (sign-off)
+     - cells 8,209.6, die 26,655

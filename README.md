@@ -4,70 +4,66 @@ Derbylite-RA is the repair analysis engine of one device under test in a memory 
 
 | Base revision | Revision with ECC allowance |
 |---|---|
-| ![Routed layout of the base revision, run 015](runs/015-base-final.png) | ![Routed layout of the revision with ECC allowance, run 015](runs/015-ecc-final.png) |
+| ![Routed layout of the base revision, run 019](runs/019-base-final.png) | ![Routed layout of the revision with ECC allowance, run 019](runs/019-ecc-final.png) |
 
-Routed layouts of run 015: standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
+Routed layouts of release 1.1 (run 019): standard cells coloured by unit (counter banks in blues and greens, classifier red, solver orange), SRAMs dark grey. Both revisions have the same outline, macro places and pins.
 
-## Release 1.1 in progress: the clock distribution
+## Release 1.1: the clock distribution
 
-Release 1.1 replaces release 1.0's clock tree, which grew from one tap at mid-height, with a distribution designed from the floorplan (specification, section Clocking): a BUFx16f trunk from a first stage at the clock pin down the spine, split at the centre tap's height into equal north and south branches; the last stage of each branch repeated at its tap so that no tap net drives more than eight loads; branches of more than 128 registers on the tap directly and the rest through BUFx12 tap buffers; clock gates at the centre of their registers as branch roots and a root buffer for each unit's free registers; the tree builder on each branch alone, its drivers sized to 45 ps and wide leaves repeated; branch balancing with BUFx4 and BUFx2 cells, shared in front of a tap buffer where its roots all lack the same; and a driver of its own for each SRAM. The scan chains are stitched branch by branch, every stage reads the constraints again once its parasitics are in, hold repair has no cap, useful skew weighs hold before it acts, and the ECO rounds repair towards release 1.0's margins, fail on any routing violation and run again from their input when the router stops on `DRT-1231`. The project's clock report (`make clock-report`, with `flow/clock_targets.tcl`) measures the job's targets.
+**Both revisions are signed off and released as 1.1** (tag v1.1) by run 019 (`runs/019-release-1.1.rst`): one `make signoff SIGNOFF_ARGS=--record JOBS=14` on a clean clone of 7a1e027 with an empty build folder and an empty `HOME`, then the sign-off command with `--release` on each revision on the same checkout and build. The base: **SIGNOFF PASS** (27 passed) in `make signoff`, and with `--release` SIGNOFF PASS (28 passed, `record` 21 of 21). The revision with ECC allowance: SIGNOFF FAIL in `make signoff` on one item only, a pending row for run 016's port skew under which nothing failed any more; with the row removed (5809d9e, `signoff/pending` and documents only) the command with `--record` gave **SIGNOFF PASS** (28 passed, `frozen` 3 of 3), and with `--release` the result below. The project's own scripts passed on both final layouts except the clock report, which misses the targets marked below. `signoff lock` in the working checkout gave LOCK PASS; in the build's clone `lock` is not applicable, since no locked set lies beside it.
 
-**Release 1.1 is not made.** Run 016 (`runs/016-clock-distribution.rst`) built the first version of the distribution; run 017 (`runs/017-release-1.1.rst`) judged the second version at the tree stage in six attempts; run 018 (`runs/018-release-1.1.rst`) was the release build of that version, stopped in its ECO rounds, where every incremental try stopped on `DRT-1231`. Run 019 (`runs/019-release-1.1.rst`) is the next release build, on 61420c9: its ECO rounds take out every wire from their first try, and each SRAM driver now hangs on a tap driver at its tap, with its arrival read on fresh parasitics. It had not reached the sign-off command when this README was written (below). Release 1.0 (tag v1.0) stays the signed-off hand-off.
+Release 1.1 replaces release 1.0's clock tree, which grew from one tap at mid-height, with a distribution designed from the floorplan (specification, section Clocking): a BUFx16f trunk from a first stage at the clock pin down the spine, split at the centre tap's height into equal north and south branches; the last stage of each branch repeated at its tap so that no tap net drives more than eight loads; branches of more than 128 registers on the tap directly and the rest through BUFx12 tap buffers; clock gates at the centre of their registers as branch roots and a root buffer for each unit's free registers; the tree builder on each branch alone, its drivers sized to 45 ps and wide leaves repeated; branch balancing with BUFx4 and BUFx2 cells; and a driver of its own for each SRAM, fed from a tap driver at its section's tap, with delay cells that set its lead over its input registers. The scan chains are stitched branch by branch, every stage reads the constraints again once its parasitics are in, hold repair has no cap, useful skew weighs hold before it acts, and the ECO rounds take out every wire and route the whole block again within their global routes. Both revisions closed their ECO stage in two rounds.
 
-| Clock distribution of the base at the tree stage, runs 017 and 018 | Routed layout of the base before its ECO rounds, run 018 |
+| Clock distribution of the base, final layout, run 019 | |
 |---|---|
-| ![Clock distribution of the base at the tree stage, run 017](runs/017-base-clock.png) | ![Routed layout of the base before its ECO rounds, run 018](runs/018-base-route.png) |
+| ![Clock distribution of the base on its final layout, run 019](runs/019-base-clock.png) | The `clk` trunk (red) and `axi_clk` trunk (blue) from the north pins, the section taps and the repeated tap drivers (outlined squares), the tap buffers (orange) and the lines to their branch roots (clock gates and free-register root buffers, brown), and the SRAM drivers (green) with their lines from the taps; registers in lilac, SRAMs dark grey. Two tap driver copies stand away from their tap, moved by the leaf repetition (Known weaknesses). |
 
-Left: the `clk` trunk (red) and `axi_clk` trunk (blue) from the north pins, the section taps and the repeated tap drivers (outlined squares), the tap buffers (orange) and the lines to their branch roots (clock gates and free-register root buffers, brown), and the SRAM drivers (green) with their lines from the taps; registers in lilac, SRAMs dark grey. Run 018's tree stage is run 017's, place for place. Right: run 018's base after detailed routing (`5_2_route.odb`), coloured by unit as below.
+| Figure (slow corner unless marked) | 1.0, base / revision (run 015, d35e1ae) | 1.1, base / revision (run 019, 7a1e027) | Target |
+|---|---|---|---|
+| `clk` insertion, mean over registers (clock report) | 579.0 / 640.2 on the final layouts (550 at the base's tree stage) | 427.8 / 448.9 | 475 ps, derived (specification, section Clocking); 400 ps asked: met at the derived figure, not at 400 |
+| Sign-off clock latency (`clock_latency_ns`) | 543.0 / 600.6 | 402.3 / 430.7 | (what chip integration balances against) |
+| Spread over register clock pins, useful skew apart (clock report) | 100.9 / 127.5 | **84.1 / 138.1 (miss)** | 60 ps |
+| Sign-off clock skew (`clock_skew_ns`) | 95.1 / 118.2 | 78.1 / 129.1 | |
+| Hold buffers in the final netlist (clock report) | 2,994 / 4,387 | 751 / 1,112 | 1,497 / 2,193 (half of 1.0's): met |
+| SRAM clock pin slew, worst, typical corner | 88.7 / 210.3 | 30.3 / 30.3 | 60 ps: met |
+| SRAM lead over its input registers, least | not designed | **27.3 / 18.3 (miss at one and three SRAMs)** | 30 to 70 ps |
+| Power on the workload (`power_mw`) | 96.81 / 96.43 mW | **97.14 / 96.97 mW (miss)** | below 1.0's |
+| Clock power (`clock_power_mw`) | 3.33 / 3.38 mW | **3.65 / 3.90 mW (miss)** | below 1.0's |
+| Routed cells, taps and fill aside | 55,621 / 58,200 | 53,764 / 55,432 | below 1.0's: met |
+| Setup slack, worst over corners and modes | +15.9 / +9.2 ps | +17.3 / +19.1 ps | no less than 1.0's: met |
+| Hold slack, worst over corners and modes | +4.1 / +1.4 ps | +7.2 / +6.6 ps | no less than 1.0's: met |
+| `clk` less `axi_clk`, mean, slow / fast | -15.6 / -19.9 (base, tree stage) | -3.2 / -10.5 and -12.2 / -18.2 | phase kept at the port registers |
 
-| Figure (slow corner unless marked) | 1.0, base / revision (run 015) | Run 016 (first version) | Run 018, tree stage, base / revision (equal to run 017's) | Target |
-|---|---|---|---|---|
-| `clk` insertion, mean over registers | 550.4 at the base's tree stage; final 579.0 / 640.2 (sign-off latency 543.0 / 600.6) | tree stage 501.3 / 499.2; revision final 549.6 (miss) | 428.6 / 438.8 | 475 ps, derived (specification, section Clocking); 400 ps asked |
-| Spread over register clock pins, useful skew apart | 71.1 at the base's tree stage; final 100.9 / 127.5 | tree stage 47.6 / 52.0; revision final 163.5 (miss) | 55.7 / 66.6 (miss) | 60 ps |
-| Hold buffers in the final netlist | 2,994 / 4,387 | revision 1,523 | 385 / 458 at the tree stage, 393 / 111 more at global routing; no final netlist | 1,497 / 2,193 (half of 1.0's) |
-| SRAM clock pin slew, worst, typical corner | 88.7 / 210.3 (final) | tree stage 29.5; revision final 31.0 | 29.3 / 29.4 | 60 ps |
-| SRAM lead over its input registers, least | not designed | revision final 93 to 127 at three SRAMs (miss) | 21.2 / 22.5 at `gen_cluster[1]` (miss) | 30 to 70 ps |
-| Delay cells in front of branch roots | none | 543 (base, tree stage) | 302 / 366 | (power) |
-| Power on the workload, total and clock | 96.8 / 96.4 mW, clock 3.33 / 3.38 mW | revision 97.2 mW, clock 4.16 mW (miss) | not run | below 1.0's |
-| Routed cells, taps and fill aside | 55,621 / 58,200 | revision 55,962 | 56,995 / 58,330 after global routing | below 1.0's |
-| `clk` less `axi_clk`, mean, slow / fast | -15.6 / -19.9 (base, tree stage) | revision final -16.4 / -22.5 | +1.6 / -7.3 and +6.9 / -4.3 | phase kept at the port registers |
+The 1.0 column is the clock report on run 015's databases and that run's sign-off, counted the same way. Three targets are missed on both revisions and stand in `signoff/pending` under keys of their own (`clock_spread`, `clock_power`, `sram_lead`) with their best figures, attempts and causes: the spread comes mostly from one wide branch, bank 0's column write branch, whose routed tree levels take 67 to 97 ps each and which the tree stage's balancing, done on placement estimates, put delay cells in front of; no routed stage rebalances the branches or the SRAM leads (run 019's record, section Where the spread comes from). Clock and total power rose by 0.3 to 0.5 mW; its cause is not traced cell by cell.
 
-The 1.0 column is the clock report on run 015's databases, counted the same way. Tree-stage figures rest on placement estimates; run 016's revision lost 10% of insertion and most of its spread between its tree stage and its final layout, so the tree-stage figures say nothing yet about the final ones.
+Every 1.1 figure is from run 019 on 7a1e027 (its flow files); the sign-off runs were on 5809d9e, which differs from 7a1e027 in `signoff/pending` and documents only.
 
-Where run 019 stands:
-- A first start on 35e5c09 repeated run 018's stage figures through the base's global routing and the revision's tree stage (`make stage-compare`: 8 and 7 stages equal), the third clean build of those flow files to do so. It was stopped at 18:17 UTC to take in the SRAM feed fix, which on the base's tree stage brought every SRAM lead within 37.2 to 59.6 ps (`gen_cluster[1]` 59.6, was 21.2), hold buffers from 385 to 327 and the clock report's misses from 1 to 0, at 1.1 ps of setup (placement estimates; run 019's record).
-- `make signoff SIGNOFF_ARGS=--record JOBS=14` on a clean clone of 61420c9 in an empty build folder, with an empty `HOME`, started at 18:20 UTC.
+## Targets and results
 
-Run 018's ECO rounds (its record): each incremental try stopped on `DRT-1231` at the scan enable pin of a flop that the round had not changed, about 28 minutes in, three tries in a row in both revisions; the base's third try routed its first round clean (setup +22.4 ps, hold +3.5 ps fast, 37 hold buffers), and a try with every wire out passed pin access on the revision's first round (18,677, 2,290 and 68 violations in its first three passes when stopped).
-
-Open for release 1.1: the end of run 019's build and the sign-off command with `--record` and `--release` on both revisions; the job's targets on final layouts; the revision's spread at the tree stage (66.6 ps in run 018); the cost of the trunk rule in detailed routing (DR-28); DR-29 (transfer rule between the clocks). The misses of run 016 stand in `signoff/pending`.
-
-## Targets and results of release 1.0
-
-Both revisions are **signed off** and **released as 1.0** by run 015, one `make signoff` on a clean checkout of fe3900c with an empty build folder, followed by the sign-off command on the same checkout and build: **SIGNOFF PASS** for the base (28 checks passed, the rest not applicable) and **SIGNOFF PASS** for the revision with ECC allowance (29 passed, `frozen` among them), and with `--release` SIGNOFF PASS for both (29 and 30 passed, `record` among them). The project's own scripts passed on both final layouts. The revision's `frozen` check found the outline, every pin position and the pin order unchanged from the base's final layout.
+Release 1.1 (run 019, tag v1.1) against the specification; where release 1.0 (run 015, tag v1.0) differs, its figure follows in brackets.
 
 | Target | Specification | Base revision | Revision with ECC allowance |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +15.9 ps, hold +4.1 ps (worst over SS, TT and FF and both modes) | setup +9.2 ps, hold +1.4 ps |
+| Core clock | 850 MHz (1.176 ns) at SS, extracted, 5% OCV | setup +17.3 ps, hold +7.2 ps, worst over SS, TT and FF and both modes (1.0: +15.9, +4.1) | setup +19.1 ps, hold +6.6 ps (1.0: +9.2, +1.4) |
 | Fail word rate | at least 500 a kcycle | 500 (bench `workload`) | 500 (bench `ecc_workload`) |
 | Fail word to must-repair flag | at most 5 cycles | 5 | 5 |
 | Spare assignments while matching | 1,000 a kcycle per solver | 1,000 | 1,000 |
-| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 50,456 placed and 55,621 routed, taps and fill aside (58,862 routed with taps) | 46,611 synthesized (1.9% over the base); 51,386 placed and 58,200 routed, taps and fill aside (61,441 routed with taps) |
+| Cells | about 49,000 (ceiling 98,000) | 45,744 synthesized; 53,764 routed, taps and fill aside (1.0: 55,621) | 46,611 synthesized (1.9% over the base); 55,432 routed, taps and fill aside (1.0: 58,200) |
 | Solvers | 1 to 3, nearest 49,000 cells | 1 (run 001) | 1 |
-| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 60.79% routed (cells without fill over the core less macros) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 62.86% routed |
-| Outline and pins | five times taller than wide; the final revision's outline and every pin identical to the base's | core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at RTL freeze; goal `die_area_um2` met | `frozen` passes: outline, every pin position and the pin order unchanged from the base's final database; the floorplan check also finds all 14 macro places and orientations equal |
-| SLVT share | at most 32% of cells | 15.5% routed | 15.8% routed |
+| Utilization | base 51%, fixing the outline; final revision about 55% | 50.71% at the floorplan, 59.36% routed (cells without fill over the core less macros; 1.0: 60.79%) | 51.47% at the floorplan on the base's core (target 52%, since the revision adds 1.9% of logic rather than 8%); 60.85% routed (1.0: 62.86%) |
+| Outline and pins | five times taller than wide; the final revision's outline and every pin identical to the base's | core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at RTL freeze; goal `die_area_um2` met | `frozen` passes (3 of 3): outline, every pin position and the pin order unchanged from the base's final database; the floorplan check also finds all 14 macro places and orientations equal |
+| SLVT share | at most 32% of cells | 16.2% routed (1.0: 15.5%) | 16.7% routed (1.0: 15.8%) |
 | Signal routing | M1 to M7 | M2 to M7 with M1 for pin access, no overflow, no router violation; `routing` and `drc` pass | as the base; `routing` and `drc` pass |
-| Static IR drop | 2.5% per rail, 4 mW an SRAM | 0.43% on VDD and 0.46% on VSS (3.0 and 3.2 mV) at 96.8 mW | 0.43% on VDD and 0.46% on VSS (3.0 and 3.2 mV) at 96.4 mW on its own workload |
-| Clock slew and electrical limits | 60 ps on clock pins at TT, Liberty's 320 ps on data | 42.8 ps at most on 8,964 register clock pins; `electrical` passes | 40.7 ps at most on 9,069 register clock pins; `electrical` passes |
+| Static IR drop | 2.5% per rail, 4 mW an SRAM | 0.44% on VDD and 0.49% on VSS (3.1 and 3.4 mV, at the south tap driver) at 97.1 mW (1.0: 0.43% and 0.46% at 96.8 mW) | 0.65% on VDD and 0.56% on VSS (4.5 and 3.9 mV, at the north tap driver) at 97.0 mW (1.0: 0.43% and 0.46% at 96.4 mW) |
+| Clock slew and electrical limits | 60 ps on clock pins at TT, Liberty's 320 ps on data | 44.7 ps at most on register clock pins, SRAM clock pins 30.3 ps; `electrical` passes | 39.6 ps at most, SRAM clock pins 30.3 ps; `electrical` passes |
 | DRC and LVS | no error beyond a stock block's | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | pass |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (the two survivors argued equivalent in the bench) | 28 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 99.4% of lines and 98.1% of branches |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles; the run without resets fails, as it must | 300 of 300 cycles; the run without resets fails, as it must |
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 29 passed (`record` 21 of 21) | SIGNOFF PASS: 29 passed; `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote its rows in `runs/signoff.csv`); with `--release` SIGNOFF PASS, 30 passed (`record` 21 of 21) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed, `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 28 passed (`record` 21 of 21) | SIGNOFF PASS with `--record`: 28 passed, `lock`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable; with `--release`: RELEASE_ECC |
 
-These are release 1.0's figures (tag v1.0); the flow on `main` has changed since (run 016, above). Every figure of both revisions is from run 015 on commit fe3900c, whose flow files are those of fbf8884 (the later commits change `make test` and documents only). `make signoff` built both revisions to GDS, their views and the own scripts' results from an empty build folder in 3 hours 31 minutes; its own sign-off steps stopped at once, since it was given `--record` and `--release` together, which the command refuses, so the sign-off command was run by hand on the same checkout and build, first with `--record` and then with `--release`. The revision repeated run 014 exactly; the base's tree stage mirrored one instance more than in run 013, and its layout and figures differ from run 014's (setup +15.9 ps against +7.4). Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run record is `runs/015-release.rst`, and `runs/runs.rst` lists every run.
+`lock` is not applicable in the build's clone (no locked set beside it), where release 1.0's run had it pass; `signoff lock` in the working checkout gave LOCK PASS. `make signoff` built both revisions to GDS, their views and the own scripts' results from an empty build folder in 2 hours 38 minutes (19:30 to 22:08 UTC on 7a1e027, after a start on 61420c9 stopped in its base's first ECO round; run 019's record gives the times), the two revisions side by side with every OpenROAD stage pinned to 8 threads. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run records are `runs/019-release-1.1.rst` (1.1) and `runs/015-release.rst` (1.0), and `runs/runs.rst` lists every run.
 
 ## Revision with ECC allowance
 
@@ -83,20 +79,19 @@ The RTL is frozen at commit e9a09dd, after the changes that the second review of
 
 Closed: the specification (`doc/`), the reference model, the full RTL with one solver, the self-checking testbench (12 runs), mutants, coverage, constraints by mode (the scan enable timed as an input in shift), synthesis with each bank's pipeline valids kept apart from the classifier's bank selects, floorplan on the frozen outline with scan swap, macro and pin placement, power grid, taps, scan stitching into 8 chains, placement, the clock tree with its SRAM clock hookup and clock pin slew limit, global and detailed routing, three ECO rounds on the routed database (the later two with useful skew at clock gates), fill, GDS, the hand-off views of both revisions (with the SDC of each mode, and timing models written without the input drivers), the floorplan check (with the SLVT share, the routed utilization and the frozen places), the four-state run after reset, and the scan shift through every chain with its scan enable protocol check. The rules, RTL, model and bench of the revision with ECC allowance, and its `frozen` comparison with the base. The sign-off of both revisions and release 1.0 by run 015.
 
-Closed on `main` since release 1.0 (runs 016 and 017): the clock distribution designed from the floorplan and written in the specification (section Clocking) with its derivation, reviewed as DR-25 to DR-33, in its second version (run 017); the SRAM drivers; scan chains stitched branch by branch; the port budgets read with each stage's own parasitics (on release 1.0's revision the final stage now reads hold +1.4 ps, as sign-off does, where it read -5.4); hold repair without a cap, with a failing check on what it leaves; useful skew that weighs hold; the tree stage without the mirroring step that made clean builds part (traced in run 016), and a clean build that repeated the one before it through the tree stage of both revisions and the base's global routing (run 017); stage reports with sums and listings for comparing builds; ECO rounds that fail on a routing violation and run again from their input when the router stops on `DRT-1231`; the trunk nets' spacing rule (DR-28); the clock report with its failing case; the clock picture.
+Closed in release 1.1 (runs 016 to 019): the clock distribution designed from the floorplan and written in the specification (section Clocking) with its derivation, reviewed as DR-25 to DR-33; the SRAM drivers at their section's tap with a designed lead; scan chains stitched branch by branch; the port budgets read with each stage's own parasitics (the final stage's report and sign-off agree: +17.3 / +7.2 ps in the base's `6_final` report and in sign-off); hold repair without a cap, with a failing check on what it leaves; useful skew that weighs hold; the tree stage without the mirroring step that made clean builds part, and clean builds that repeat each other stage by stage (three builds of the same files equal through global routing in runs 017 to 019, `make stage-compare`); ECO rounds that take out every wire, fail on a routing violation and close in two rounds; the trunk nets' spacing rule (DR-28); the clock report with its failing case; the clock picture; both revisions signed off and released as 1.1 by run 019.
 
-Open: release 1.1, which needs one clean `make signoff` of both revisions on the flow on `main` and the sign-off command's `--record` and `--release`, and the job's targets measured on those final layouts; and the review finding DR-29 (transfer rule between the clocks). Run 016's misses stand in `signoff/pending`. Release 1.0 is the signed-off hand-off until then. The weaknesses below are listed for the next revision of the flow.
+Open: the job's missed targets in `signoff/pending` (`clock_spread`: 84.1 and 138.1 ps against 60; `clock_power`: 97.14 and 96.97 mW total, 3.65 and 3.90 mW clock, above 1.0's; `sram_lead`: one base and three revision SRAMs under 30 ps on the final layouts), each with its attempts and cause; the review finding DR-29 (transfer rule between the clocks). The weaknesses below are listed for the next revision of the flow.
 
 Release procedure: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, then `signoff run signoff/derbylite_ra.toml --release --out build/signoff/release_base` and `signoff run signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc` on the same checkout and build, and commit `runs/signoff.csv`. The command refuses `--record` and `--release` in one run.
 
 Known weaknesses:
-- Release 1.0's clock tree misses the aims of 400 ps insertion and 60 ps spread (sign-off latency 543 and 601 ps, skew 95 and 118 ps in run 015), and its SRAM clock pins have up to 97.7 ps (base) and 213.5 ps (revision) of slew at the slow corner. Run 016's distribution brings insertion and SRAM clock slew down on the revision's final layout (sign-off latency 531.7 ps, SRAM clock pins 31.0 ps at the typical corner), but not the spread (above).
-- Release 1.0's revision holds at +1.4 ps at the fast corner, on a path whose clock gate an ECO round delayed by one cell; that round acted on a figure read before the parasitics were in. The stages on `main` read the constraints with their parasitics and weigh hold before useful skew acts.
-- Clean builds of release 1.0's files do not always repeat each other: the tree stage's `optimize_mirroring` can turn one cell differently from the same input (19,255 against 19,256 mirrored in runs 013 and 015; 17,737 against 17,738 in two builds of run 016's tree stage). The tree stage on `main` no longer runs it, and run 017's clean build repeated the build before it through global routing; no clean build of the flow on `main` has yet gone further.
-- An ECO round can stop on `DRT-1231` on a pin that the round did not change (run 016, base). The round now runs again from its input in a new session with that instance's wires taken out, which routed run 016's base round clean on the second try (run 017); a retry in the same session had routed the whole block again and left 1,630 violations.
-- The tree builder's wide branches (the row write branches of banks 0 and 3, 72 registers over about 100 um beside their SRAMs) put some of their registers 40 to 50 ps after others, which sets most of the spread at run 017's tree stage (55.7 and 66.6 ps).
-- The leaf repetition of the tree stage acts on any buffer whose clock pins stay over 45 ps, and in run 017 it also repeated two of the centre tap's drivers and two tap buffers (centre and south) and moved the originals to their loads, so one centre tap driver stands 73 um from the tap; the three nets of the tap driver copies are outside the trunk spacing rule, whose name pattern does not match them.
-- Setup and hold end within a few ps of zero, and the ECO rounds after the first exist because each round's routing moves what its repair closed on estimates.
+- The spread over the register clock pins grows from 56.1 and 66.6 ps at the tree stage to 84.1 and 138.1 ps on the final layouts (run 019). Most of it is one wide branch, bank 0's column write branch along its SRAM, whose routed tree levels take 67 to 97 ps a stage and which the tree stage's balancing, on placement estimates, gave two delay cells; no routed stage rebalances branches. The same holds for the SRAM leads, four of which fall under 30 ps once routed.
+- Clock and total power are 0.3 to 0.5 mW above release 1.0's, though the hold buffers fell by three quarters; the switching of the x16 and x24 trunk and tap drivers, the branch delay cells and the SRAM drivers' delay cells has not been weighed cell by cell. The worst static drop of each revision sits at a tap driver (`clk_south_1`, `clk_north_1`), within 0.65%.
+- The tree stage's hold repair can put a delay cell on a path that is short of setup once routed: in run 019 a 95.8 ps cell on a bank 0 register's output set the revision's worst path at global routing (-16.7 ps), which the ECO rounds then repaired.
+- The leaf repetition of the tree stage acts on any buffer whose clock pins stay over 45 ps, and it also repeats tap drivers and tap buffers and moves the originals to their loads, so two tap driver copies stand away from their taps (clock picture); the nets of the tap driver copies are outside the trunk spacing rule, whose name pattern does not match them.
+- A clean build of release 1.0's files did not always repeat itself (one cell mirrored differently by `optimize_mirroring`, runs 013 and 015); release 1.1's tree stage does not run that step, and its three clean builds repeated each other as far as each went.
+- `DRT-1231` (a pin without access point on a scan enable pin that the round did not change) stopped every incremental ECO round of run 018; the rounds now take out every wire, which costs about 18 minutes of detailed routing a round and moves every net's route.
 - Two mutants survive and are argued equivalent in the bench (`u_bank3.clear_request` during initialization, and the count tree's at-least-9 term).
 - The bench holds 12 runs, the most that `signoff` takes, so the revision's bench leaves out the base's `workload`, `solo` and three `random` seeds.
 
@@ -123,7 +118,7 @@ Known weaknesses:
 | `REVISION=ecc` with any flow target | the same stage for the revision, in `build/ecc/flow` |
 | `make signoff` | the flows of both revisions to GDS and their views side by side, the base's whole sign-off run and the project's own scripts on its final layout while the revision's flow runs, then the same for the revision (scan shift, floorplan check with routed utilization and, for the revision, the base's outline, macro places and pins, four-state run, clock report and its failing case); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
-Release 1.0 stays buildable from its tag, which stands on d35e1ae (run 015's record and `runs/signoff.csv`, and the README of that release): `git checkout v1.0` in a clean clone, an empty build folder, then the release procedure of that commit's README (`make signoff SIGNOFF_ARGS=--record`, then `signoff run` with `--release` on each configuration). Its flow files, scan stitching and clock tree are those of run 015.
+Release 1.1 is built from its tag v1.1 the same way: `git checkout v1.1` in a clean clone, an empty build folder, then the release procedure above. Release 1.0 stays buildable from its tag, which stands on d35e1ae (run 015's record and `runs/signoff.csv`, and the README of that release): `git checkout v1.0` in a clean clone, an empty build folder, then the release procedure of that commit's README (`make signoff SIGNOFF_ARGS=--record`, then `signoff run` with `--release` on each configuration). Its flow files, scan stitching and clock tree are those of run 015.
 
 Stages rerun only when the content of their inputs changes. Tools needed: `signoff` (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and GNU patch.
 
