@@ -330,7 +330,8 @@ the sign-off command was run again on the same build: ``signoff run
 signoff/derbylite_ra_ecc.toml --record`` at 22:03, **SIGNOFF PASS**, 28
 passed (``frozen`` 3 of 3). Then ``--release`` with an ``--out`` of its
 own: the base at 21:46, **SIGNOFF PASS**, 28 passed (``record`` 21 of 21);
-the revision at 22:36 (below). ``lock`` is not applicable in the build's
+the revision at 22:36, **SIGNOFF PASS**, 29 passed (``frozen`` 3 of 3,
+``record`` 21 of 21), ended 22:55. ``lock`` is not applicable in the build's
 clone, which has no locked set beside it; ``signoff lock`` in the working
 checkout gave ``LOCK PASS`` (0 of 19 locked files missing or changed, no
 pending row off the locked list).
@@ -472,3 +473,27 @@ spread is therefore one wide branch, whose routed delay the tree stage does
 not foresee and which no later stage rebalances; moving or removing the
 branch delay cells in the first ECO round, on extracted parasitics, is the
 fix that this run points to, and it was not tried.
+
+What was not run or not met
+---------------------------
+
+* The job's spread target (60 ps) is missed on both final layouts (84.1
+  and 138.1 ps), and so are four SRAM leads (30 to 70 ps) and the power
+  targets (total and clock power below release 1.0's); ``signoff/pending``
+  lists each with its best figure, attempts and cause. The fix that this
+  run points to for the spread and the leads, rebalancing on extracted
+  parasitics in the first ECO round, was not tried.
+* The 400 ps insertion that was asked is met only at the derived figure
+  (475 ps; specification, section Clocking): 427.8 and 448.9 ps in the
+  clock report, while sign-off's mean ``clk`` arrival is 397.8 and
+  417.7 ps.
+* The power rise was not traced cell by cell.
+* The revision's tree stage with the SRAM feed change was not judged on its
+  own before the release build; its figures come from the build itself.
+* The sign-off runs were made on 5809d9e, which differs from the built
+  7a1e027 in ``signoff/pending`` (the stale port skew row removed) and
+  documents. The pending rows of the job's missed targets, which are the
+  project's own keys and not read by the sign-off command, were written
+  after the ``--release`` runs.
+* ``lock`` was not applicable in the build's clone; ``signoff lock`` was run
+  in the working checkout instead (LOCK PASS).

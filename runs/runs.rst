@@ -339,7 +339,7 @@ Runs
      - cells 8,006.3, die 26,655
    * - 019 revision with ECC allowance, release 1.1
      - 7a1e027 (sign-off on 5809d9e)
-     - sign-off, SIGNOFF PASS with --record
+     - sign-off, SIGNOFF PASS with --record, --release PASS
      - +19.1
      - 0
      - +6.6

@@ -10,7 +10,7 @@ Routed layouts of release 1.1 (run 019): standard cells coloured by unit (counte
 
 ## Release 1.1: the clock distribution
 
-**Both revisions are signed off and released as 1.1** (tag v1.1) by run 019 (`runs/019-release-1.1.rst`): one `make signoff SIGNOFF_ARGS=--record JOBS=14` on a clean clone of 7a1e027 with an empty build folder and an empty `HOME`, then the sign-off command with `--release` on each revision on the same checkout and build. The base: **SIGNOFF PASS** (27 passed) in `make signoff`, and with `--release` SIGNOFF PASS (28 passed, `record` 21 of 21). The revision with ECC allowance: SIGNOFF FAIL in `make signoff` on one item only, a pending row for run 016's port skew under which nothing failed any more; with the row removed (5809d9e, `signoff/pending` and documents only) the command with `--record` gave **SIGNOFF PASS** (28 passed, `frozen` 3 of 3), and with `--release` the result below. The project's own scripts passed on both final layouts except the clock report, which misses the targets marked below. `signoff lock` in the working checkout gave LOCK PASS; in the build's clone `lock` is not applicable, since no locked set lies beside it.
+**Both revisions are signed off and released as 1.1** (tag v1.1) by run 019 (`runs/019-release-1.1.rst`): one `make signoff SIGNOFF_ARGS=--record JOBS=14` on a clean clone of 7a1e027 with an empty build folder and an empty `HOME`, then the sign-off command with `--release` on each revision on the same checkout and build. The base: **SIGNOFF PASS** (27 passed) in `make signoff`, and with `--release` SIGNOFF PASS (28 passed, `record` 21 of 21). The revision with ECC allowance: SIGNOFF FAIL in `make signoff` on one item only, a pending row for run 016's port skew under which nothing failed any more; with the row removed (5809d9e, `signoff/pending` and documents only) the command with `--record` gave **SIGNOFF PASS** (28 passed, `frozen` 3 of 3), and with `--release` **SIGNOFF PASS** (29 passed, `record` 21 of 21). The project's own scripts passed on both final layouts except the clock report, which misses the targets marked below. `signoff lock` in the working checkout gave LOCK PASS; in the build's clone `lock` is not applicable, since no locked set lies beside it.
 
 Release 1.1 replaces release 1.0's clock tree, which grew from one tap at mid-height, with a distribution designed from the floorplan (specification, section Clocking): a BUFx16f trunk from a first stage at the clock pin down the spine, split at the centre tap's height into equal north and south branches; the last stage of each branch repeated at its tap so that no tap net drives more than eight loads; branches of more than 128 registers on the tap directly and the rest through BUFx12 tap buffers; clock gates at the centre of their registers as branch roots and a root buffer for each unit's free registers; the tree builder on each branch alone, its drivers sized to 45 ps and wide leaves repeated; branch balancing with BUFx4 and BUFx2 cells; and a driver of its own for each SRAM, fed from a tap driver at its section's tap, with delay cells that set its lead over its input registers. The scan chains are stitched branch by branch, every stage reads the constraints again once its parasitics are in, hold repair has no cap, useful skew weighs hold before it acts, and the ECO rounds take out every wire and route the whole block again within their global routes. Both revisions closed their ECO stage in two rounds.
 
@@ -61,7 +61,7 @@ Release 1.1 (run 019, tag v1.1) against the specification; where release 1.0 (ru
 | Coverage | 90% of lines and branches | 99.4% of lines and 98.0% of branches | 99.4% of lines and 98.1% of branches |
 | No output unknown after reset | four-state simulation | 300 of 300 cycles; the run without resets fails, as it must | 300 of 300 cycles; the run without resets fails, as it must |
 | Scan | 8 balanced chains, shifted through | 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with `scan_en` changing only while the clocks are stopped; the runs with `scan_en` low and with `scan_en` changed next to an edge fail, as they must | 8 chains of 1,133 flops, all shifted in the final netlist; both failing cases fail, as they must |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed, `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 28 passed (`record` 21 of 21) | SIGNOFF PASS with `--record`: 28 passed, `lock`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable; with `--release`: RELEASE_ECC |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed, `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable (the run wrote `runs/signoff.csv`); with `--release` SIGNOFF PASS, 28 passed (`record` 21 of 21) | SIGNOFF PASS with `--record`: 28 passed, `lock`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable; with `--release` SIGNOFF PASS, 29 passed (`record` 21 of 21) |
 
 `lock` is not applicable in the build's clone (no locked set beside it), where release 1.0's run had it pass; `signoff lock` in the working checkout gave LOCK PASS. `make signoff` built both revisions to GDS, their views and the own scripts' results from an empty build folder in 2 hours 38 minutes (19:30 to 22:08 UTC on 7a1e027, after a start on 61420c9 stopped in its base's first ECO round; run 019's record gives the times), the two revisions side by side with every OpenROAD stage pinned to 8 threads. Timing, power and drop figures rest on the SRAMs' typical-only views (timing with a 10% derate), so they are estimates. The run records are `runs/019-release-1.1.rst` (1.1) and `runs/015-release.rst` (1.0), and `runs/runs.rst` lists every run.
 
