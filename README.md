@@ -83,7 +83,7 @@ Closed in release 1.1 (runs 016 to 019): the clock distribution designed from th
 
 Open: the job's missed targets in `signoff/pending` (`clock_spread`: 84.1 and 138.1 ps against 60; `clock_power`: 97.14 and 96.97 mW total, 3.65 and 3.90 mW clock, above 1.0's; `sram_lead`: one base and three revision SRAMs under 30 ps on the final layouts), each with its attempts and cause; the review finding DR-29 (transfer rule between the clocks). The weaknesses below are listed for the next revision of the flow.
 
-Release procedure: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, then `signoff run signoff/derbylite_ra.toml --release --out build/signoff/release_base` and `signoff run signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc` on the same checkout and build, and commit `runs/signoff.csv`. The command refuses `--record` and `--release` in one run.
+Release procedure: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, then `signoff run signoff/derbylite_ra.toml --release --out build/signoff/release_base` and `signoff run signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc` on the same checkout and build, and commit `runs/signoff.csv`. The command refuses `--record` and `--release` in one run, and fails a pending row under which nothing fails any more: remove such a row before `--record` (run 019).
 
 Known weaknesses:
 - The spread over the register clock pins grows from 56.1 and 66.6 ps at the tree stage to 84.1 and 138.1 ps on the final layouts (run 019). Most of it is one wide branch, bank 0's column write branch along its SRAM, whose routed tree levels take 67 to 97 ps a stage and which the tree stage's balancing, on placement estimates, gave two delay cells; no routed stage rebalances branches. The same holds for the SRAM leads, four of which fall under 30 ps once routed.
@@ -118,7 +118,7 @@ Known weaknesses:
 | `REVISION=ecc` with any flow target | the same stage for the revision, in `build/ecc/flow` |
 | `make signoff` | the flows of both revisions to GDS and their views side by side, the base's whole sign-off run and the project's own scripts on its final layout while the revision's flow runs, then the same for the revision (scan shift, floorplan check with routed utilization and, for the revision, the base's outline, macro places and pins, four-state run, clock report and its failing case); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
-Release 1.1 is built from its tag v1.1 the same way: `git checkout v1.1` in a clean clone, an empty build folder, then the release procedure above. Release 1.0 stays buildable from its tag, which stands on d35e1ae (run 015's record and `runs/signoff.csv`, and the README of that release): `git checkout v1.0` in a clean clone, an empty build folder, then the release procedure of that commit's README (`make signoff SIGNOFF_ARGS=--record`, then `signoff run` with `--release` on each configuration). Its flow files, scan stitching and clock tree are those of run 015.
+Tag v1.1 stands on 218641c (run 019's record, `runs/signoff.csv` and the README of that release). Release 1.1 is built from its tag the same way: `git checkout v1.1` in a clean clone, an empty build folder, then the release procedure above. Release 1.0 stays buildable from its tag, which stands on d35e1ae (run 015's record and `runs/signoff.csv`, and the README of that release): `git checkout v1.0` in a clean clone, an empty build folder, then the release procedure of that commit's README (`make signoff SIGNOFF_ARGS=--record`, then `signoff run` with `--release` on each configuration). Its flow files, scan stitching and clock tree are those of run 015.
 
 Stages rerun only when the content of their inputs changes. Tools needed: `signoff` (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and GNU patch.
 
