@@ -470,9 +470,26 @@ The revision's latest registers are the same branch's (549.0 ps at
 1,667 of its registers arrive after 460 ps. The earliest in both are free
 registers of bank 0 and bank 1 at 399 to 411 ps. The cause of most of the
 spread is therefore one wide branch, whose routed delay the tree stage does
-not foresee and which no later stage rebalances; moving or removing the
-branch delay cells in the first ECO round, on extracted parasitics, is the
-fix that this run points to, and it was not tried.
+not foresee and which no later stage rebalances.
+
+A second probe grouped every register by its branch root (clock gate or
+free-register root buffer) on both final layouts, summed the delay of the
+branch and tap delay cells on its clock path, and asked what the spread
+would be if every branch latest beyond 455 ps lost as much of that delay
+as it is late (a bound on what rebalancing by removing cells alone gives,
+not a layout)::
+
+  base:     spread now 84.1 (399.2 to 483.3); with delay cells cut on late branches 68.1 (399.2 to 467.3)
+  revision: spread now 138.1 (410.9 to 549.0); with delay cells cut on late branches 103.7 (410.9 to 514.6)
+
+In the base 7 branches end after 455 ps; the one left latest is bank 0's
+row write branch (72 registers, 430.1 to 467.3 ps), which has no delay
+cell, so its own tree's local skew of 37 ps stays. In the revision 30
+branches end after 455 ps, and its row write branch spans 459.6 to
+511.5 ps. Removing delay cells after routing would therefore not reach
+60 ps on either revision: the wide branches beside the banks' SRAMs need
+trees of their own split along their length, as the leaves are, and the
+rest a rebalancing on extracted parasitics. Neither was tried.
 
 What was not run or not met
 ---------------------------
