@@ -514,3 +514,6 @@ What was not run or not met
   after the ``--release`` runs.
 * ``lock`` was not applicable in the build's clone; ``signoff lock`` was run
   in the working checkout instead (LOCK PASS).
+* The probes of this run (the copy names, the arrival listing and the
+  branch bound) were one-off scripts on the build's databases; they are
+  not in the repository, and their figures rest on this record alone.
