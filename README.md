@@ -97,7 +97,7 @@ Known weaknesses:
 
 ## Use
 
-`make test` is the test command that CI runs, in two lanes side by side: the lock, design and bench checks, mutants and coverage with the four-state run and its failing case in one; the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database in the other. Each step's log goes to `build/test/` and is printed, with the step's time, when both lanes have ended. A dry run of `.ci/run` on a clean clone with the two lanes (commit defe6c4), with an empty `HOME`, gave "test: 12 passed, 0 failed" in 15 minutes 44 seconds, while run 015's flow used the machine's other cores; the longer lane took 944 s (bench 256 s, mutants 379 s, coverage 306 s). A second dry run on 22cf521, with the machine otherwise idle, gave "test: 12 passed, 0 failed" in 16 minutes 27 seconds (longer lane 985 s: bench 299 s, mutants 370 s, coverage 315 s). CI passed earlier on 6ea4fc0 in 1,997 s with the steps one after another and without coverage. With the chains stitched branch by branch, a dry run on a clean clone of d987459, with an empty `HOME` while run 016's flows used the machine, gave "test: 12 passed, 0 failed" in 17 minutes 51 seconds.
+`make test` is the test command that CI runs, in two lanes side by side: the lock, design and bench checks, mutants and coverage with the four-state run and its failing case in one; the flow through detailed placement, the floorplan check on the placed database, on a spoiled copy and against a reference with a moved pin (both of which it must reject), the scan shift of the placed netlist with its two failing cases, and `signoff run --early` on the placed database in the other. Each step's log goes to `build/test/` and is printed, with the step's time, when both lanes have ended. A dry run of `.ci/run` on a clean clone with the two lanes (commit defe6c4), with an empty `HOME`, gave "test: 12 passed, 0 failed" in 15 minutes 44 seconds, while run 015's flow used the machine's other cores; the longer lane took 944 s (bench 256 s, mutants 379 s, coverage 306 s). A second dry run on 22cf521, with the machine otherwise idle, gave "test: 12 passed, 0 failed" in 16 minutes 27 seconds (longer lane 985 s: bench 299 s, mutants 370 s, coverage 315 s). CI passed earlier on 6ea4fc0 in 1,997 s with the steps one after another and without coverage. A dry run of `.ci/run` on a clean clone of 757fb30 (release 1.1's documents), with an empty `HOME`, gave "test: 12 passed, 0 failed" in 13 minutes 19 seconds. With the chains stitched branch by branch, a dry run on a clean clone of d987459, with an empty `HOME` while run 016's flows used the machine, gave "test: 12 passed, 0 failed" in 17 minutes 51 seconds.
 
 | Target | Result |
 |---|---|
