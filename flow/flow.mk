@@ -44,12 +44,15 @@ FLOW_ENV := FLOW_DIR=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(F
 	CORE_UTILIZATION=$(FLOW_UTILIZATION) CORE_ASPECT_RATIO=$(FLOW_ASPECT_RATIO) CORE_SIZE='$(FLOW_CORE_SIZE)' \
 	PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
 FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
+# Both revisions hold the spare cells of one plan, flow/spare_cells.txt,
+# which the check writes from a layout as CHECK_SPARE_OUT (make spare-plan).
+FLOW_SPARE_PLAN := flow/spare_cells.txt
 FLOW_CHECK_ENV := CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_PLACES_OUT=$(FLOW_DIR)/reports/places.txt \
-	CHECK_PLACES_REFERENCE=$(FLOW_PLACES_REFERENCE)
+	CHECK_PLACES_REFERENCE=$(FLOW_PLACES_REFERENCE) CHECK_SPARE_PLAN=$(FLOW_SPARE_PLAN) CHECK_SPARE_OUT=$(FLOW_DIR)/reports/spare_cells.txt
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
-.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad check-places-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad check-places-bad check-spare-bad spare-plan flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -73,7 +76,7 @@ $(FLOW_DIR)/$(1).md5: $(4) FORCE
 endef
 
 $(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_DONT_USE),$(FLOW_RTL) flow/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl,))
-$(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO) $(FLOW_CORE_SIZE),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl pdn.tcl),$(FLOW_DIR)/1_synth.md5))
+$(eval $(call flow_stamp,2_floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT_RATIO) $(FLOW_CORE_SIZE),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl taps.tcl sync_place.tcl spare_cells.tcl spare_plan.py pdn.tcl),$(FLOW_DIR)/1_synth.md5))
 $(eval $(call flow_stamp,3_place_global,$(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl scan_stitch.tcl fanout_tree.tcl),$(FLOW_DIR)/2_floorplan.md5))
 $(eval $(call flow_stamp,3_place,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_DIR)/3_place_global.md5))
 $(eval $(call flow_stamp,4_cts,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/hold_mend.tcl,$(FLOW_DIR)/3_place.md5))
@@ -158,7 +161,7 @@ $(FLOW_DIR)/views/derbylite_ra_slow.lib: $(FLOW_DIR)/6_final.gds $(FLOW_SCRIPTS)
 		VIEW_CORNER=$$corner $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 	VIEW_CORNER=slow VIEW_MODE=shift $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_DIR)/logs/views_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
-	@for view in derbylite_ra_fast.lib derbylite_ra_slow.lib derbylite_ra.lef derbylite_ra.func.sdc derbylite_ra.shift.sdc; do \
+	@for view in derbylite_ra_fast.lib derbylite_ra_slow.lib derbylite_ra.lef derbylite_ra.func.sdc derbylite_ra.shift.sdc derbylite_ra_spare_cells.txt; do \
 		test -s $(FLOW_DIR)/views/$$view || { echo "views: no $(FLOW_DIR)/views/$$view"; exit 1; }; done
 	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/views/
 
@@ -214,7 +217,7 @@ check-floorplan-final: $(FLOW_DIR)/6_final.odb
 check-floorplan-bad: $(FLOW_DIR)/3_place_global.odb
 	mkdir -p build/flow_bad
 	GOOD_ODB=$(FLOW_DIR)/3_place_global.odb BAD_ODB=build/flow_bad/bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl
-	if $(FLOW_ENV) CHECK_ODB=build/flow_bad/bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+	if $(FLOW_ENV) CHECK_SPARE_PLAN=$(FLOW_SPARE_PLAN) CHECK_ODB=build/flow_bad/bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 		echo "check_floorplan failed the bad floorplan, as it must"; \
@@ -223,13 +226,33 @@ check-floorplan-bad: $(FLOW_DIR)/3_place_global.odb
 # The places check must fail against a reference with one pin moved by a track.
 check-places-bad: $(FLOW_DIR)/3_place.odb
 	mkdir -p build/flow_bad
-	$(FLOW_ENV) CHECK_PLACES_OUT=build/flow_bad/places.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/flow_bad/places.log
+	$(FLOW_ENV) CHECK_SPARE_PLAN=$(FLOW_SPARE_PLAN) CHECK_PLACES_OUT=build/flow_bad/places.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/flow_bad/places.log
 	sed -f tests/cases/places_bad.sed build/flow_bad/places.txt > build/flow_bad/places_bad.txt
-	if $(FLOW_ENV) CHECK_PLACES_REFERENCE=build/flow_bad/places_bad.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+	if $(FLOW_ENV) CHECK_SPARE_PLAN=$(FLOW_SPARE_PLAN) CHECK_PLACES_REFERENCE=build/flow_bad/places_bad.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
 		echo "check_floorplan passed a layout against a reference with a moved pin"; exit 1; \
 	else \
 		echo "check_floorplan failed a layout against a reference with a moved pin, as it must"; \
 	fi
+
+# The spare cell checks must fail on the placed database with one group
+# removed and one spare cell moved, on the reach and on the plan.
+check-spare-bad: $(FLOW_DIR)/3_place.odb
+	mkdir -p build/flow_bad
+	GOOD_ODB=$(FLOW_DIR)/3_place.odb BAD_ODB=build/flow_bad/spare_bad.odb $(OPENROAD) -no_init -exit tests/cases/spare_bad.tcl
+	if $(FLOW_ENV) $(FLOW_CHECK_ENV) CHECK_SPARE_OUT= CHECK_PLACES_OUT= CHECK_ODB=build/flow_bad/spare_bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/flow_bad/spare_bad.log; then \
+		cat build/flow_bad/spare_bad.log; echo "check_floorplan passed a layout without a spare group and with a moved spare cell"; exit 1; \
+	fi
+	cat build/flow_bad/spare_bad.log
+	grep -q "^FAIL .* cells beyond the spare reach" build/flow_bad/spare_bad.log
+	grep -q "^FAIL .* spare cells differ from the plan" build/flow_bad/spare_bad.log
+	@echo "check_floorplan failed the layout without a spare group and with a moved spare cell, as it must"
+
+# flow/spare_cells.txt from the placed database, after a change of the plan
+spare-plan: $(FLOW_DIR)/3_place.odb
+	{ echo "# spare cells: instance, cell, place (dbu) and orientation"; \
+	  echo "# generated by make spare-plan (scripts/check_floorplan.tcl) from the placed database"; } > $(FLOW_SPARE_PLAN)
+	-$(FLOW_ENV) $(FLOW_CHECK_ENV) CHECK_SPARE_OUT=$(FLOW_DIR)/reports/spare_plan.txt CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > /dev/null
+	cat $(FLOW_DIR)/reports/spare_plan.txt >> $(FLOW_SPARE_PLAN)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -373,7 +373,7 @@ proc scan_loads {net} {
 
 set scan_flops {}
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -482,6 +482,199 @@ if {$counted == 0} {
   fail [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" $slvt_share $counted $slvt_limit]
 } else {
   pass [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" $slvt_share $counted $slvt_limit]
+}
+
+# spare cells
+# Every group holds the planned mix, fixed and dont_touch at the planned
+# places, with every input, the flip-flops' clocks too, on the group's tie
+# net, and every output but the tie cell's open. Every other
+# standard cell lies within 30 um (Manhattan) of a complete group's centre.
+set spare_mix {
+  TIELOx1_ASAP7_75t_L 1
+  INVx2_ASAP7_75t_R 2
+  BUFx4f_ASAP7_75t_L 1
+  HB4xp67_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  XNOR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_L 2
+}
+set spare_reach 30.0
+set spare_groups {}
+set spare_places {}
+set counted_cells 0
+foreach inst $cells {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr counted_cells
+  if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend spare_groups $group $inst
+    lappend spare_places "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+}
+set spare_count 0
+set complete {}
+set spare_faults 0
+dict for {group members} $spare_groups {
+  incr spare_count [llength $members]
+  set mix {}
+  foreach inst $members {
+    dict incr mix [[$inst getMaster] getName]
+  }
+  set whole 1
+  dict for {master count} $spare_mix {
+    if {![dict exists $mix $master] || [dict get $mix $master] != $count} {
+      set whole 0
+    }
+  }
+  if {!$whole || [dict size $mix] != [dict size $spare_mix]} {
+    fail "$group holds [lsort [dict keys $mix]] counts [dict values $mix], not the planned mix"
+    incr spare_faults
+    continue
+  }
+  set tie_net [[[lindex [lsearch -inline -all -glob [lmap inst $members {list [[$inst getMaster] getName] $inst}] TIELO*] 0 1] findITerm L] getNet]
+  set x_min 1e18
+  set y_min 1e18
+  set x_max -1e18
+  set y_max -1e18
+  foreach inst $members {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "$name is [$inst getPlacementStatus], not fixed"
+      incr spare_faults
+    }
+    if {![$inst isDoNotTouch]} {
+      fail "$name is not dont_touch"
+      incr spare_faults
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[string match TIELO* [[$inst getMaster] getName]]} {
+          if {$net eq "NULL"} {
+            fail "$name/$pin ties nothing"
+            incr spare_faults
+            continue
+          }
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && ([$load isOutputSignal] || [lsearch -exact $members [$load getInst]] < 0)} {
+              fail "$name/$pin reaches [[$load getInst] getName]/[[$load getMTerm] getName] outside its group"
+              incr spare_faults
+            }
+          }
+          if {[llength [$net getBTerms]]} {
+            fail "$name/$pin reaches a port"
+            incr spare_faults
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "$name/$pin is connected to [$net getName]"
+          incr spare_faults
+        }
+      } elseif {$net eq "NULL" || $net ne $tie_net} {
+        fail "$name/$pin is not tied by its group's tie cell"
+        incr spare_faults
+      }
+    }
+    set box [$inst getBBox]
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+  }
+  lappend complete [list $group [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
+}
+if {![dict size $spare_groups]} {
+  fail "no spare cell groups"
+} elseif {!$spare_faults} {
+  pass [format "spare cells: %d groups of the planned mix, %d cells, %.2f%% of %d standard cells (taps and fill aside), fixed, dont_touch, inputs tied and outputs open" \
+    [dict size $spare_groups] $spare_count [expr {100.0 * $spare_count / $counted_cells}] $counted_cells]
+}
+
+set worst 0.0
+set worst_cell ""
+set beyond 0
+foreach inst $cells {
+  if {[string match spare_g* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e18
+  foreach entry $complete {
+    set distance [expr {abs($x - [lindex $entry 1]) + abs($y - [lindex $entry 2])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set nearest [um $nearest]
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+  }
+  if {$nearest > $spare_reach} {
+    incr beyond
+  }
+}
+set message [format "spare reach: farthest cell %s at %.1f um from a complete group (limit %.0f)" $worst_cell $worst $spare_reach]
+if {$beyond} {
+  fail "$beyond cells beyond the spare reach, $message"
+} else {
+  pass $message
+}
+
+set spare_places [lsort $spare_places]
+if {[info exists ::env(CHECK_SPARE_OUT)] && $::env(CHECK_SPARE_OUT) ne ""} {
+  set file [open $::env(CHECK_SPARE_OUT) w]
+  puts $file [join $spare_places \n]
+  close $file
+}
+if {![info exists ::env(CHECK_SPARE_PLAN)] || $::env(CHECK_SPARE_PLAN) eq ""} {
+  fail "no spare cell plan given (CHECK_SPARE_PLAN)"
+} elseif {[catch {open $::env(CHECK_SPARE_PLAN)} file]} {
+  fail "spare cell plan $::env(CHECK_SPARE_PLAN) cannot be read"
+} else {
+  set plan {}
+  foreach line [split [read $file] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+      lappend plan $line
+    }
+  }
+  close $file
+  set plan [lsort $plan]
+  set differ 0
+  foreach line $spare_places {
+    if {[lsearch -exact -sorted $plan $line] < 0} {
+      if {$differ < 10} {
+        puts "  not in the plan: $line"
+      }
+      incr differ
+    }
+  }
+  foreach line $plan {
+    if {[lsearch -exact -sorted $spare_places $line] < 0} {
+      if {$differ < 10} {
+        puts "  only in the plan: $line"
+      }
+      incr differ
+    }
+  }
+  if {$differ} {
+    fail "$differ spare cells differ from the plan $::env(CHECK_SPARE_PLAN)"
+  } else {
+    pass "[llength $spare_places] spare cells at the planned places and orientations"
+  }
 }
 
 # frozen places

@@ -7,6 +7,10 @@ proc clone_clock_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clones 0
+  set distribution {}
+  foreach net [clock_distribution_nets] {
+    dict set distribution [$net getName] 1
+  }
   dict for {name slew} [clock_slew_misses $limit] {
     set leaf [$block findInst $name]
     if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
@@ -45,8 +49,16 @@ proc clone_clock_leaves {limit} {
         set y [expr {$y + [lindex $member 2] / [llength $members]}]
       }
       set location [list [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]]
+      # A tap driver and its copies stay at their tap, one beside the other,
+      # so that every tap load keeps the same two stages.
+      if {[dict exists $distribution [$out getName]]} {
+        lassign [$leaf getLocation] x0 y0
+        set location [list [expr {$x0 + round(1.2 * $dbu) * $group}] $y0]
+      }
       if {$group == 0} {
-        $leaf setLocation {*}$location
+        if {![dict exists $distribution [$out getName]]} {
+          $leaf setLocation {*}$location
+        }
         continue
       }
       while {[$block findInst ${name}_copy_$index] ne "NULL" || [$block findNet ${name}_copy_${index}_net] ne "NULL"} {

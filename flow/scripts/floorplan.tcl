@@ -85,7 +85,20 @@ source $script_dir/macro_place.tcl
 source $script_dir/pins.tcl
 source $script_dir/taps.tcl
 source $script_dir/sync_place.tcl
+source $script_dir/spare_cells.tcl
 source $script_dir/pdn.tcl
+spare_hold
+
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set free_area [expr {$core_width * $core_height / double($dbu) / $dbu - $macro_area}]
+puts [format "floorplan: utilization %.2f%% without spare cells, %.2f%% with their %.1f um2" \
+  [expr {100.0 * $cell_area / $free_area}] [expr {100.0 * ($cell_area + $spare_area) / $free_area}] $spare_area]
 
 write_db $flow_dir/2_floorplan.odb
 

@@ -28,19 +28,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # trunk spacing
 # The clk and axi_clk trunks run 2.4 um apart down the spine (DR-28). The
-# trunk, branch and tap driver nets of both clocks, and the two clock ports'
-# nets, are routed at twice the spacing on the clock layers, M4 to M7. A
-# first rule of twice the width and spacing on every layer (run 017) made
-# the first pass of detailed routing take 26 minutes against 16.5 without
-# it, on the same global routes.
+# distribution's nets, from each clock port to its taps, are routed at twice
+# the spacing on the clock layers, M4 to M7. They are found by structure, so
+# that tap driver copies are held too. A first rule of twice the width and
+# spacing on every layer (run 017) made the first pass of detailed routing
+# take 26 minutes against 16.5 without it, on the same global routes.
 create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[regexp {^(axi_)?clk_(trunk|north|centre|south)_(copy_)?\d+_net$} $name] || $name in {clk axi_clk}} {
-    assign_ndr -ndr clock_trunk -net $name
-    lappend trunk_nets $name
-  }
+foreach net [clock_distribution_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  lappend trunk_nets [$net getName]
 }
 puts "global_route: [llength $trunk_nets] trunk nets at twice the spacing on M4 to M7: $trunk_nets"
 if {[llength $trunk_nets] < 18} {

@@ -114,6 +114,26 @@ proc check_constraints {stage} {
   set file [open $flow_dir/reports/${stage}_check_setup.rpt w]
   puts $file $report
   close $file
+  # The spare flip-flops' clocks are tied low on purpose. Their pins are
+  # taken out of the list, and a heading left without pins with them.
+  set kept {}
+  set heading ""
+  set pins {}
+  foreach line [concat [split $report \n] [list "Warning: end"]] {
+    if {[string match "Warning:*" $line]} {
+      if {[llength $pins] || ($heading ne "" && ![regexp {unclocked register} $heading])} {
+        if {$heading ne ""} {
+          lappend kept $heading
+        }
+        lappend kept {*}$pins
+      }
+      set heading $line
+      set pins {}
+    } elseif {![regexp {^\s*spare_g[0-9]+_sdfh_[0-9]+/CLK$} $line] && [string trim $line] ne ""} {
+      lappend pins $line
+    }
+  }
+  set report [join $kept \n]
   if {[string trim $report] ne ""} {
     puts $report
     error "$stage: check_setup is not clean"
@@ -145,4 +165,38 @@ proc check_supplies {args} {
   if {[llength $loose]} {
     error "[llength $loose] supply pins unconnected, first [lindex $loose 0]"
   }
+}
+
+# The nets of the clock distribution, found by its structure: each clock
+# port's net and every net reached from it through at most six buffers (four
+# trunk stages and two branch stages, so the tap nets), each fed by such a
+# net. Copies of a tap driver are fed by the stage before, so their nets are
+# found too.
+proc clock_distribution_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk axi_clk} {
+    set frontier [list [[$block findBTerm $port] getNet]]
+    for {set depth 0} {$depth <= 6} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        lappend nets $net
+        if {$depth == 6} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+          }
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $nets
 }

@@ -75,7 +75,7 @@ proc clock_branch {inst} {
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDF* $master] || [string match *reset_sync* [$inst getName]]} {
+  if {![string match SDF* $master] || [string match *reset_sync* [$inst getName]] || [string match spare_g* [$inst getName]]} {
     continue
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]

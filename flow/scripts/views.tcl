@@ -78,5 +78,19 @@ if {$mode ne "func"} {
     puts $file "# input drivers, left out of the timing model (views.tcl)"
     puts $file [join $drivers "\n"]
     close $file
+    # spare cell listing for a metal-only change
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set file [open $views/derbylite_ra_spare_cells.txt w]
+    puts $file "# spare cells of the final layout: instance, cell, lower left x and y (um), orientation, group"
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+        lassign [$inst getLocation] x y
+        lappend lines [format "%s %s %.3f %.3f %s %s" [$inst getName] [[$inst getMaster] getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $group]
+      }
+    }
+    puts $file [join [lsort $lines] \n]
+    close $file
   }
 }
