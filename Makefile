@@ -21,8 +21,8 @@ all: place
 # through detailed placement with the floorplan checks, the scan runs and the
 # early sign-off on the placed database. Each step's output goes to
 # build/test/STEP.log and is printed when both lanes have ended.
-TEST_LANE_RTL := bench mutants coverage four-state four-state-bad
-TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad scan-shift scan-shift-bad scan-enable-bad early
+TEST_LANE_RTL := bench mutants coverage four-state four-state-bad transfer transfer-bad
+TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad check-spare-bad scan-shift scan-shift-bad scan-enable-bad early
 TEST_STEPS := $(TEST_LANE_RTL) $(TEST_LANE_FLOW)
 
 test:
@@ -74,6 +74,47 @@ four-state-bad: $(FOUR_STATE_DIR)/reset_x.vvp
 	else \
 		echo "the four-state check failed the run without resets, as it must"; \
 	fi
+
+# Transfer between clk and axi_clk in mid-traffic, with axi_clk rising on
+# each of the two clk phases after the core reset, and the same runs with
+# CTRL.ENABLE and SPARES reaching the ingress one clk edge late, which must
+# fail in both phases (SPARES in phase 0, CTRL.ENABLE in phase 1)
+TRANSFER_DIR ?= build/transfer
+TRANSFER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TRANSFER_MODELS = sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+.PHONY: transfer transfer-bad
+
+$(TRANSFER_DIR)/transfer.vvp: $(TRANSFER_RTL) $(TRANSFER_MODELS) tb/transfer_tb.sv
+	mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s transfer_tb $(TRANSFER_RTL) $(TRANSFER_MODELS) tb/transfer_tb.sv
+
+$(TRANSFER_DIR)/bad/ra_ingress.sv: rtl/ra_ingress.sv tests/cases/transfer_late_config.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/transfer_late_config.sed rtl/ra_ingress.sv > $@
+	test $$(diff rtl/ra_ingress.sv $@ | grep -c '^>.*_late') -eq 9
+
+$(TRANSFER_DIR)/bad/transfer.vvp: $(TRANSFER_DIR)/bad/ra_ingress.sv $(TRANSFER_RTL) $(TRANSFER_MODELS) tb/transfer_tb.sv
+	iverilog -g2012 -o $@ -s transfer_tb $(patsubst rtl/ra_ingress.sv,$(TRANSFER_DIR)/bad/ra_ingress.sv,$(TRANSFER_RTL)) \
+		$(TRANSFER_MODELS) tb/transfer_tb.sv
+
+transfer: $(TRANSFER_DIR)/transfer.vvp
+	for phase in 0 1; do vvp -n $< +phase=$$phase | tee $(TRANSFER_DIR)/phase$$phase.log; done
+	grep -q "transfer: [0-9]* passed, 0 failed (phase 0)" $(TRANSFER_DIR)/phase0.log
+	grep -q "transfer: [0-9]* passed, 0 failed (phase 1)" $(TRANSFER_DIR)/phase1.log
+
+transfer-bad: $(TRANSFER_DIR)/bad/transfer.vvp
+	status=0; \
+	for phase in 0 1; do \
+		vvp -n $< +phase=$$phase | tee $(TRANSFER_DIR)/bad/phase$$phase.log; \
+		if grep -q "transfer: [0-9]* passed, [1-9][0-9]* failed (phase $$phase)" $(TRANSFER_DIR)/bad/phase$$phase.log; then \
+			echo "the transfer check failed phase $$phase with the configuration one edge late, as it must"; \
+		else \
+			echo "the transfer check did not fail phase $$phase with the configuration one edge late"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # A shift of every scan chain in the placed netlist (or, from make signoff, the
 # final one), with cell models made from the kit's Liberty at run time, and the

@@ -14,7 +14,12 @@ revision's RTL was written, and their bench cases are in the revision's test
 plan (specification, section Revision with ECC allowance). DR-25 to DR-33
 come from a review of the clock distribution of release 1.1 (specification,
 section Clocking), made from the requirements and the specification alone
-after the distribution's first tree-stage runs. Each finding names
+after the distribution's first tree-stage runs. DR-34 to DR-48 come from a
+review of release 1.2's spare cell plan and of the transfer rule between the
+clocks (specification, sections Spare cells and Clocks and resets), made
+from the requirements and the specification alone before the release run.
+Their delays are the review's estimates from the kit's tables and the
+platform's wire values, not measurements. Each finding names
 the bench case or run that shows the fix. The bench runs are those of the
 top-level testbench (``+test=`` names).
 
@@ -319,10 +324,18 @@ top-level testbench (``+test=`` names).
        ``axi_clk``, and the core cannot know the phase of ``axi_clk``: a
        one-cycle ``clk`` pulse can be missed and a one-cycle ``axi_clk``
        strobe seen twice.
-     - Open. The RTL is frozen and was not examined against this case in
-       this job.
-     - None run. A bench run with ``axi_clk`` started in each phase against
-       the core reset's release is not in the testbench.
+     - Every signal between the domains is a level held in a flip-flop of
+       its source domain or a decode of such flip-flops, and no pulse,
+       strobe or toggle crosses. The specification (section Clocks and
+       resets, Transfer between the clocks) lists each signal, how long it
+       is held and the edge from which the other domain uses it. The RTL was
+       read against that list and left as it is.
+     - ``make transfer``: the block in mid-traffic with ``axi_clk`` rising on
+       each of the two ``clk`` phases after the core reset's release, AXI
+       writes of ``SPARES`` and ``CTRL.ENABLE`` landing on the edges of open
+       regions' words, and reads of the status and counters, checked against
+       the rule (0 failed in both phases, in CI). ``make transfer-bad``
+       delays both settings by one ``clk`` edge and must fail in each phase.
    * - DR-30
      - minor
      - The two clocks share no clock path, so paths between them get the
@@ -356,3 +369,135 @@ top-level testbench (``+test=`` names).
      - The Clocking section names only the ``axi_clk`` synchronizer in the
        north section.
      - CI floorplan check.
+   * - DR-34
+     - moderate
+     - The XOR2 and XNOR2 spares were planned for the classifier's and the
+       matchers' compares, which exist 64 times. A fault there needs at
+       least 64 new cells, and the 26 groups of the first plan held 52 in
+       all, 12 of them by the east window.
+     - The plan states that the spares serve logic that exists once (unit
+       control, the register slave, ports) and that a change to the
+       replicated logic is not a metal-only change.
+     - Plan text only. No rehearsal of a metal-only fix was run.
+   * - DR-35
+     - moderate
+     - A hold fix through a group 30 um away gains about 33 ps at the fast
+       corner with the planned BUFx4f, the kit's fastest buffer, and costs
+       about 75 ps of setup at the slow corner.
+     - One BUFx4f of each group is replaced by ``HB4xp67_ASAP7_75t_R``,
+       about 85 ps a hop at the fast corner.
+     - The floorplan check's mix per group on the placed and final
+       databases of run 020. The hold gain was not measured.
+   * - DR-36
+     - moderate
+     - The nearest register leaf of a spare flip-flop may be a gated one,
+       which updates it only while that gate is on. The ``axi_clk`` leaves
+       are all in the north band, about 70 um of clock wire (about 54 ps of
+       slew, over the routed 50 ps) from a group at 276 um.
+     - The plan asks for a free-running leaf or a gate whose enable suits
+       the fix, and takes ``axi_clk`` registers from the groups of the north
+       band and the two below it.
+     - Plan text only. The distance of each group to the nearest leaf of
+       each kind is not reported.
+   * - DR-37
+     - moderate
+     - One tie cell drives 39 inputs (about 35 fF) under ``dont_touch``,
+       which the flow cannot repair if a fanout limit applies.
+     - None needed: neither the kit's Liberty nor the constraints limit
+       fanout, the net never switches, and freeing one input in a fix
+       leaves the others on the net.
+     - Sign-off's ``electrical`` check of run 020.
+   * - DR-38
+     - moderate
+     - A fix must clear ``dont_touch`` to reconnect a spare, and nothing
+       then stops a repair or placement step from moving or resizing cells,
+       which would change the base layers.
+     - A metal-only fix runs no placement or repair step, and the
+       metal-only change check compares every instance's cell, place and
+       orientation and the base layers of the two GDS.
+     - ``make metal-only`` on run 020's final layout against itself, and
+       ``make metal-only-bad`` on copies with one cell moved and one cell
+       changed.
+   * - DR-39
+     - minor
+     - The 30 um reach is taken to a group's centre, and its gates lie up to
+       2.5 um further. A one-gate fix at the farthest cell costs about
+       115 ps at the slow corner, almost all of it in the cells.
+     - The plan gives the reach to the centre, the distance to the farthest
+       gate and the cost, and so limits fixes to paths with that slack or to
+       hold.
+     - The floorplan check's reach on run 020's placed and final layouts.
+       No slack histogram was made.
+   * - DR-40
+     - minor
+     - The AO21 was listed as a mux, which it is not. With a flip-flop that
+       has only an inverted output and no reset, a register with an enable
+       and a reset takes three cells.
+     - The table and text give the AOI22 with an inverter as the mux and the
+       recipe for such a register.
+     - Plan text only.
+   * - DR-41
+     - minor
+     - The plan kept a spare flip-flop that a fix uses out of the chains,
+       which leaves it untested, though a fix needs new patterns anyway and
+       one more flip-flop keeps the chains balanced.
+     - A fix links the flip-flop into the nearest chain of its domain.
+     - Plan text only. No chain was changed.
+   * - DR-42
+     - minor
+     - The greedy cover is not the fewest groups, and left pairs of groups
+       1 to 9 um apart.
+     - Groups that one footprint can replace are merged after the cover,
+       which took the plan from 26 groups to 21.
+     - The floorplan of run 020 and the floorplan check against the plan.
+   * - DR-43
+     - minor
+     - Each group filled its two rows without a free site, the densest pin
+       area of the block, where a fix must reach M1 pins under the tie
+       net's wires.
+     - A free site follows each cell of a group.
+     - Routing and DRC of run 020. A fix's routing was not tried.
+   * - DR-44
+     - moderate
+     - The section Pipeline called the phase bit free-running with
+       acceptance at even edges, and the transfer rule counts from the core
+       reset's release with acceptance at odd edges, which swaps the rule's
+       outcomes between the two phases.
+     - The section Pipeline states the RTL's behaviour: the bit is cleared
+       by the core reset and its acceptance edge is odd when counted from
+       the release.
+     - ``make transfer`` in both phases and the four-state run.
+   * - DR-45
+     - moderate
+     - "The core uses the new value from edge *E* + 1" does not hold for
+       ``CTRL.ENABLE``: a word can still be accepted at *E* + 1 in phase 0,
+       since ``fail_ready`` is registered.
+     - The rule says which flip-flops sample at *E* + 1 and states the
+       acceptance edges after a clear and a set in each phase.
+     - ``make transfer``: three clear and set bursts of ``CTRL.ENABLE`` in
+       each phase, acceptance edges checked against the rule.
+   * - DR-46
+     - moderate
+     - ``STATUS.OPEN`` is a decode of the region states, so in phase 0 a
+       region closed by a word accepted at *F* - 1 might show in a read at
+       *F*, against the stated *F* - 2.
+     - None. The rule stands as the RTL gives it.
+     - ``make transfer`` compares each of 700 to 770 reads a phase with the
+       rule, 0 failed. The run does not count whether a read in phase 0 met
+       a closing word at *F* - 1, so the case is not shown to be hit.
+   * - DR-47
+     - moderate
+     - No window is stated for skew between the two clock pins, and the
+       outside divider may add tens of picoseconds to ``axi_clk``.
+     - As DR-30: the integration notes state that the block is timed with
+       the two pins' rising edges aligned, and that any skew between them
+       comes out of the crossing paths' margins.
+     - Sign-off's setup and hold of run 020, crossing paths included. A
+       skew window is not modelled.
+   * - DR-48
+     - minor
+     - The argument that no write is missed rested on a setting held for at
+       least three cycles, which depends on the slave's handshake.
+     - The argument rests on every ``axi_clk`` value lasting at least two
+       ``clk`` edges.
+     - ``make transfer``.

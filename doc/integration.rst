@@ -181,6 +181,9 @@ built from the final database and not committed.
      - constraints of the functional and shift modes, with the port budgets
        resolved against the layout's clock arrival; the functional file ends
        with the input drivers that the timing model leaves out
+   * - ``derbylite_ra_spare_cells.txt``
+     - every spare cell of the final layout: instance, cell, lower left
+       corner in um, orientation and group
 
 Open items
 ----------

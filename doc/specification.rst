@@ -420,11 +420,124 @@ domain reads is the same synchronized reset, so no flip-flop samples a reset
 input that changes near its clock edge. The effect of each reset alone is
 given in the interface document.
 
+Transfer between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register slave and the core are the only units that exchange signals, and
+every signal between them is a level. Each is the output of a flip-flop in its
+source domain or a decode of such flip-flops, and no pulse, strobe or toggle
+crosses. Every rising edge of ``axi_clk`` is also a rising edge of ``clk``, so
+each destination flip-flop samples a settled value at every one of its own
+edges, whichever ``clk`` edge ``axi_clk`` rises on. A value from ``axi_clk``
+lasts at least two ``clk`` edges, so every ``clk`` flip-flop that samples it
+sees each write, however closely the writes follow each other, and sees it
+as one change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 7 20 15 20
+
+   * - Signal
+     - Direction
+     - Width
+     - Kind
+     - Held, source cycles
+     - Used by
+   * - ``cfg_enable``
+     - ``axi_clk`` to ``clk``
+     - 1
+     - level, ``CTRL.ENABLE``
+     - until the next write, at least 3
+     - the ``fail_ready`` decision at every edge
+   * - ``cfg_spare_rows``, ``cfg_spare_columns``
+     - ``axi_clk`` to ``clk``
+     - 3, 4
+     - level, ``SPARES``
+     - until the next write, at least 3
+     - the word register at each acceptance
+   * - ``core_in_reset``
+     - ``clk`` to ``axi_clk``
+     - 1
+     - level, the core reset synchronizer's output inverted
+     - the core reset, at least 2
+     - the response to reads of ``STATUS`` to ``FIELD_ERRORS``
+   * - ``status_init_done``
+     - ``clk`` to ``axi_clk``
+     - 1
+     - level
+     - until the next core reset
+     - ``STATUS`` read data
+   * - ``status_busy``
+     - ``clk`` to ``axi_clk``
+     - 1
+     - level, decode of the region states and the solution output registers
+     - at least 1
+     - ``STATUS`` read data
+   * - ``status_open``
+     - ``clk`` to ``axi_clk``
+     - 16
+     - level, decode of the region states
+     - at least 1
+     - ``STATUS`` read data
+   * - ``count_words``, ``count_field_errors``
+     - ``clk`` to ``axi_clk``
+     - 32 each
+     - count
+     - at least 2
+     - ``WORDS`` and ``FIELD_ERRORS`` read data
+   * - ``count_sessions``, ``count_unrepairable``
+     - ``clk`` to ``axi_clk``
+     - 32 each
+     - count
+     - at least 1
+     - ``SESSIONS`` and ``UNREPAIRABLE`` read data
+
+A write to ``CTRL`` or ``SPARES`` changes its register at the ``axi_clk`` edge
+*E* that accepts it, which is the edge at which ``s_axi_bvalid`` rises. The
+core's flip-flops sample the new value from ``clk`` edge *E* + 1 on. Because
+``fail_ready`` is registered, a decision taken at *E* with the old
+``CTRL.ENABLE`` can still accept a word at *E* + 1. The core cannot tell
+which ``clk`` edges ``axi_clk`` rises on. Its phase bit starts when the core
+leaves reset, and with that edge numbered 0, fail words are accepted only at
+odd edges. In phase 0 ``axi_clk`` rises at edge 0, so acceptance edges fall
+between ``axi_clk`` edges and the first word after a write is accepted at
+*E* + 1 with the new value. In phase 1 ``axi_clk`` rises at edge 1, so
+acceptance edges coincide with ``axi_clk`` edges. A word accepted at *E* then
+takes the old value and one accepted at *E* + 2 the new one. After
+``CTRL.ENABLE`` is cleared, the last word can be accepted at *E* + 1 in
+phase 0 and at *E* in phase 1. After it is set, a word that waits for an open
+region is accepted at *E* + 3 in phase 0 and at *E* + 2 in phase 1. Both
+phases give the outcome that the interface document states for the edge at
+which ``s_axi_bvalid`` rises. The core acts on the register value, which
+holds until the next write at least three ``axi_clk`` cycles later, and not
+on the write, so a write can be neither missed nor applied twice. A reset of
+the ``axi_clk`` domain returns ``CTRL`` and ``SPARES`` to their reset values
+at an ``axi_clk`` edge, and the core takes that change as it takes a write.
+
+A read accepted at ``axi_clk`` edge *F* returns the core's values as ``clk``
+edge *F* - 1 left them. ``WORDS`` and ``FIELD_ERRORS`` count a word at the
+edge after its acceptance, so they include the words accepted up to edge
+*F* - 2. ``SESSIONS`` and ``UNREPAIRABLE`` count a status word at the edge
+that takes it, so they include the status words taken up to edge *F* - 1.
+``STATUS.OPEN``, and the closed regions in ``STATUS.BUSY``, follow the words
+accepted up to edge *F* - 2. All bits of a count come from one ``clk`` edge,
+so a read never mixes two counts. An event between two reads stays in its
+count until the next read, so none is lost or counted twice. A read of
+``STATUS`` to ``FIELD_ERRORS`` completes with SLVERR when *F* lies after the
+edge at which the core enters reset and no later than the edge at which it
+leaves reset.
+
+The transfer testbench runs the block in mid-traffic in each phase, with the
+core reset released on the matching edge, and holds every acceptance, flag
+word, solution word and read to the edges given here.
+
 Pipeline
 --------
 
-The classifier and the counter banks work on a fixed schedule. A free-running
-phase bit allows acceptance only at even edges.
+The classifier and the counter banks work on a fixed schedule. A phase bit,
+cleared by the core reset and toggled at every edge after it, allows
+acceptance only at every other edge, which is edge 0 below (an odd edge when
+counted from the core reset's release, see Transfer between the clocks).
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +647,163 @@ Signals route on M2 to M7 with M1 for pin access, and clocks on M4 to M7. The
 power grid has M1 rails doubled on M2, M5 straps every 5.4 um, M6 straps every
 5.4 um and M7 straps every 10.8 um, which are the block's supply pins. A macro
 grid of M5 straps every 2.16 um over each SRAM picks up its M4 supply bars.
+
+Spare cells
+-----------
+
+Both revisions carry groups of unused cells, so that a fix found after the
+base layers are taped out can be made in metal alone. Each group holds the
+cells that a late fix in this design most often needs: inverters and buffers
+to restore or delay a signal, NAND2 and NOR2 for any small function, AND2 and
+OR2 for enables, AO21 and the AOI22 and OAI22 pair for muxing and qualifying,
+XOR2 and XNOR2 for a compare or a parity, and two scan flip-flops. The spares
+serve fixes in logic that exists once, such as the control of a unit, the
+register slave or a port. A change to logic that the classifier or the
+matcher repeats 64 times is not a metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every input of the group low
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - inversion, a constant 1
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - repeater
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 1
+     - hold delay, about 85 ps at the fast corner
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - any two-input function
+   * - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+     - enables, qualifiers, a synchronous reset
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - set or clear term, load with priority
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - two-way mux with an inverter, hold and load of a register
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1 each
+     - compares, parity
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register in either clock domain
+
+The logic gates are RVT, like most of the synthesized logic, and the buffers
+and flip-flops LVT, the flavour that the flow gives its own buffers and
+flip-flops. Their drive strengths are the ones that synthesis picks most
+often. A Vt or size change is a change of the base layers, so none is
+planned around. The kit's scan flip-flop has only an inverted output and no
+reset, so a register with an enable and a synchronous reset takes the
+flip-flop, the AOI22 with an inverter for the enable and an AND2 for the
+reset.
+
+No clock gate is included. A fix that needs an enabled register builds the
+enable into the flip-flop's data input, which leaves the clock tree's
+balance as it is, whereas a new gate would be an unbalanced branch.
+
+Every input of a group, the flip-flops' clock, data, scan data and scan
+enable included, is tied low by the group's own tie cell, and every output is
+left open. Every output is then static, and the group draws leakage only.
+The tie net carries 39 inputs and never switches. The flip-flops' clocks are
+tied rather than hung on the tree, so they load no clock net and add no
+clock power. A fix that uses a flip-flop connects its clock pin to the
+nearest free-running register leaf of the domain it needs, or to a gated
+leaf whose enable suits the fix. Leaves of ``clk`` lie within a few microns
+of every group. Those of ``axi_clk`` are only in the north band, so an
+``axi_clk`` register is taken from the groups of the north band and the two
+below it. The flip-flop then joins the chain of its domain that passes
+nearest, by its scan data and scan enable pins, which keeps the chains within
+one flip-flop of each other, and the scan shift run covers the new chain.
+
+The groups are placed at the floorplan, before global placement, by a query
+of the floorplan's rows. A group fills two rows, about 4.9 um wide, with a
+free site after each cell for pin access when a fix connects it. Its
+footprint must lie in rows (so clear of the macros and their halos) and clear
+of the half-density strips beside the macro pins, a channel 5 um each side of
+the spine's centre line, which the trunk and tap drivers of the clock take,
+and every cell already placed (taps and the reset synchronizers). Among all
+such footprints, groups are chosen greedily until every row site lies within
+29 um (Manhattan) of a group's centre, a group that the others make
+redundant is dropped, and two groups that one footprint can replace are
+merged. That leaves 1 um for a cell's extent, so every placed standard cell
+is within 30 um of a complete group's centre. A gate of the group lies up to
+2.5 um further, so a fix at the farthest cell routes about 33 um each way,
+which at the slow corner costs a few picoseconds of wire and about 115 ps
+for one gate of the group, and so suits paths with that much slack or a hold
+fix. The floorplan of both revisions gives 21 groups and 378 cells of 49.0 um2,
+which raises the utilization at the floorplan from 50.71% to 51.07%
+(base) and from 51.47% to 51.83% (revision with ECC allowance). The places
+are listed in the flow's spare cell plan, which the floorplan check compares
+on the placed and the final database, and they are the same in both
+revisions. Each group's lower left corner is given below, from north to
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Lower left (um)
+   * - ``spare_g00``
+     - 3.240, 353.160
+   * - ``spare_g01``
+     - 43.200, 353.160
+   * - ``spare_g02``
+     - 43.200, 329.400
+   * - ``spare_g03``
+     - 48.600, 305.640
+   * - ``spare_g04``
+     - 21.600, 278.640
+   * - ``spare_g05``
+     - 23.760, 247.320
+   * - ``spare_g06``
+     - 52.920, 235.440
+   * - ``spare_g07``
+     - 18.360, 212.760
+   * - ``spare_g08``
+     - 43.200, 190.620
+   * - ``spare_g09``
+     - 12.960, 189.000
+   * - ``spare_g10``
+     - 64.800, 189.000
+   * - ``spare_g11``
+     - 21.600, 154.440
+   * - ``spare_g12``
+     - 3.240, 147.420
+   * - ``spare_g13``
+     - 52.920, 142.560
+   * - ``spare_g14``
+     - 45.360, 119.880
+   * - ``spare_g15``
+     - 43.200, 117.180
+   * - ``spare_g16``
+     - 12.960, 109.080
+   * - ``spare_g17``
+     - 47.520, 87.480
+   * - ``spare_g18``
+     - 43.200, 51.300
+   * - ``spare_g19``
+     - 21.600, 41.580
+   * - ``spare_g20``
+     - 27.000, 5.940
+
+The cells are fixed and ``dont_touch``, so that no later step moves, resizes,
+removes or buffers them or their tie nets. A metal-only fix clears
+``dont_touch`` on the cells that it uses, runs no placement or repair step,
+and is checked with the metal-only change check (integration notes, section
+Metal-only changes). The flow's constraint check passes over the spare
+flip-flops' tied clock pins, and over nothing else.
 
 Clocking
 --------
