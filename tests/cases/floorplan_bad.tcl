@@ -1,7 +1,7 @@
 # A placed database spoiled on purpose, for check_floorplan to reject: one
 # west-column macro turned back to the drawn orientation, with its pins to the
 # die edge, fail_valid moved from the west edge to the north edge, and every
-# cell with an SLVT twin swapped to it.
+# cell with an SLVT twin swapped to it, the dont_touch spare cells aside.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -33,6 +33,9 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL twin]} {
     set master [$db findMaster $twin]
     if {$master ne "NULL"} {
