@@ -52,7 +52,7 @@ FLOW_CHECK_ENV := CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_PLACES_OUT=$(FLOW_
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
-.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad check-places-bad check-spare-bad spare-plan flow-clean FORCE
+.PHONY: synth floorplan place-global place cts route-global route eco final views ci-flow check-floorplan check-floorplan-final check-floorplan-bad check-places-bad check-spare-bad spare-plan spare-leakage flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -246,6 +246,12 @@ check-spare-bad: $(FLOW_DIR)/3_place.odb
 	grep -q "^FAIL .* cells beyond the spare reach" build/flow_bad/spare_bad.log
 	grep -q "^FAIL .* spare cells differ from the plan" build/flow_bad/spare_bad.log
 	@echo "check_floorplan failed the layout without a spare group and with a moved spare cell, as it must"
+
+# the spare cells' leakage on the final layout at the typical corner
+spare-leakage: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FLOW_DIR)/reports
+	SPARE_ODB=$(FLOW_DIR)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit scripts/spare_leakage.tcl > $(FLOW_DIR)/logs/spare_leakage.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/spare_leakage.log; exit 1; }
+	grep "^spare_leakage:" $(FLOW_DIR)/logs/spare_leakage.log | tee $(FLOW_DIR)/reports/spare_leakage.txt
 
 # flow/spare_cells.txt from the placed database, after a change of the plan
 spare-plan: $(FLOW_DIR)/3_place.odb
