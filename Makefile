@@ -197,6 +197,7 @@ signoff-revision: views
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=$(FLOW_DIR)/6_final.odb SCAN_DIR=build/scan_final_$(REVISION) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory metal-only metal-only-bad spare-leakage || status=1; \
 	exit $$status
 
 include flow/flow.mk
@@ -221,6 +222,44 @@ clock-report-bad: $(FLOW_DIR)/6_final.odb
 	else \
 		echo "the clock report failed the layout with a delayed register clock, as it must"; \
 	fi
+
+# metal-only check of a final layout (B) against the one it was changed from
+# (A): base layers by GDS XOR, and a report of the nets and spare cells that
+# the change rewired; metal-only-bad gives it four copies of the base GDS
+# that a metal-only change could not give, and each must fail on its own layer
+METAL_A_ODB ?= $(FLOW_DIR)/6_final.odb
+METAL_A_GDS ?= $(FLOW_DIR)/6_final.gds
+METAL_B_ODB ?= $(METAL_A_ODB)
+METAL_B_GDS ?= $(METAL_A_GDS)
+METAL_SPARE_PREFIX ?= spare_
+METAL_DIR ?= build/metal_only_$(REVISION)
+PYTHON_EXE ?= python3
+METAL_CHECK = $(PYTHON_EXE) scripts/metal_only_check.py --spare-prefix $(METAL_SPARE_PREFIX) --threads 4
+METAL_BAD_CASES := moved:100/0 master:98/0 base_shape:18/0 no_v0:18/0
+.PHONY: metal-only metal-only-bad
+
+metal-only:
+	$(METAL_CHECK) --a-odb $(METAL_A_ODB) --a-gds $(METAL_A_GDS) --b-odb $(METAL_B_ODB) --b-gds $(METAL_B_GDS) --work $(METAL_DIR)
+
+metal-only-bad:
+	mkdir -p $(METAL_DIR)/bad
+	$(PYTHON_EXE) tests/cases/metal_only_bad.py $(METAL_A_GDS) $(METAL_DIR)/bad
+	status=0; \
+	for case in $(METAL_BAD_CASES); do \
+		name=$${case%%:*}; layer=$${case#*:}; \
+		$(METAL_CHECK) --a-odb $(METAL_A_ODB) --a-gds $(METAL_A_GDS) --b-odb $(METAL_A_ODB) \
+			--b-gds $(METAL_DIR)/bad/$$name.gds --work $(METAL_DIR)/bad/$$name > $(METAL_DIR)/bad/$$name.log; \
+		verdict=$$(tail -1 $(METAL_DIR)/bad/$$name.log); \
+		count=$$(awk -v layer=$$layer '$$1 == layer {print substr($$0, 44, 9) + 0}' $(METAL_DIR)/bad/$$name.log); \
+		if echo "$$verdict" | grep -Eq '^metal-only: FAIL \([1-9][0-9]* base-layer XOR shapes' && \
+			test "$${count:-0}" -gt 0; then \
+			echo "$$name.gds: $$verdict, $$count on $$layer, as it must"; \
+		else \
+			echo "$$name.gds: $$verdict, not on $$layer"; status=1; \
+		fi; \
+	done; \
+	test $$(tail -1 $(METAL_DIR)/bad/no_v0.log | grep -c 'missing 18/0') -eq 1 || status=1; \
+	exit $$status
 
 # stage figures of a build (scripts/stage_figures.py), and their comparison
 # with figures that an earlier build printed (STAGE_REFERENCE, such as a run

@@ -185,6 +185,49 @@ built from the final database and not committed.
      - every spare cell of the final layout: instance, cell, lower left
        corner in um, orientation and group
 
+Metal-only changes
+------------------
+
+Both revisions carry 21 groups of spare cells, fixed at the same places in
+both (specification, section Spare cells), so that a fix found after the
+base layers are taped out can be made in metal alone. The views list every
+spare cell with its place and group. A metal-only fix is made on the
+released final database, as an ECO round that places nothing:
+
+#. Take the group nearest the logic to be changed. Every standard cell is
+   within 30 um of a complete group's centre.
+#. Clear ``dont_touch`` on the cells and tie net that the fix uses, then
+   disconnect their inputs from the tie net and connect them to the fix's
+   nets. A flip-flop's clock goes to the nearest free-running leaf of its
+   domain, and its scan pins into the nearest chain of that domain.
+#. Take out the wires of the changed nets, route them again, and write a new
+   final database and GDS. No placement, sizing or repair step runs, and the
+   cells that stay unused keep ``dont_touch``.
+#. Sign the fix off with the sign-off command, its ``[frozen]`` section
+   started from the released database with ``base_layers`` kept, and run the
+   metal-only change check of the two layouts.
+
+``make metal-only`` compares the changed layout (``METAL_B_ODB``,
+``METAL_B_GDS``) with the one it was changed from (``METAL_A_ODB``,
+``METAL_A_GDS``). It passes only when the base layers of the two GDS files
+are identical by XOR, and fails on any difference, on a file that lacks a
+layer that every logic cell draws, and on an input that cannot be read. The
+base layers are every layer of the kit's layer map below V1: well, fin,
+gate, gate cut, active, the n and p selects, LIG, LISD, V0, M1, SDT and the
+threshold-voltage layers, with the cell boundaries and the die area. M1 is
+one of them because the cells draw their own wiring and pins in it, and the
+power grid its rails. Signals are routed on M2 to M7 and reach the cells'
+M1 pins through V1, so a fix makes new masks from V1 upward. A moved or
+swapped cell shows in the XOR on its own layers. The check also writes a
+report, with no verdict, of the nets whose pins or wires changed, the supply
+nets whose wiring changed, the spare cells whose pins were connected, and
+the XOR of each metal and via layer, which names the masks to be made
+again. The SRAMs are empty cells in the streamed GDS, so only their places
+are compared, by sign-off. ``make metal-only-bad`` gives the check four
+copies of a final GDS that no metal-only fix could give (a cell moved by a
+site, a cell changed to its LVT twin, a V0 cut added, every V0 shape taken
+out), and each must fail on its own layer.
+
 Open items
 ----------
 
