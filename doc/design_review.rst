@@ -310,14 +310,14 @@ top-level testbench (``+test=`` names).
        stage now gives the trunk, branch and tap driver nets of both clocks,
        and the two clock ports' nets, twice the spacing on the clock layers
        M4 to M7. A first rule of twice the width and spacing on every layer
-       made detailed routing two and a half times slower (run 017). Copies
-       of tap drivers that the tree stage's leaf repetition makes are not
-       matched by the rule's name pattern. Coupling itself is not analyzed
-       by the flow or by sign-off, so the size of the remaining effect is not
-       known.
+       made detailed routing two and a half times slower (run 017). Since
+       release 1.2 the rule finds its nets by the distribution's structure,
+       so copies of tap drivers that the leaf repetition makes are held too.
+       Coupling itself is not analyzed by the flow or by sign-off, so the
+       size of the remaining effect is not known.
      - Run 017: the stage's log lists the nets under the rule, and the
-       stage fails if it finds fewer than the distribution's 18. No routed
-       layout with the narrower rule has been through sign-off yet.
+       stage fails if it finds fewer than the distribution's 18. Releases
+       1.1 and 1.2 were signed off with the rule (runs 019 and 020).
    * - DR-29
      - serious
      - The plan states no transfer rule for signals between ``clk`` and

@@ -231,20 +231,18 @@ out), and each must fail on its own layer.
 Open items
 ----------
 
-* Both revisions are signed off and released as 1.1 by run 019, built from
+* Both revisions are signed off and released as 1.2 by run 020, built from
   an empty build folder (SIGNOFF PASS each with ``--record``, and with
-  ``--release``): setup +17.3 and +19.1 ps, hold +7.2 and +6.6 ps. The
-  revision's outline, every pin position and the pin order are identical
-  to the base's. Release 1.0 (run 015) stays buildable from tag v1.0.
-* Release 1.1's clock spread over the registers is 84.1 ps (base) and
-  138.1 ps (revision) at the slow corner against the 60 ps aimed at, and
-  four SRAMs have less than the designed 30 ps lead over their input
-  registers; both are inside the signed-off margins, which include them.
-* Release 1.1's power on the workload is 97.14 mW (base) and 96.97 mW
-  (revision), 0.3 and 0.5 mW above release 1.0's; the supply plan above
-  covers it.
-* Three clean builds of release 1.1's flow files repeated each other stage
-  by stage as far as each went (runs 017 to 019); release 1.0's builds did
-  not always (its tree stage's mirroring step, run 015 against run 013).
+  ``--release``): setup +25.4 and +22.3 ps, hold +4.6 and +6.3 ps. The
+  revision's outline, every pin position, the pin order and the spare cells'
+  places are identical to the base's. Releases 1.1 and 1.0 stay buildable
+  from tags v1.1 and v1.0.
+* Release 1.2's clock spread over the registers is 82.4 ps (base) and
+  101.1 ps (revision) at the slow corner against the 60 ps aimed at. It is
+  inside the signed-off margins, which include it.
+* Release 1.2's power on the workload is 97.19 mW (base) and 97.00 mW
+  (revision), 0.4 and 0.6 mW above release 1.0's; the supply plan above
+  covers it. The spare cells add 0.20 uW of leakage.
+* No metal-only fix has been made with the spare cells yet.
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.

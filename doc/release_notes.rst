@@ -29,10 +29,11 @@ build folder, judged by the sign-off command, with its run record and
      - signed off, SIGNOFF PASS on both revisions, three clock targets
        missed
    * - 1.2
-     - pending
+     - v1.2
      - 020
-     - pending
-     - in progress
+     - the flow files of 9f618a3, with sign-off in its clone
+     - signed off, SIGNOFF PASS on both revisions, the clock spread and
+       power missed
 
 Release 1.0
 -----------
@@ -159,16 +160,43 @@ documents only. Tag v1.1 stands on 218641c, which holds run 019's record,
 Release 1.2
 -----------
 
-Release 1.2 is in progress. It adds:
+Release 1.2 makes both revisions ready for a metal-only change, states the
+transfer rule between the two clocks, and brings the README back to a short
+form. Its RTL, constraints and locked limits are those of release 1.1.
 
-* spare cells for metal-only changes in both revisions, placed at the
-  floorplan and held by the floorplan check
-* a check that a change is metal-only
-* the transfer rule between ``clk`` and ``axi_clk`` (review finding DR-29),
-  with its simulation
-* the short README, with the release history moved into these notes
+Both revisions carry 21 groups of 18 spare cells (specification, section
+Spare cells), placed at the floorplan by a query of the rows so that every
+standard cell lies within 30 um of a complete group's centre. Their inputs
+are tied low and their outputs left open, and they are fixed and
+``dont_touch``. The floorplan check holds their mix, ties, places and reach
+on the placed and the final database, and rejects a copy with one group
+removed and one cell moved (``make check-spare-bad``). The views list every
+spare cell, and ``make spare-leakage`` gives their leakage. The metal-only
+change check (``make metal-only``) compares two final layouts and their GDS,
+and the integration notes (section Metal-only changes) say how a fix uses
+the spare cells.
 
-Its figures read "pending" in the tables below until its release run.
+Review finding DR-29 is closed. The specification (section Clocks and
+resets, Transfer between the clocks) lists every signal between ``clk`` and
+``axi_clk`` with the edges from which it is used, and ``make transfer`` runs
+the block in mid-traffic with ``axi_clk`` rising on either ``clk`` phase,
+with a failing case (``make transfer-bad``). A review of the spare cell plan
+and the transfer rule gave DR-34 to DR-48 (design review).
+
+Two weaknesses of release 1.1's clock distribution are mended. The trunk
+spacing rule finds the distribution's nets by structure, from each clock
+port through the trunk and branch stages to the taps, so that copies of tap
+drivers are held too, and the leaf repetition keeps a tap driver and its
+copies at their tap.
+
+Run 020 built release 1.2 from a clean clone of 9f618a3 and gave SIGNOFF
+PASS on both revisions with ``--record`` and with ``--release``. Setup rose
+to +25.4 and +22.3 ps. Hold fell to +4.6 ps in the base (2.6 ps below
+release 1.1, a bank 3 path between two branches) and to +6.3 ps in the
+revision. The SRAM leads are met, the spread is still missed (82.4 and
+101.1 ps), and power is 97.19 and 97.00 mW, of which the 378 spare cells in
+each revision take 0.20 uW of leakage. Run 020's record gives the reports,
+and tag v1.2 holds it with ``runs/signoff.csv``.
 
 Figures
 -------
@@ -194,44 +222,47 @@ for release 1.1) give the reports behind these figures, and the run table
      - 850 MHz (1.176 ns) at SS, extracted, 5% OCV
      - +15.9 / +9.2 ps
      - +17.3 / +19.1 ps
-     - pending
+     - +25.4 / +22.3 ps
    * - Core clock, hold slack, worst over corners and modes
      - as setup
      - +4.1 / +1.4 ps
      - +7.2 / +6.6 ps
-     - pending
+     - +4.6 / +6.3 ps (base 2.6 ps below 1.1's: a bank 3 path between
+       two branches 39 ps apart)
    * - Fail word rate
      - at least 500 a kcycle
      - 500 / 500
      - 500 (bench ``workload``) / 500 (bench ``ecc_workload``)
-     - pending
+     - 500 / 500
    * - Fail word to must-repair flag
      - at most 5 cycles
      - 5 / 5
      - 5 / 5
-     - pending
+     - 5 / 5
    * - Spare assignments while matching
      - 1,000 a kcycle per solver
      - 1,000 / 1,000
      - 1,000 / 1,000
-     - pending
+     - 1,000 / 1,000
    * - Cells
      - about 49,000 (ceiling 98,000)
      - 55,621 / 58,200 routed, taps and fill aside
      - 45,744 / 46,611 synthesized (the revision 1.9% over the base),
        53,764 / 55,432 routed, taps and fill aside
-     - pending
+     - 45,744 / 46,611 synthesized, 54,022 / 55,689 routed with 378 spare
+       cells each, taps and fill aside
    * - Solvers
      - 1 to 3, nearest 49,000 cells
      - 1 (run 001) / 1
      - 1 / 1
-     - pending
+     - 1 / 1
    * - Utilization (cells without fill over the core less macros)
      - base 51%, fixing the outline, final revision about 55%
      - 50.71% / 51.47% at the floorplan, 60.79% / 62.86% routed
      - 50.71% / 51.47% at the floorplan (the revision's target 52%, since it
        adds 1.9% of logic rather than 8%), 59.36% / 60.85% routed
-     - pending
+     - 50.71% / 51.47% at the floorplan without spare cells, 51.07% /
+       51.83% with them, 59.60% / 61.11% routed
    * - Outline and pins
      - five times taller than wide, the final revision's outline and every
        pin identical to the base's
@@ -242,54 +273,59 @@ for release 1.1) give the reports behind these figures, and the run table
        outline, every pin position and the pin order unchanged from the
        base's final database, and the floorplan check finds all 14 macro
        places and orientations equal
-     - pending
+     - ``frozen`` 3 of 3, the floorplan check finds all 14 macro places and
+       orientations and every pin equal, and the 378 spare cells at the
+       same places in both
    * - SLVT share
      - at most 32% of cells
      - 15.5% / 15.8% routed
      - 16.2% / 16.7% routed
-     - pending
+     - 16.2% / 16.5% routed
    * - Signal routing
      - M1 to M7
      - ``routing`` and ``drc`` pass / pass
      - M2 to M7 with M1 for pin access, no overflow, no router violation,
        ``routing`` and ``drc`` pass / as the base
-     - pending
+     - as 1.1, ``routing`` and ``drc`` pass / pass
    * - Static IR drop
      - 2.5% per rail, 4 mW an SRAM
      - 0.43% VDD, 0.46% VSS at 96.8 mW / 0.43% VDD, 0.46% VSS at 96.4 mW
      - 0.44% VDD, 0.49% VSS (3.1 and 3.4 mV, at the south tap driver) at
        97.1 mW / 0.65% VDD, 0.56% VSS (4.5 and 3.9 mV, at the north tap
        driver) at 97.0 mW
-     - pending
+     - 0.45% VDD, 0.53% VSS (3.2 mV at the south tap driver, 3.7 mV at a
+       centre tap driver copy) at 97.2 mW / 0.56% VDD, 0.62% VSS (3.9 mV
+       at the north tap driver, 4.3 mV at an SRAM clock driver) at 97.0 mW
    * - Clock slew and electrical limits
      - 60 ps on clock pins at TT, Liberty's 320 ps on data
      - 42.8 / 40.7 ps on register clock pins (run 015's record)
      - 44.7 / 39.6 ps at most on register clock pins, SRAM clock pins
        30.3 / 30.3 ps, ``electrical`` passes
-     - pending
+     - 44.5 / 45.1 ps at most on register clock pins, SRAM clock pins
+       30.8 / 30.2 ps, ``electrical`` passes
    * - DRC and LVS
      - no error beyond a stock block's
      - pass / pass
      - pass / pass (LVS traces metal to the cells' pins, since the kit has no
        LVS deck)
-     - pending
+     - pass / pass
    * - Mutants
      - 26 of 30 and 14 of 20
      - 28 of 30 and 20 of 20 / the same
      - 28 of 30 and 20 of 20 (the two survivors argued equivalent in the
        bench) / the same
-     - pending
+     - 28 of 30 and 20 of 20 / the same
    * - Coverage
      - 90% of lines and branches
      - 99.4% of lines, 98.0% / 98.1% of branches
      - 99.4% of lines, 98.0% / 98.1% of branches
-     - pending
+     - 99.4% of lines, 98.0% / 98.1% of branches
    * - No output unknown after reset
      - four-state simulation
      - 300 of 300 cycles / the same
      - 300 of 300 cycles, and the run without resets fails, as it must / the
        same
-     - pending
+     - 300 of 300 cycles, and the run without resets fails / the same
    * - Scan
      - 8 balanced chains, shifted through
      - 8 chains of 1,119 or 1,120 flops / 8 chains of 1,133, all shifted
@@ -298,7 +334,8 @@ for release 1.1) give the reports behind these figures, and the run table
        runs with ``scan_en`` low and with ``scan_en`` changed next to an
        edge fail, as they must / 8 chains of 1,133 flops, all shifted, both
        failing cases fail
-     - pending
+     - 8 chains of 1,119 or 1,120 flops / 8 chains of 1,133 flops, all
+       shifted, spare flip-flops in none, both failing cases fail
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS with ``--record``, 28 passed, ``--release`` 29 passed /
@@ -309,7 +346,8 @@ for release 1.1) give the reports behind these figures, and the run table
        21 of 21) / SIGNOFF PASS with ``--record``, 28 passed, with ``lock``,
        ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
        applicable, ``--release`` 29 passed (``record`` 21 of 21)
-     - pending
+     - SIGNOFF PASS with ``--record``, 27 passed / 28 passed, and with
+       ``--release`` 28 / 29 passed (``record`` 21 of 21)
 
 Release 1.1 was measured also against targets of its own for the clock
 distribution, each set against release 1.0. The 1.0 column here is the clock
@@ -329,67 +367,67 @@ report on run 015's databases and that run's sign-off, counted the same way.
        asked: met at the derived figure, not at 400
      - 579.0 / 640.2 on the final layouts (550 at the base's tree stage)
      - 427.8 / 448.9
-     - pending
+     - 444.8 / 459.2
    * - Sign-off clock latency (``clock_latency_ns``)
      - none, the figure that chip integration balances against
      - 543.0 / 600.6
      - 402.3 / 430.7
-     - pending
+     - 413.5 / 440.1
    * - Spread over register clock pins, useful skew apart (clock report)
      - 60 ps
      - 100.9 / 127.5
      - **84.1 / 138.1 (miss)**
-     - pending
+     - **82.4 / 101.1 (miss)**
    * - Sign-off clock skew (``clock_skew_ns``)
      - none
      - 95.1 / 118.2
      - 78.1 / 129.1
-     - pending
+     - 76.6 / 94.0
    * - Hold buffers in the final netlist (clock report)
      - 1,497 / 2,193, half of 1.0's
      - 2,994 / 4,387
      - 751 / 1,112: met
-     - pending
+     - 589 / 1,012: met
    * - SRAM clock pin slew, worst, typical corner
      - 60 ps
      - 88.7 / 210.3
      - 30.3 / 30.3: met
-     - pending
+     - 30.8 / 30.2: met
    * - SRAM lead over its input registers, least
      - 30 to 70 ps
      - not designed
      - **27.3 / 18.3 (miss at one and three SRAMs)**
-     - pending
+     - 34.4 / 37.4: met
    * - Power on the workload (``power_mw``)
      - below 1.0's
      - 96.81 / 96.43 mW
      - **97.14 / 96.97 mW (miss)**
-     - pending
+     - **97.19 / 97.00 mW (miss)**, the spare cells 0.20 uW of it
    * - Clock power (``clock_power_mw``)
      - below 1.0's
      - 3.33 / 3.38 mW
      - **3.65 / 3.90 mW (miss)**
-     - pending
+     - **3.70 / 3.94 mW (miss)**
    * - Routed cells, taps and fill aside
      - below 1.0's
      - 55,621 / 58,200
      - 53,764 / 55,432: met
-     - pending
+     - 54,022 / 55,689: met
    * - Setup slack, worst over corners and modes
      - no less than 1.0's
      - +15.9 / +9.2 ps
      - +17.3 / +19.1 ps: met
-     - pending
+     - +25.4 / +22.3 ps: met
    * - Hold slack, worst over corners and modes
      - no less than 1.0's
      - +4.1 / +1.4 ps
      - +7.2 / +6.6 ps: met
-     - pending
+     - +4.6 / +6.3 ps: met
    * - ``clk`` less ``axi_clk``, mean, slow / fast
      - phase kept at the port registers
      - -15.6 / -19.9 (base, tree stage)
      - -3.2 / -10.5 (base) and -12.2 / -18.2 (revision)
-     - pending
+     - 18.0 / 4.3 (base) and -12.2 / -14.9 (revision)
 
 Three targets are missed on both revisions of release 1.1, and they stand
 in ``signoff/pending`` under keys of their own with their best figures,
@@ -439,8 +477,8 @@ The command refuses ``--record`` and ``--release`` in one run. It also fails
 a pending row under which nothing fails any more, so such a row must be
 removed before ``--record`` (run 019).
 
-Release 1.1 is built from its tag the same way: ``git checkout v1.1`` in a
-clean clone, an empty build folder, then the procedure above. Release 1.0
+Releases 1.2 and 1.1 are built from their tags the same way: ``git checkout
+v1.2`` or ``v1.1`` in a clean clone, an empty build folder, then the procedure above. Release 1.0
 stays buildable from its tag, which stands on d35e1ae (run 015's record,
 ``runs/signoff.csv`` and the README of that release): ``git checkout v1.0``
 in a clean clone, an empty build folder, then the release procedure of that
@@ -624,28 +662,34 @@ Known weaknesses
 
 The following weaknesses are listed for the next revision of the flow.
 
-* The spread over the register clock pins grows from 56.1 and 66.6 ps at the
-  tree stage to 84.1 and 138.1 ps on the final layouts (run 019). Most of it
-  is one wide branch, bank 0's column write branch along its SRAM. Its
-  routed tree levels take 67 to 97 ps a stage, and the tree stage's
-  balancing, on placement estimates, gave it two delay cells. No routed
-  stage rebalances branches. The same holds for the SRAM leads, four of
-  which fall under 30 ps once routed.
-* Clock and total power are 0.3 to 0.5 mW above release 1.0's, though the
-  hold buffers fell by three quarters. The switching of the x16 and x24
-  trunk and tap drivers, the branch delay cells and the SRAM drivers' delay
-  cells has not been weighed cell by cell. The worst static drop of each
-  revision sits at a tap driver (``clk_south_1``, ``clk_north_1``), within
-  0.65%.
+* The spread over the register clock pins grows from 62.5 and 69.6 ps at
+  the tree stage to 82.4 and 101.1 ps on the final layouts (run 020; 84.1
+  and 138.1 ps in run 019). The tree stage balances branches on placement
+  estimates and no routed stage rebalances them, so wide branches (bank 0's
+  column write branch in run 019) end up to 100 ps after the body. The same
+  holds for the SRAM leads, which met 30 ps in run 020 but are not adjusted
+  once routed. The base's worst hold path in run 020 (+4.6 ps) runs between
+  two bank 3 branches 39 ps apart.
+* Clock and total power are 0.3 to 0.6 mW above release 1.0's, though the
+  hold buffers fell by four fifths. The switching of the x16 and x24 trunk
+  and tap drivers, the branch delay cells and the SRAM drivers' delay cells
+  has not been weighed cell by cell. The worst static drop of each revision
+  sits at clock drivers, within 0.62% in run 020; in the base it is now a
+  tap driver copy at the centre tap, where the copies stand side by side.
 * The tree stage's hold repair can put a delay cell on a path that is short
-  of setup once routed. In run 019 a 95.8 ps cell on a bank 0 register's
-  output set the revision's worst path at global routing (-16.7 ps), which
-  the ECO rounds then repaired.
+  of setup once routed. In runs 019 and 020 a cell of 96 to 121 ps on a
+  bank 0 register's output set the revision's worst path at global routing
+  (-16.7 and -32.7 ps), which the ECO rounds then repaired.
 * The leaf repetition of the tree stage acts on any buffer whose clock pins
-  stay over 45 ps. It also repeats tap drivers and tap buffers and moves the
-  originals to their loads, so two tap driver copies stand away from their
-  taps (clock picture). The nets of the tap driver copies are outside the
-  trunk spacing rule, whose name pattern does not match them.
+  stay over 45 ps, tap buffers included, which it moves to their loads. Tap
+  drivers and their copies stay at their tap since release 1.2.
+* The spare cells have not been used in a metal-only fix. The delay of a fix
+  at the far end of a group's reach and the gain of its hold cell are the
+  review's estimates (DR-35, DR-39), and no group reports its distance to
+  the nearest free-running and ``axi_clk`` leaves (DR-36).
+* The ECO rounds' incremental global routing writes congestion reports named
+  after the command (``global_route -start_incremental``) in the checkout's
+  top folder (run 020).
 * A clean build of release 1.0's files did not always repeat itself (one
   cell mirrored differently by ``optimize_mirroring``, runs 013 and 015).
   Release 1.1's tree stage does not run that step, and its three clean

@@ -679,7 +679,7 @@ matcher repeats 64 times is not a metal-only change.
      - repeater
    * - ``HB4xp67_ASAP7_75t_R``
      - 1
-     - hold delay, about 85 ps at the fast corner
+     - hold delay, about 85 ps a hop at the fast corner (estimate)
    * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
      - 2 each
      - any two-input function
@@ -739,9 +739,9 @@ redundant is dropped, and two groups that one footprint can replace are
 merged. That leaves 1 um for a cell's extent, so every placed standard cell
 is within 30 um of a complete group's centre. A gate of the group lies up to
 2.5 um further, so a fix at the farthest cell routes about 33 um each way,
-which at the slow corner costs a few picoseconds of wire and about 115 ps
-for one gate of the group, and so suits paths with that much slack or a hold
-fix. The floorplan of both revisions gives 21 groups and 378 cells of 49.0 um2,
+which by an estimate from the kit's tables and the platform's wire values
+costs a few picoseconds of wire and about 115 ps for one gate of the group at
+the slow corner, and so suits paths with that much slack or a hold fix. The floorplan of both revisions gives 21 groups and 378 cells of 49.0 um2,
 which raises the utilization at the floorplan from 50.71% to 51.07%
 (base) and from 51.47% to 51.83% (revision with ECC allowance). The places
 are listed in the flow's spare cell plan, which the floorplan check compares
@@ -853,7 +853,9 @@ and 49.5 um above the core's bottom edge.
        Its drivers are then sized until every clock pin is within 45 ps at
        the slow corner on placement estimates, and a leaf still over that at
        its largest size is repeated: each copy hangs on the leaf's input and
-       drives the pins of one stretch of about 30 um. The tree's buffers
+       drives the pins of one stretch of about 30 um. A tap driver that is
+       repeated keeps its copies beside it at the tap, so that every tap
+       load still sees the same two stages. The tree's buffers
        below the root then move to the centre of their loads, from the
        leaves up, unless that centre lies on a macro.
    * - Balance

@@ -346,3 +346,21 @@ Runs
      - 0
      - 0 (sign-off)
      - cells 8,209.6, die 26,655
+   * - 020 base, release 1.2 (spare cells)
+     - 9f618a3
+     - sign-off, SIGNOFF PASS with --record, --release PASS
+     - +25.4
+     - 0
+     - +4.6
+     - 0
+     - 0 (sign-off)
+     - cells 8,038.5, die 26,655
+   * - 020 revision with ECC allowance, release 1.2 (spare cells)
+     - 9f618a3
+     - sign-off, SIGNOFF PASS with --record, --release PASS
+     - +22.3
+     - 0
+     - +6.3
+     - 0
+     - 0 (sign-off)
+     - cells 8,244.5, die 26,655

@@ -2,36 +2,35 @@
 
 Derbylite-RA is the repair analysis engine for one device under test in a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block and counts fails on every row and bit-column of 16 repair regions of 1,024 by 1,024 cells. It flags must-repair lines within five cycles, and when a region closes it assigns the 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions go to the host DMA on a 64-bit stream, and an AXI4-Lite slave holds spare counts, enables and status. The block is `derbylite_ra`, flat, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 14 SRAM macros in a strip about five times taller than wide. Two revisions share its outline and pins: the base, and the revision with ECC allowance, in which a lone single-bit fail in a 128-bit codeword takes no spare while `CTRL.ECC` is set.
 
-<img src="runs/019-base-final.png" width="120" alt="Routed layout of the base revision, release 1.1, run 019">
+<img src="runs/020-base-final.png" width="120" alt="Routed layout of the base revision, release 1.2, run 020">
 
-Base revision of release 1.1 (run 019), standard cells coloured by unit, SRAMs dark grey.
+Base revision of release 1.2 (run 020), standard cells coloured by unit, SRAMs dark grey.
 
 ## Targets and results
 
-Release 1.1 is tag v1.1 (218641c). Run 019 built it from the flow files of 7a1e027, and sign-off ran on 5809d9e, which changes only `signoff/pending` and documents. Figures are at the slow corner and read base / revision with ECC allowance. Timing, power and drop use the SRAMs' typical-only views, so they are estimates. [Release notes](doc/release_notes.rst) give release 1.0's figures beside these.
+Release 1.2 is tag v1.2. Run 020 built it from a clean clone of 9f618a3 (its flow files), and both revisions gave SIGNOFF PASS with `--record` and with `--release`. Release 1.1 stays on tag v1.1 (218641c) and release 1.0 on v1.0 (d35e1ae). Figures are at the slow corner and read base / revision with ECC allowance. Timing, power and drop use the SRAMs' typical-only views, so they are estimates. The [release notes](doc/release_notes.rst) give releases 1.0 and 1.1 beside these, and run 020's record the reports.
 
-| Target | Specification | 1.1 (run 019, 7a1e027) | 1.2 (run 020) |
-|---|---|---|---|
-| Setup, hold at 850 MHz, all corners and modes | 0 ps, extracted, 5% OCV | +17.3 / +19.1 ps, +7.2 / +6.6 ps | pending |
-| Fail words, flag latency, assignments | at least 500 a kcycle, at most 5 cycles, 1,000 a kcycle | 500, 5, 1,000 in both | pending |
-| Cells, synthesized and routed | about 49,000 | 45,744 / 46,611, 53,764 / 55,432 | pending |
-| Utilization at the floorplan | 51%, revision about 55% | 50.71% / 51.47% (revision set to 52%) | pending |
-| Outline and every pin of the revision | the base's | `frozen` 3 of 3 | pending |
-| SLVT share | at most 32% | 16.2% / 16.7% | pending |
-| Static IR drop, worst rail | 2.5% | 0.49% / 0.65% | pending |
-| Clock pin slew at TT | 60 ps | 44.7 / 39.6 ps | pending |
-| DRC and LVS, mutants, coverage | no error beyond a stock block's, 26 of 30 and 14 of 20, 90% | pass, 28 of 30 and 20 of 20, 99.4% of lines in both | pending |
-| `clk` insertion, mean | 475 ps derived | 427.8 / 448.9 ps: met | pending |
-| Spread over register clock pins | 60 ps | 84.1 / 138.1 ps: missed | pending |
-| SRAM lead over its input registers, least | 30 to 70 ps | 27.3 / 18.3 ps: missed | pending |
-| Power, clock power | below 1.0's | 97.14 / 96.97 mW, 3.65 / 3.90 mW: missed | pending |
-| `signoff` | SIGNOFF PASS | PASS in both, with `--record` and `--release` | pending |
+| Target | Specification | 1.2 (run 020, 9f618a3) |
+|---|---|---|
+| Setup, hold at 850 MHz, all corners and modes | 0 ps, extracted, 5% OCV | +25.4 / +22.3 ps, +4.6 / +6.3 ps |
+| Fail words, flag latency, assignments | at least 500 a kcycle, at most 5 cycles, 1,000 a kcycle | 500, 5, 1,000 in both |
+| Cells, synthesized and routed | about 49,000 | 45,744 / 46,611, 54,022 / 55,689 |
+| Utilization at the floorplan, without / with spare cells | 51%, revision about 55% | 50.71% and 51.07% / 51.47% and 51.83% |
+| Spare cells: reach, share of routed standard cells | every cell within 30 um of a group, at most 3% | 29.5 um, 378 cells, 0.70% / 0.68% |
+| Outline and every pin of the revision | the base's | `frozen` 3 of 3 |
+| SLVT share | at most 32% | 16.2% / 16.5% |
+| Static IR drop, worst rail | 2.5% | 0.53% / 0.62% |
+| Clock pin slew at TT | 60 ps | 44.5 / 45.1 ps |
+| DRC and LVS, mutants, coverage | no error beyond a stock block's, 26 of 30 and 14 of 20, 90% | pass, 28 of 30 and 20 of 20, 99.4% of lines in both |
+| `clk` insertion, mean | 475 ps derived | 444.8 / 459.2 ps: met |
+| Spread over register clock pins | 60 ps | 82.4 / 101.1 ps: missed |
+| SRAM lead over its input registers, least | 30 to 70 ps | 34.4 / 37.4 ps: met |
+| Power, clock power | below 1.0's | 97.19 / 97.00 mW, 3.70 / 3.94 mW: missed (spare cells: 0.20 uW leakage) |
+| `signoff` | SIGNOFF PASS | PASS in both, with `--record` and `--release` |
 
 ## Status
 
-Closed: the RTL with one solver, its testbench and reference model, the flow to GDS and the hand-off views of both revisions, the clock distribution of release 1.1, and sign-off of both revisions as release 1.1. The project's own scripts pass on both final layouts except the clock report, which misses the three targets marked above. They stand in `signoff/pending` under their own keys with best figures, attempts and causes: `clock_spread`, `clock_power` and `sram_lead`. The review finding DR-29 (no transfer rule between `clk` and `axi_clk`) is open. What each release closed, the known weaknesses and the release procedure are in the [release notes](doc/release_notes.rst).
-
-Release 1.2 is in progress. It adds spare cells for metal-only changes in both revisions, placed at the floorplan and held by the floorplan check, a check that a change touches metal only, and the transfer rule between the clocks (DR-29) with its simulation. Its figures read "pending" until its release run.
+Closed: the RTL with one solver, its testbench and reference model, the flow to GDS and the hand-off views of both revisions, the clock distribution, and, in release 1.2, spare cells for metal-only changes in both revisions (placed at the floorplan, held by the floorplan check, listed in the views), the metal-only change check (`make metal-only`), and the transfer rule between `clk` and `axi_clk` with its run in both phases (DR-29). Both revisions are SIGNOFF PASS. The project's own scripts pass on both final layouts except the clock report, which misses the spread, so the design is not signed off in full by the requirements' measure. The misses stand in `signoff/pending` under their own keys with best figures, attempts and causes: `clock_spread` and `clock_power`, with `sram_lead` kept there though run 020 met it. Open: no metal-only fix has yet been made with the spare cells, and the base's hold slack is 2.6 ps below release 1.1's (a bank 3 path across two branches, traced in run 020's record). What each release closed, the known weaknesses and the release procedure are in the [release notes](doc/release_notes.rst).
 
 ## Use
 
@@ -39,11 +38,14 @@ Release 1.2 is in progress. It adds spare cells for metal-only changes in both r
 
 | Target | What it does |
 |---|---|
-| `make test` | the CI test in two lanes, one with lock, design, bench, mutants, coverage and the four-state runs, the other with the flow to detailed placement, the floorplan checks, scan runs and `signoff run --early` (logs in `build/test/`) |
+| `make test` | the CI test in two lanes, one with lock, design, bench, mutants, coverage, the four-state and transfer runs, the other with the flow to detailed placement, the floorplan checks, scan runs and `signoff run --early` (logs in `build/test/`) |
 | `make bench`, `mutants`, `coverage` | `signoff run --only lock,design,bench`, and the other two checks alone |
 | `make four-state`, `four-state-bad` | no output unknown after reset (Icarus), and the run without resets, which must fail |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route-global`, `route`, `eco`, `final` | one flow stage each, in `build/flow`, up to `6_final.gds` |
-| `make check-floorplan`, `check-floorplan-bad`, `check-places-bad` | floorplan and scan targets on the placed database, and two cases that must fail |
+| `make check-floorplan`, `check-floorplan-bad`, `check-places-bad`, `check-spare-bad` | floorplan, spare cell and scan targets on the placed database, and three cases that must fail |
+| `make spare-plan`, `spare-leakage` | the spare cell plan `flow/spare_cells.txt` from the placed database, and the spare cells' leakage on the final layout |
+| `make metal-only`, `metal-only-bad` | the metal-only change check of two final layouts (`METAL_A_*`, `METAL_B_*`; the final layout against itself by default), and four GDS copies that must fail |
+| `make transfer`, `transfer-bad` | the block in mid-traffic with `axi_clk` on each `clk` phase, and the run with the settings one edge late, which must fail |
 | `make scan-shift`, `scan-shift-bad`, `scan-enable-bad` | every chain shifted in the placed netlist, and two runs that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/views` |
@@ -52,7 +54,7 @@ Release 1.2 is in progress. It adds spare cells for metal-only changes in both r
 | `make picture`, `clock-picture` | layout and clock distribution pictures |
 | `make ecc-src`, `ecc-bench` | the revision's patched sources in `build/ecc/src`, and its bench |
 | `REVISION=ecc` | any flow or check target for the revision, in `build/ecc/flow` |
-| `make signoff` | both revisions to GDS and views, then `signoff` and the project's own scripts on each final layout |
+| `make signoff` | both revisions to GDS and views, then `signoff` and the project's own scripts on each final layout (floorplan and spare cells, scan shift, four-state, clock report, metal-only check, spare leakage) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, renewing `runs/signoff.csv`, as the first step of a release |
 
 ## Tools
