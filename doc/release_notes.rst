@@ -620,10 +620,11 @@ Test command
 
 ``make test`` is the test command that CI runs (``.ci/run`` calls it). It
 runs two lanes side by side. One holds the lock, design and bench checks,
-mutants and coverage, with the four-state run and its failing case. The
-other runs the flow through detailed placement, the floorplan check on the
-placed database, on a spoiled copy and against a reference with a moved pin
-(both of which it must reject), the scan shift of the placed netlist with
+mutants and coverage, with the four-state run and the transfer run, each
+with its failing case. The other runs the flow through detailed placement,
+the floorplan check on the placed database, on a spoiled copy, against a
+reference with a moved pin and on a copy without one spare group and with a
+moved spare cell (all three of which it must reject), the scan shift of the placed netlist with
 its two failing cases, and ``signoff run --early`` on the placed database.
 Each step's log goes to ``build/test/`` and is printed, with the step's
 time, when both lanes have ended.
@@ -656,6 +657,17 @@ CI and dry runs of ``.ci/run`` on a clean clone gave these times:
    * - 757fb30
      - dry run of release 1.1's documents, empty ``HOME``
      - "test: 12 passed, 0 failed" in 13 minutes 19 seconds
+   * - 9f618a3
+     - dry run with release 1.2's checks, empty ``HOME``, while run 020's
+       flows used the machine
+     - "test: 14 passed, 1 failed" in 737 s: the floorplan check's failing
+       case stopped on a dont_touch spare cell (fixed in 93526b1)
+   * - b09213b
+     - dry run, empty ``HOME``, while run 020's flows used the machine
+     - "test: 15 passed, 0 failed" in 849 s
+   * - b52e1d1 (v1.2)
+     - dry run, empty ``HOME``, after run 020's release checks
+     - "test: 15 passed, 0 failed" in 733 s
 
 Known weaknesses
 ----------------

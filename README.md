@@ -34,7 +34,7 @@ Closed: the RTL with one solver, its testbench and reference model, the flow to 
 
 ## Use
 
-`make test` is the test command that CI runs (`.ci/run` calls `make test`). Stages rerun only when the content of their inputs changes.
+`make test` is the test command that CI runs (`.ci/run` calls `make test`). A dry run of `.ci/run` on a clean clone of v1.2 (b52e1d1) with an empty `HOME` gave "test: 15 passed, 0 failed" in 12 minutes 13 seconds. Stages rerun only when the content of their inputs changes.
 
 | Target | What it does |
 |---|---|
@@ -63,4 +63,4 @@ Closed: the RTL with one solver, its testbench and reference model, the flow to 
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`)
 - Yosys with `read_slang`
 - Verilator and Icarus Verilog
-- KLayout, Python 3, GNU make and GNU patch
+- KLayout, with its Python module in `PYTHON_EXE` for the metal-only check, Python 3, GNU make and GNU patch
