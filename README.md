@@ -1,6 +1,6 @@
 # Derbylite-RA
 
-Derbylite-RA is the repair analysis engine for one device under test in a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block and counts fails on every row and bit-column of 16 repair regions of 1,024 by 1,024 cells. It flags must-repair lines within five cycles, and when a region closes it assigns the 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions go to the host DMA on a 64-bit stream, and an AXI4-Lite slave holds spare counts, enables and status. The block is `derbylite_ra`, flat, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 14 SRAM macros in a strip about five times taller than wide. Two revisions share its outline and pins: the base, and the revision with ECC allowance, in which a lone single-bit fail in a 128-bit codeword takes no spare while `CTRL.ECC` is set.
+Derbylite-RA is the repair analysis engine of a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block and counts fails on every row and bit-column of 16 repair regions of 1,024 by 1,024 cells. It flags must-repair lines within five cycles, and when a region closes it assigns the 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions go to the host DMA on a 64-bit stream, and an AXI4-Lite slave holds spare counts, enables and status. The block is `derbylite_ra`, flat, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 14 SRAM macros in a strip about five times taller than wide. Two revisions share its outline and pins: the base, and the revision with ECC allowance, in which a lone single-bit fail in a 128-bit codeword takes no spare while `CTRL.ECC` is set.
 
 <img src="runs/020-base-final.png" width="120" alt="Routed layout of the base revision, release 1.2, run 020">
 
@@ -30,7 +30,7 @@ Release 1.2 is tag v1.2. Run 020 built it from a clean clone of 9f618a3 (its flo
 
 ## Status
 
-Closed: the RTL with one solver, its testbench and reference model, the flow to GDS and the hand-off views of both revisions, the clock distribution, and, in release 1.2, spare cells for metal-only changes in both revisions (placed at the floorplan, held by the floorplan check, listed in the views), the metal-only change check (`make metal-only`), and the transfer rule between `clk` and `axi_clk` with its run in both phases (DR-29). Both revisions are SIGNOFF PASS. The project's own scripts pass on both final layouts except the clock report, which misses the spread, so the design is not signed off in full by the requirements' measure. The misses stand in `signoff/pending` under their own keys with best figures, attempts and causes: `clock_spread` and `clock_power`, with `sram_lead` kept there though run 020 met it. Open: no metal-only fix has yet been made with the spare cells, and the base's hold slack is 2.6 ps below release 1.1's (a bank 3 path across two branches, traced in run 020's record). What each release closed, the known weaknesses and the release procedure are in the [release notes](doc/release_notes.rst).
+Closed in release 1.2: spare cells in both revisions (placed at the floorplan, held by the floorplan check, listed in the views), the metal-only change check (`make metal-only`), and the transfer rule between `clk` and `axi_clk` with its run in both phases (DR-29). Both revisions are SIGNOFF PASS, and the project's own scripts pass on both final layouts except the clock report, which misses the spread, so the design is not signed off in full by the requirements' measure. `signoff/pending` lists `clock_spread` and `clock_power` with best figures, attempts and causes, and keeps `sram_lead`, which run 020 met. Open: no metal-only fix has yet been made with the spare cells, and the base's hold slack is 2.6 ps below release 1.1's (traced in run 020's record). The [release notes](doc/release_notes.rst) give each release, the known weaknesses and the release procedure.
 
 ## Use
 
@@ -44,7 +44,7 @@ Closed: the RTL with one solver, its testbench and reference model, the flow to 
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route-global`, `route`, `eco`, `final` | one flow stage each, in `build/flow`, up to `6_final.gds` |
 | `make check-floorplan`, `check-floorplan-bad`, `check-places-bad`, `check-spare-bad` | floorplan, spare cell and scan targets on the placed database, and three cases that must fail |
 | `make spare-plan`, `spare-leakage` | the spare cell plan `flow/spare_cells.txt` from the placed database, and the spare cells' leakage on the final layout |
-| `make metal-only`, `metal-only-bad` | the metal-only change check of two final layouts (`METAL_A_*`, `METAL_B_*`; the final layout against itself by default), and four GDS copies that must fail |
+| `make metal-only`, `metal-only-bad` | the metal-only change check of two final layouts (`METAL_A_*` against `METAL_B_*`), and four GDS copies that must fail |
 | `make transfer`, `transfer-bad` | the block in mid-traffic with `axi_clk` on each `clk` phase, and the run with the settings one edge late, which must fail |
 | `make scan-shift`, `scan-shift-bad`, `scan-enable-bad` | every chain shifted in the placed netlist, and two runs that must fail |
 | `make early` | `signoff run --early` on the placed database |
@@ -54,7 +54,7 @@ Closed: the RTL with one solver, its testbench and reference model, the flow to 
 | `make picture`, `clock-picture` | layout and clock distribution pictures |
 | `make ecc-src`, `ecc-bench` | the revision's patched sources in `build/ecc/src`, and its bench |
 | `REVISION=ecc` | any flow or check target for the revision, in `build/ecc/flow` |
-| `make signoff` | both revisions to GDS and views, then `signoff` and the project's own scripts on each final layout (floorplan and spare cells, scan shift, four-state, clock report, metal-only check, spare leakage) |
+| `make signoff` | both revisions to GDS and views, then `signoff` and the project's own scripts on each final layout |
 | `make signoff SIGNOFF_ARGS=--record` | the same, renewing `runs/signoff.csv`, as the first step of a release |
 
 ## Tools
