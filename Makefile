@@ -330,3 +330,47 @@ $(ECC_DIR)/design.json: design.json $(ECC_DIR)/src/applied scripts/ecc_design.py
 
 ecc-bench: $(ECC_DIR)/design.json
 	signoff run $(ECC_CONFIG) -j 4 --only lock,design,bench --out build/signoff/ecc_bench
+
+# Metal revision 1 (release 1.3) of both revisions. Its sources are each
+# revision's sources with the patches of eco/metal1 applied to a copy,
+# rtl.patch first and then the rest in name order: build/metal1/src from
+# rtl/, model/ and tb/, build/ecc_metal1/src from the revision's patched
+# copy in build/ecc/src. The bench runs are the revision's, with those of
+# eco/metal1/plusargs.txt added. The layouts are made from release 1.2's
+# final layouts on spare cells (flow.mk, metal_eco).
+METAL1_PATCHES := eco/metal1/rtl.patch $(sort $(filter-out eco/metal1/rtl.patch,$(wildcard eco/metal1/*.patch)))
+METAL1_RUNS := eco/metal1/plusargs.txt
+
+.PHONY: metal1-src metal1-bench metal1-bench-ecc
+
+metal1-src: build/metal1/design.json build/ecc_metal1/design.json
+
+# $(1) folder, $(2) source folder
+define metal1_apply
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(2)rtl $(2)model $(2)tb $(1)/src/
+	for patch in $(METAL1_PATCHES); do \
+		echo "applying $$patch to $(1)/src"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1)/src < $$patch || exit 1; \
+	done
+	touch $(1)/src/applied
+endef
+
+build/metal1/src/applied: $(ECC_BASE_SOURCES) $(METAL1_PATCHES)
+	$(call metal1_apply,build/metal1,)
+
+build/ecc_metal1/src/applied: $(ECC_DIR)/src/applied $(METAL1_PATCHES)
+	$(call metal1_apply,build/ecc_metal1,$(ECC_DIR)/src/)
+
+build/metal1/design.json: design.json build/metal1/src/applied scripts/ecc_design.py $(METAL1_RUNS)
+	python3 scripts/ecc_design.py design.json build/metal1/src $@ --add $(METAL1_RUNS)
+
+build/ecc_metal1/design.json: design.json build/ecc_metal1/src/applied scripts/ecc_design.py $(ECC_PLUSARGS) $(METAL1_RUNS)
+	python3 scripts/ecc_design.py design.json build/ecc_metal1/src $@ $(ECC_PLUSARGS) --add $(METAL1_RUNS)
+
+metal1-bench: build/metal1/design.json
+	signoff run signoff/derbylite_ra_metal1.toml -j $(JOBS) --only lock,design,bench --out build/signoff/metal1_bench
+
+metal1-bench-ecc: build/ecc_metal1/design.json
+	signoff run signoff/derbylite_ra_ecc_metal1.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ecc_metal1_bench

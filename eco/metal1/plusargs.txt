@@ -1,0 +1,1 @@
++test=metal1_registers

@@ -1,0 +1,29 @@
+# Metal-only change, second step: a scratch session from the routing DEF
+# that metal_special.py writes, in which every wire of the final layout but
+# those of the changed nets is special wiring. The router leaves special
+# nets alone, so it routes only the changed nets (and finds nothing to do on
+# the nets that had no wires), around every shape of the layout, on the
+# layers that METAL_LAYERS allows (M2-M5: M6, M7 and their vias stay as
+# they are). The routed DEF goes to metal_splice.py; nothing here is
+# written back to a database.
+
+source [file dirname [info script]]/load.tcl
+
+set reports $flow_dir/reports
+read_lefs
+read_def $flow_dir/6_2_route_in.def
+
+set layers $::env(METAL_LAYERS)
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers 0.25
+global_route -congestion_report_file $reports/metal_congestion.rpt -verbose
+detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $reports/metal_route_drc.rpt]} {
+  set file [open $reports/metal_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "metal_route: $violations violations"
+write_def $flow_dir/6_2_route_out.def
