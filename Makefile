@@ -79,25 +79,35 @@ four-state-bad: $(FOUR_STATE_DIR)/reset_x.vvp
 # each of the two clk phases after the core reset, and the same runs with
 # CTRL.ENABLE and SPARES reaching the ingress one clk edge late, which must
 # fail in both phases (SPARES in phase 0, CTRL.ENABLE in phase 1)
+# REVISION=metal1 runs the bench and the late case on metal revision 1's
+# patched sources (make metal1-src).
+ifeq ($(REVISION),base)
 TRANSFER_DIR ?= build/transfer
-TRANSFER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TRANSFER_SRC := .
+else
+TRANSFER_DIR ?= build/$(REVISION)/transfer
+TRANSFER_SRC := build/$(REVISION)/src
+endif
+TRANSFER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_JSON)"))["files"]))')
+TRANSFER_TB := $(TRANSFER_SRC)/tb/transfer_tb.sv
+TRANSFER_INGRESS := $(TRANSFER_SRC)/rtl/ra_ingress.sv
 TRANSFER_MODELS = sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v \
 	tb/models/ICGx1_ASAP7_75t_R.v
 
 .PHONY: transfer transfer-bad
 
-$(TRANSFER_DIR)/transfer.vvp: $(TRANSFER_RTL) $(TRANSFER_MODELS) tb/transfer_tb.sv
+$(TRANSFER_DIR)/transfer.vvp: $(REVISION_JSON) $(TRANSFER_RTL) $(TRANSFER_MODELS) $(TRANSFER_TB)
 	mkdir -p $(@D)
-	iverilog -g2012 -o $@ -s transfer_tb $(TRANSFER_RTL) $(TRANSFER_MODELS) tb/transfer_tb.sv
+	iverilog -g2012 -o $@ -s transfer_tb $(TRANSFER_RTL) $(TRANSFER_MODELS) $(TRANSFER_TB)
 
-$(TRANSFER_DIR)/bad/ra_ingress.sv: rtl/ra_ingress.sv tests/cases/transfer_late_config.sed
+$(TRANSFER_DIR)/bad/ra_ingress.sv: $(TRANSFER_INGRESS) tests/cases/transfer_late_config.sed
 	mkdir -p $(@D)
-	sed -f tests/cases/transfer_late_config.sed rtl/ra_ingress.sv > $@
-	test $$(diff rtl/ra_ingress.sv $@ | grep -c '^>.*_late') -eq 9
+	sed -f tests/cases/transfer_late_config.sed $(TRANSFER_INGRESS) > $@
+	test $$(diff $(TRANSFER_INGRESS) $@ | grep -c '^>.*_late') -eq 9
 
-$(TRANSFER_DIR)/bad/transfer.vvp: $(TRANSFER_DIR)/bad/ra_ingress.sv $(TRANSFER_RTL) $(TRANSFER_MODELS) tb/transfer_tb.sv
-	iverilog -g2012 -o $@ -s transfer_tb $(patsubst rtl/ra_ingress.sv,$(TRANSFER_DIR)/bad/ra_ingress.sv,$(TRANSFER_RTL)) \
-		$(TRANSFER_MODELS) tb/transfer_tb.sv
+$(TRANSFER_DIR)/bad/transfer.vvp: $(TRANSFER_DIR)/bad/ra_ingress.sv $(TRANSFER_RTL) $(TRANSFER_MODELS) $(TRANSFER_TB)
+	iverilog -g2012 -o $@ -s transfer_tb $(patsubst $(TRANSFER_INGRESS),$(TRANSFER_DIR)/bad/ra_ingress.sv,$(TRANSFER_RTL)) \
+		$(TRANSFER_MODELS) $(TRANSFER_TB)
 
 transfer: $(TRANSFER_DIR)/transfer.vvp
 	for phase in 0 1; do vvp -n $< +phase=$$phase | tee $(TRANSFER_DIR)/phase$$phase.log; done
