@@ -12,17 +12,19 @@ FOUR_STATE_DIR := build/$(REVISION)/four_state
 endif
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision signoff-base signoff-views-ecc
+.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision signoff-base signoff-views-ecc signoff-ecc signoff-ecc-metal1
 
 all: place
 
 # The test command, in two lanes side by side: the command's lock, design,
 # bench, mutants and coverage checks with the four-state runs, and the flow
 # through detailed placement with the floorplan checks, the scan runs and the
-# early sign-off on the placed database. Each step's output goes to
+# early sign-off on the placed database, then the bench of metal revision 1
+# of both revisions and its transfer runs. Each step's output goes to
 # build/test/STEP.log and is printed when both lanes have ended.
 TEST_LANE_RTL := bench mutants coverage four-state four-state-bad transfer transfer-bad
-TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad check-spare-bad scan-shift scan-shift-bad scan-enable-bad early
+TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad check-spare-bad scan-shift scan-shift-bad scan-enable-bad early \
+	metal1-bench metal1-bench-ecc transfer-metal1 transfer-bad-metal1
 TEST_STEPS := $(TEST_LANE_RTL) $(TEST_LANE_FLOW)
 
 test:
@@ -189,18 +191,32 @@ early: build/flow/3_place.odb
 # revision whose flow fails is still judged, and fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+# Release 1.3 adds metal revision 1 of both revisions (REVISION=metal1 and
+# ecc_metal1), made from each revision's final layout once it is built and
+# judged after it; the two revisions with ECC allowance are judged last, side
+# by side.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory ecc-src || status=1; \
+	$(MAKE) --no-print-directory ecc-src metal1-src || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-views-ecc || status=1; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=ecc || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-ecc signoff-ecc-metal1 || status=1; \
 	exit $$status
 
 signoff-base:
-	$(MAKE) --no-print-directory signoff-revision REVISION=base
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=metal1 || status=1; \
+	exit $$status
 
 signoff-views-ecc:
 	$(MAKE) --no-print-directory views REVISION=ecc
+	$(MAKE) --no-print-directory views REVISION=ecc_metal1
+
+signoff-ecc:
+	$(MAKE) --no-print-directory signoff-revision REVISION=ecc JOBS=7
+
+signoff-ecc-metal1:
+	$(MAKE) --no-print-directory signoff-revision REVISION=ecc_metal1 JOBS=7
 
 signoff-revision: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
@@ -237,10 +253,20 @@ clock-report-bad: $(FLOW_DIR)/6_final.odb
 # (A): base layers by GDS XOR, and a report of the nets and spare cells that
 # the change rewired; metal-only-bad gives it four copies of the base GDS
 # that a metal-only change could not give, and each must fail on its own layer
+# A metal revision (REVISION=metal1 or ecc_metal1) is compared with the
+# final layout of the revision it was changed from; a release 1.2 revision
+# with itself.
+ifeq ($(FLOW_METAL),)
 METAL_A_ODB ?= $(FLOW_DIR)/6_final.odb
 METAL_A_GDS ?= $(FLOW_DIR)/6_final.gds
 METAL_B_ODB ?= $(METAL_A_ODB)
 METAL_B_GDS ?= $(METAL_A_GDS)
+else
+METAL_A_ODB ?= $(FLOW_METAL_FROM_DIR)/6_final.odb
+METAL_A_GDS ?= $(FLOW_METAL_FROM_DIR)/6_final.gds
+METAL_B_ODB ?= $(FLOW_DIR)/6_final.odb
+METAL_B_GDS ?= $(FLOW_DIR)/6_final.gds
+endif
 METAL_SPARE_PREFIX ?= spare_
 METAL_DIR ?= build/metal_only_$(REVISION)
 PYTHON_EXE ?= python3
@@ -378,6 +404,13 @@ build/metal1/design.json: design.json build/metal1/src/applied scripts/ecc_desig
 
 build/ecc_metal1/design.json: design.json build/ecc_metal1/src/applied scripts/ecc_design.py $(ECC_PLUSARGS) $(METAL1_RUNS)
 	python3 scripts/ecc_design.py design.json build/ecc_metal1/src $@ $(ECC_PLUSARGS) --add $(METAL1_RUNS)
+
+.PHONY: transfer-metal1 transfer-bad-metal1
+transfer-metal1:
+	$(MAKE) --no-print-directory transfer REVISION=metal1
+
+transfer-bad-metal1:
+	$(MAKE) --no-print-directory transfer-bad REVISION=metal1
 
 metal1-bench: build/metal1/design.json
 	signoff run signoff/derbylite_ra_metal1.toml -j $(JOBS) --only lock,design,bench --out build/signoff/metal1_bench

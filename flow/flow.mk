@@ -11,6 +11,24 @@ FLOW_DIR := build/$(REVISION)/flow
 FLOW_DESIGN_JSON := build/$(REVISION)/design.json
 FLOW_PLACES_REFERENCE := build/flow/reports/places.txt
 endif
+# Metal revisions (REVISION=metal1 of the base, ecc_metal1 of the revision
+# with ECC allowance) are made from that revision's final layout by a
+# metal-only change (eco/metal1/*.eco) on its spare cells; their synthesis
+# of the patched RTL serves the equivalence check.
+FLOW_METAL :=
+ifeq ($(REVISION),metal1)
+FLOW_METAL := metal1
+FLOW_METAL_FROM := base
+FLOW_METAL_FROM_DIR := build/flow
+endif
+ifeq ($(REVISION),ecc_metal1)
+FLOW_METAL := metal1
+FLOW_METAL_FROM := ecc
+FLOW_METAL_FROM_DIR := build/ecc/flow
+endif
+FLOW_METAL_ECO := eco/$(FLOW_METAL)/$(FLOW_METAL_FROM).eco
+# M6, M7 and their vias stay as the start layout has them
+FLOW_METAL_LAYERS := M2-M5
 FLOW_ORFS := $(FLOW_DIR)/orfs
 FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/derbylite_ra/base
 FLOW_SCRIPTS := flow/scripts
@@ -27,7 +45,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FL
 # The utilization is the base's 51%, and 52% for the revision with ECC
 # allowance on the same core, whose synthesis gives about 2% more cells. The
 # outline does not follow from it.
-ifeq ($(REVISION),base)
+ifeq ($(if $(FLOW_METAL),$(FLOW_METAL_FROM),$(REVISION)),base)
 FLOW_UTILIZATION := 51
 else
 FLOW_UTILIZATION := 52
@@ -49,6 +67,9 @@ FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
 FLOW_SPARE_PLAN := flow/spare_cells.txt
 FLOW_CHECK_ENV := CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_PLACES_OUT=$(FLOW_DIR)/reports/places.txt \
 	CHECK_PLACES_REFERENCE=$(FLOW_PLACES_REFERENCE) CHECK_SPARE_PLAN=$(FLOW_SPARE_PLAN) CHECK_SPARE_OUT=$(FLOW_DIR)/reports/spare_cells.txt
+ifneq ($(FLOW_METAL),)
+FLOW_CHECK_ENV += CHECK_SPARE_USED=$(FLOW_DIR)/reports/metal_spares.txt
+endif
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/report.tcl flow/sdc/derbylite_ra.func.sdc flow/sdc/derbylite_ra.flow.sdc
 
@@ -85,7 +106,13 @@ $(eval $(call flow_stamp,5_2_route,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.
 $(eval $(call flow_stamp,5_3_eco,$(FLOW_ECO_ALL_WIRES),$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_2_route.md5))
 $(eval $(call flow_stamp,5_4_eco,$(FLOW_ECO_ALL_WIRES),$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_3_eco.md5))
 $(eval $(call flow_stamp,5_5_eco,$(FLOW_ECO_ALL_WIRES),$(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/clock_split.tcl,$(FLOW_DIR)/5_4_eco.md5))
+ifeq ($(FLOW_METAL),)
 $(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_5_eco.md5))
+else
+$(eval $(call flow_stamp,6_1_patch,$(FLOW_METAL_LAYERS),$(FLOW_COMMON) $(FLOW_METAL_ECO) $(FLOW_SCRIPTS)/metal_edit.tcl,$(FLOW_METAL_FROM_DIR)/6_final.md5))
+$(eval $(call flow_stamp,6_2_route,$(FLOW_METAL_LAYERS),$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/metal_special.py $(FLOW_SCRIPTS)/metal_route.tcl,$(FLOW_DIR)/6_1_patch.md5))
+$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/metal_splice.py $(FLOW_SCRIPTS)/metal_final.tcl $(FLOW_SCRIPTS)/metal_compare.py,$(FLOW_DIR)/6_2_route.md5))
+endif
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
@@ -124,8 +151,40 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.md5 $(FLOW_DIR)/5_3_eco.odb
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_5_eco.md5 $(FLOW_DIR)/5_4_eco.odb
 	$(call eco_run,eco_repair,5_5_eco,ECO_INPUT=5_4_eco ECO_STAGE=5_5_eco)
 
+ifeq ($(FLOW_METAL),)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/5_5_eco.odb
 	$(call flow_run,final,6_final)
+else
+# metal-only change: the start layout is the other revision's final one,
+# built by its own make; then the spare-cell edit, the routing of the
+# changed nets with every other wire held, the splice, the final views and
+# the comparison with the start layout (reports/metal_compare.txt)
+.PHONY: metal
+metal: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
+
+$(FLOW_METAL_FROM_DIR)/6_final.md5: FORCE
+	$(MAKE) --no-print-directory final REVISION=$(FLOW_METAL_FROM)
+
+$(FLOW_DIR)/6_1_patch.odb: $(FLOW_DIR)/6_1_patch.md5 $(FLOW_METAL_FROM_DIR)/6_final.md5
+	$(call flow_run,metal_edit,6_1_patch,METAL_BASE_ODB=$(abspath $(FLOW_METAL_FROM_DIR))/6_final.odb METAL_ECO_FILE=$(CURDIR)/$(FLOW_METAL_ECO))
+
+$(FLOW_DIR)/6_2_route_out.def: $(FLOW_DIR)/6_2_route.md5 $(FLOW_DIR)/6_1_patch.odb
+	rm -f $@
+	python3 $(FLOW_SCRIPTS)/metal_special.py $(FLOW_DIR)/6_1_patch.def $(FLOW_DIR)/reports/metal_nets.txt $(FLOW_DIR)/6_2_route_in.def \
+		> $(FLOW_DIR)/logs/6_2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_route.log; exit 1; }
+	METAL_LAYERS=$(FLOW_METAL_LAYERS) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/metal_route.tcl >> $(FLOW_DIR)/logs/6_2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_route.log; exit 1; }
+	@test -f $@ || { echo "6_2_route: no $@ written"; exit 1; }
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/6_2_route_out.def
+	rm -f $@ $(FLOW_DIR)/6_3_splice.odb
+	$(FLOW_ENV) $(OPENROAD) -python -no_init -exit $(FLOW_SCRIPTS)/metal_splice.py > $(FLOW_DIR)/logs/6_3_splice.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_splice.log; exit 1; }
+	@test -f $(FLOW_DIR)/6_3_splice.odb || { echo "6_3_splice: no 6_3_splice.odb written"; exit 1; }
+	$(call flow_run,metal_final,6_final)
+	python3 $(FLOW_SCRIPTS)/metal_compare.py $(FLOW_METAL_FROM_DIR)/6_final.def $(FLOW_DIR)/6_final.def \
+		$(FLOW_DIR)/reports/metal_nets.txt $(FLOW_DIR)/reports/metal_compare.txt || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/views/derbylite_ra_slow.lib: $(FLOW_DIR)/1_synth.v
+endif
 
 # gds
 # KLayout streams the final DEF with the platform's LEFs and cell GDS, as the

@@ -519,6 +519,24 @@ foreach inst $cells {
     lappend spare_places "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
 }
+# A metal-only change uses spare cells (CHECK_SPARE_USED: its record of
+# gates, the spare cell in the third column): those keep their group, place
+# and dont_touch, and their pins are not checked against the tie and open
+# outputs.
+set spare_used {}
+if {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+  if {[catch {open $::env(CHECK_SPARE_USED)} file]} {
+    fail "spare cell record $::env(CHECK_SPARE_USED) cannot be read"
+  } else {
+    foreach line [split [read $file] \n] {
+      if {[string match #* $line] || [string trim $line] eq ""} {
+        continue
+      }
+      dict set spare_used [lindex $line 2] 1
+    }
+    close $file
+  }
+}
 set spare_count 0
 set complete {}
 set spare_faults 0
@@ -555,7 +573,7 @@ dict for {group members} $spare_groups {
       incr spare_faults
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} {
+      if {[$iterm getSigType] in {POWER GROUND} || [dict exists $spare_used $name]} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
@@ -597,8 +615,13 @@ dict for {group members} $spare_groups {
 if {![dict size $spare_groups]} {
   fail "no spare cell groups"
 } elseif {!$spare_faults} {
-  pass [format "spare cells: %d groups of the planned mix, %d cells, %.2f%% of %d standard cells (taps and fill aside), fixed, dont_touch, inputs tied and outputs open" \
-    [dict size $spare_groups] $spare_count [expr {100.0 * $spare_count / $counted_cells}] $counted_cells]
+  pass [format "spare cells: %d groups of the planned mix, %d cells, %.2f%% of %d standard cells (taps and fill aside), fixed, dont_touch, inputs tied and outputs open but for %d in use" \
+    [dict size $spare_groups] $spare_count [expr {100.0 * $spare_count / $counted_cells}] $counted_cells [dict size $spare_used]]
+}
+dict for {name -} $spare_used {
+  if {[[ord::get_db_block] findInst $name] eq "NULL" || ![string match spare_g* $name]} {
+    fail "spare cell record names $name, which is no spare cell of the layout"
+  }
 }
 
 set worst 0.0

@@ -15,7 +15,12 @@ import time
 # V1 and the layers above it. Every other layer is a base layer and must be
 # identical by XOR, including M1, which holds the cells' own wiring and pins
 # and the followpin rails of the power grid. The flow routes signals on M2 to
-# M7 and reaches the cells' M1 pins through V1.
+# M7 and reaches the cells' M1 pins through V1, whose via (VIA12) draws an
+# M1 pad of 18 x 22 nm around its 18 x 18 nm cut; where a pin is shorter
+# than the pad, the pad shows on M1. M1 may therefore differ only inside the
+# pads of the V1 cuts of either layout (the cuts grown by 2 nm up and down):
+# M1 XOR outside them counts as a base-layer difference, and the XOR inside
+# them is reported on a line of its own.
 metal_layers = {
     20: "M2", 21: "V1", 25: "V2", 30: "M3", 35: "V3", 40: "M4", 45: "V4",
     50: "M5", 55: "V5", 60: "M6", 65: "V6", 70: "M7", 75: "V7", 80: "M8",
@@ -32,6 +37,11 @@ base_names = {
 # drawn by every logic cell, so a final layout without one is not read right
 required_layers = [(1, 0), (2, 0), (7, 0), (10, 0), (11, 0), (12, 0), (13, 0),
                    (16, 0), (17, 0), (18, 0), (19, 0), (88, 0), (100, 0)]
+
+# M1 pads of V1: the cut grown by this much (um) in y, and none in x
+pad_grow_y = 0.002
+m1_key = (19, 0)
+v1_key = (21, 0)
 
 tile_size = 20.0
 piece_limit = 100000
@@ -129,12 +139,25 @@ def compare_layouts(arguments, lines, times):
     processor.dbu = layout_a.dbu
     processor.tile_size(tile_size, tile_size)
     tallies = {}
+    numbers = {}
     for number, key in enumerate(sorted(drawn)):
+        numbers[key] = number
         processor.input(f"a{number}", top_a.begin_shapes_rec(layout_a.layer(*key)))
         processor.input(f"b{number}", top_b.begin_shapes_rec(layout_b.layer(*key)))
         tallies[key] = Tally()
         processor.output(f"x{number}", tallies[key])
-        processor.queue(f"_output(x{number}, a{number} ^ b{number})")
+        if key == m1_key and v1_key in drawn:
+            # M1 outside the V1 pads of either layout; the XOR inside them is
+            # tallied on its own
+            v1 = sorted(drawn).index(v1_key)
+            grow = round(pad_grow_y / layout_a.dbu)
+            pads = f"(a{v1} + b{v1}).sized(0, {grow}, 2)"
+            processor.queue(f"_output(x{number}, (a{number} ^ b{number}) - {pads})")
+            tallies["pads"] = Tally()
+            processor.output("xpads", tallies["pads"])
+            processor.queue(f"_output(xpads, (a{number} ^ b{number}) & {pads})")
+        else:
+            processor.queue(f"_output(x{number}, a{number} ^ b{number})")
     processor.execute("metal-only XOR")
     for tally in tallies.values():
         tally.settle()
@@ -149,9 +172,14 @@ def compare_layouts(arguments, lines, times):
             tally = tallies[key]
             note = "  missing" if key in missing else ""
             places = f"  at {' '.join(tally.places)}" if tally.count else ""
-            lines.append(f"  {layer_name(*key):<40} {tally.count:>9}   {drawn[key]['A']} / {drawn[key]['B']}{note}{places}")
+            label = layer_name(*key) + (" outside V1 pads" if key == m1_key and "pads" in tallies else "")
+            lines.append(f"  {label:<40} {tally.count:>9}   {drawn[key]['A']} / {drawn[key]['B']}{note}{places}")
             if not metal:
                 base_shapes += tally.count
+        if metal and "pads" in tallies:
+            tally = tallies["pads"]
+            places = f"  at {' '.join(tally.places)}" if tally.count else ""
+            lines.append(f"  {'19/0 M1 inside V1 pads (V1 landings)':<40} {tally.count:>9}{places}")
     for key in missing:
         if key not in drawn:
             lines.append(f"  {layer_name(*key):<40} missing in both layouts")

@@ -35,13 +35,15 @@ rewire u_axi_regs.s_axi_rresp\[1\]$_SDFF_PN0_ D metal1_response
 #    inverted outputs (QN) of the valid flip-flops:
 #      _35896_  no word register valid       _42427_  no edge 1 valid
 #      _01983_ _01984_ _01985_ _00532_        edge 2 valids, inverted
-#      _01986_ _01987_ _01988_ _00533_        edge 3 valids, inverted
+#      _01986_ _01987_ _01988_ _14228_        edge 3 valids, inverted (_14228_
+#                                             is a buffered copy of bank 3's,
+#                                             whose own net has wires on M6)
 #      _00586_  flag word register, inverted  _00710_  discarded word, inverted
 gate edge2_01    nand2 A=_01983_ B=_01984_ Y=metal1_edge2_01
 gate edge2_23    nand2 A=_01985_ B=_00532_ Y=metal1_edge2_23
 gate edge2_none  nor2  A=metal1_edge2_01 B=metal1_edge2_23 Y=metal1_edge2_none
 gate edge3_01    nand2 A=_01986_ B=_01987_ Y=metal1_edge3_01
-gate edge3_23    nand2 A=_01988_ B=_00533_ Y=metal1_edge3_23
+gate edge3_23    nand2 A=_01988_ B=_14228_ Y=metal1_edge3_23
 gate edge3_none  nor2  A=metal1_edge3_01 B=metal1_edge3_23 Y=metal1_edge3_none
 gate early_any   nand2 A=_35896_ B=_42427_ Y=metal1_early_any
 gate middle_any  nand2 A=metal1_edge2_none B=metal1_edge3_none Y=metal1_middle_any

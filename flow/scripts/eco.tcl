@@ -42,7 +42,7 @@ remove_fillers
 # electrical and clock pin slew
 # The routed nets are held to Liberty's limits with a small margin, and the
 # drivers of clock pins over the flow's limit are sized up.
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/5_3_eco_congestion_design_start.rpt
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 set clock_resized 0
 for {set round 0} {$round < 3} {incr round} {
@@ -68,13 +68,13 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # revision, and a rebuilt tree must close with no less. The repair aims at
 # 22 ps: the 16 ps of the base's margin, rounded up, and the 5 ps or so by
 # which a round's own routing moves an endpoint.
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/5_3_eco_congestion_setup_start.rpt
 repair_timing -setup -setup_margin 22 -max_utilization 85 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_setup.rpt
 
 # hold
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/5_3_eco_congestion_route_start.rpt
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Hold aims at 7 ps: release 1.0's 4.1 ps in the base, and the 3 ps or so
 # by which routing moves a fast-corner endpoint.

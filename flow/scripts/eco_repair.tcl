@@ -83,7 +83,7 @@ set before [cell_places]
 # typical one), on a net whose driver was already at its largest size. The
 # check is made again here on the extracted nets: drivers are sized up and
 # register pins still over the limit get a buffer of their own.
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/${stage}_congestion_clock_start.rpt
 set clock_resized 0
 for {set round 0} {$round < 3} {incr round} {
   set misses [clock_slew_misses $clock_slew_limit]
@@ -116,7 +116,7 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 # gains the endpoint 5 ps. The 12 ps are this round's hold margin of 7 ps and
 # the 5 ps by which its routing moves an endpoint. Endpoints under the setup
 # repair's aim of 22 ps are looked at.
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/${stage}_congestion_skew_start.rpt
 set skew_cells [useful_skew $stage 22.0 100.0 12.0 5.0 BUFx4_ASAP7_75t_L]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_skew.rpt
@@ -127,13 +127,13 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 # -3.8 ps in run 010, and in run 012 the revision's third round left one
 # matcher endpoint at -1.6 ps and a fourth round left it at -2.1 ps, each
 # repaired to +2 ps before its routing. The margin covers that shift.
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/${stage}_congestion_setup_start.rpt
 repair_timing -setup -setup_margin 22 -max_utilization 85 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_setup.rpt
 
 # hold
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/${stage}_congestion_hold_start.rpt
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 7 -max_utilization 85 -max_iterations 600 -verbose
 mend_hold $stage 7.0

@@ -278,6 +278,17 @@ foreach rewire $rewires {
   note_net $net
 }
 
+# the spare cells in use, and the tie nets, stay dont_touch as release 1.2
+# left them
+dict for {name inst} $chosen {
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match spare_g*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # every changed net keeps a driver and a load
 dict for {name net} $changed {
   set drivers 0

@@ -27,3 +27,6 @@ if {[file exists $reports/metal_route_drc.rpt]} {
 }
 puts "metal_route: $violations violations"
 write_def $flow_dir/6_2_route_out.def
+if {$violations} {
+  error "metal_route: $violations routing violations left; see $reports/metal_route_drc.rpt"
+}

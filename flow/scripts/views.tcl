@@ -81,13 +81,32 @@ if {$mode ne "func"} {
     # spare cell listing for a metal-only change
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set file [open $views/derbylite_ra_spare_cells.txt w]
-    puts $file "# spare cells of the final layout: instance, cell, lower left x and y (um), orientation, group"
+    puts $file "# spare cells of the final layout: instance, cell, lower left x and y (um), orientation, group,"
+    puts $file "# and \"free\", or \"used\" with the net that the cell drives once a metal-only change has"
+    puts $file "# taken an input off the group's tie net"
     set lines {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
         lassign [$inst getLocation] x y
-        lappend lines [format "%s %s %.3f %.3f %s %s" [$inst getName] [[$inst getMaster] getName] \
-          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $group]
+        set tie [[ord::get_db_block] findNet ${group}_low]
+        set state free
+        set driven ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
+            set state used
+          }
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set driven [[$iterm getNet] getName]
+          }
+        }
+        if {$state eq "used"} {
+          append state " $driven"
+        }
+        lappend lines [format "%s %s %.3f %.3f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $group $state]
       }
     }
     puts $file [join [lsort $lines] \n]
