@@ -19,7 +19,11 @@ review of release 1.2's spare cell plan and of the transfer rule between the
 clocks (specification, sections Spare cells and Clocks and resets), made
 from the requirements and the specification alone before the release run.
 Their delays are the review's estimates from the kit's tables and the
-platform's wire values, not measurements. Each finding names
+platform's wire values, not measurements. DR-49 to DR-56 come from a review
+of release 1.3's register change (metal revision 1), made before the patch
+from the requirements, the specification, the interface document and the
+change alone, by working its cases edge by edge; DR-57 was found afterwards
+while mapping the change onto the layout. Each finding names
 the bench case or run that shows the fix. The bench runs are those of the
 top-level testbench (``+test=`` names).
 
@@ -501,3 +505,99 @@ top-level testbench (``+test=`` names).
      - The argument rests on every ``axi_clk`` value lasting at least two
        ``clk`` edges.
      - ``make transfer``.
+   * - DR-49
+     - serious
+     - Revision, ``CTRL.ECC`` set. A waiting word is accepted at 401 and
+       ``CTRL.ENABLE`` is cleared at 402. The word stays in flight until the
+       next clean word, so every ``STATUS`` read from 404 on returns ``BUSY``
+       = 1, and a host that waits for ``BUSY`` = 0 before it sets
+       ``ENABLE`` again never ends. The same holds with an idle source, or a
+       ``last`` word discarded for reserved bits.
+     - The specification settles that ``BUSY`` covers the waiting word,
+       however late its partner comes, because its flag word is still owed
+       (section Busy status), and the interface document and integration
+       notes tell software to stop streams at session ends or bound the
+       poll. Not taken: the review's ``STATUS.WAITING`` bit, a fourth change
+       to the register map that the release does not carry. Open.
+     - ``+test=metal1_registers`` in the revision's bench: a waiting word
+       held by ``ENABLE`` clear keeps ``BUSY`` at 1 until its partner, and a
+       core reset during the wait clears it.
+   * - DR-50
+     - moderate
+     - ``BUSY`` = 0 gives final counts only in a read accepted after the
+       write that clears ``ENABLE``: a read accepted at the same edge *E*
+       can return 0 while a word is accepted at *E* + 1.
+     - The specification and the interface document state the procedure:
+       wait for the write response, and a read accepted at *F* >= *E* + 2
+       sees every word; the counts hold until ``ENABLE`` is set again.
+     - ``make transfer REVISION=metal1``: every read in both phases against
+       the rule, with ``ENABLE`` cleared and set in mid-traffic.
+   * - DR-51
+     - moderate
+     - A word discarded for reserved bits: the change ends its span when
+       ``FIELD_ERRORS`` counts it, a uniform five-edge span does not, and the
+       two readings differ at two reads in each phase.
+     - The discarded word is in flight after its acceptance edge alone (it
+       has no flag word), stated with the per-phase rule.
+     - ``+test=metal1_registers`` and ``make transfer REVISION=metal1``.
+   * - DR-52
+     - moderate
+     - No per-phase rule for the new term: in phase 1 a read at the
+       acceptance edge does not see the word, and each phase sees every
+       other pipeline edge.
+     - Specification, section Busy status: the reads that show a word in
+       each phase, and the pipeline state that each sees.
+     - ``make transfer REVISION=metal1`` in both phases.
+   * - DR-53
+     - moderate
+     - The register map ("a solver is working"), the transfer table (the
+       output registers) and the change (the output queue) gave different
+       terms of ``BUSY``; with ``sol_ready`` held low the map predicts 0
+       while ``SESSIONS`` is still to change.
+     - The register map, the transfer table and section Busy status list the
+       same terms: closed regions, the output queue and registers, words in
+       flight. See DR-57 for the solver.
+     - ``+test=solo`` and ``+test=axi`` keep their ``BUSY`` checks; the
+       transfer bench predicts ``BUSY`` from the same terms.
+   * - DR-54
+     - moderate
+     - A 1.2 driver that compares the whole ``ID`` rejects 0x4452_0101, and
+       the metal revision counts metal fixes on one set of base layers.
+     - The register map defines the fields; the integration notes tell
+       drivers to mask bits 15:8 and to take a metal revision of 1 or more
+       as the 1.3 rules, and give 1.2's wait of four ``axi_clk`` cycles.
+       The field stays the metal revision, as the change asks.
+     - ``+test=metal1_registers``: ``ID`` in both revisions, and bit 8
+       against ``SPARES`` and ``STATUS`` in the same run.
+   * - DR-55
+     - minor
+     - "The whole window" was not defined, nor whether 0x408 aliases ``ID``
+       or what an unmapped read returns during a core reset.
+     - The interface document defines the window as 0x000 to 0xFFC with
+       every address bit 11:2 decoded, and gives the responses as a table,
+       with rows in Where requests meet.
+     - ``+test=metal1_registers``: a sweep of unmapped offsets with the core
+       running and in reset.
+   * - DR-56
+     - minor
+     - A dump during a core reset still takes SLVERR on ``STATUS`` to
+       ``FIELD_ERRORS``, and the driver cannot see the reset first.
+     - Stated in the interface document and the integration notes. Not
+       taken: a core-in-reset bit in an ``axi_clk`` register, which the
+       release does not carry. Open.
+     - ``+test=metal1_registers``: core registers in core reset.
+   * - DR-57
+     - serious
+     - A solver that has read its session's lists reopens the region at
+       once (the region table reopens on the solver's ``loaded`` pulse) and
+       then works for up to several hundred cycles before its words reach
+       the output queue; ``BUSY`` reads 0 in that time, in 1.2 and in 1.3,
+       so ``SESSIONS`` is not final at ``BUSY`` = 0. The 1.2 register map's
+       "a solver is working" was not true of the RTL.
+     - Stated in the specification, the interface document and the
+       integration notes, which give the host a way round (count status
+       words against sessions closed). Not fixed in metal revision 1: the
+       term needs the solver's idle state and its output FIFO's fill,
+       neither of which exists as a net in the final layouts, so it takes
+       about ten more spare cells and a test of its own. Open.
+     - None yet.

@@ -228,6 +228,42 @@ copies of a final GDS that no metal-only fix could give (a cell moved by a
 site, a cell changed to its LVT twin, a V0 cut added, every V0 shape taken
 out), and each must fail on its own layer.
 
+Release 1.3: metal revision 1
+-----------------------------
+
+Release 1.3 is metal revision 1 of both revisions: release 1.2's base layers,
+pins, outline, clock tree and cell places, with three register changes made
+in metal on the spare cells (specification, section Metal revision 1). For
+the host software:
+
+* ``ID`` bits 15:8 give the metal revision: 0x4452_0101 in the base and
+  0x4452_0102 in the revision with ECC allowance. Bits 7:0 keep the
+  revision and bits 31:16 the block's code. A driver that compares the whole
+  word with 1.2's values (0x4452_0001, 0x4452_0002) must mask bits 15:8;
+  a metal revision of 1 or more means the 1.3 rules below.
+* A read of any offset of the window that maps no register completes with
+  OKAY and returns zero, so a dump of 0x000 to 0xFFC takes no bus fault
+  while the core runs. While the core alone is in reset, the reads of
+  ``STATUS`` to ``FIELD_ERRORS`` still complete with SLVERR and zero (a dump
+  taken then faults on those five words), and writes to unmapped or
+  read-only offsets keep SLVERR.
+* ``STATUS.BUSY`` covers fail words in flight. To take final counts: clear
+  ``CTRL.ENABLE``, wait for its write response, then poll ``STATUS`` until
+  ``BUSY`` = 0 and read the counters. On 1.2 the same procedure needs a wait
+  of four ``axi_clk`` cycles after the write response before the ``STATUS``
+  read, since 1.2's ``BUSY`` did not show the last words.
+* In the revision with ECC allowance, a stream stopped within a session
+  (``ENABLE`` clear or an idle source) can leave a waiting word, which keeps
+  ``BUSY`` at 1 until the next word. Stop streams at session ends, or bound
+  the poll. A solver that has read its lists is not shown by ``BUSY`` until
+  its first word reaches the output queue, as in 1.2: read ``SESSIONS``
+  against the number of sessions closed to know that all status words are
+  out.
+
+The timing views, pins and clock latency are release 1.2's: the metal change
+adds no clock load and moves no cell (the run record of release 1.3 gives
+the figures).
+
 Open items
 ----------
 

@@ -310,7 +310,10 @@ one read data beat. Byte strobes apply to the writable registers. Reads and
 writes proceed independently, one outstanding transaction each. A read and a
 write accepted at the same edge to the same register return the value from
 before the write. Unused bits read as zero. Addresses are byte addresses, and
-bits 1:0 of the address are ignored.
+bits 1:0 of the address are ignored. The register window is the whole 12-bit
+address space, 0x000 to 0xFFC, and the slave decodes every one of bits 11:2,
+so no register has an alias. The map is release 1.3's (metal revision 1);
+1.2 differs where the text names it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -338,15 +341,20 @@ bits 1:0 of the address are ignored.
      - ``ID``
      - RO
      - AXI
-     - 0x4452_0001 in the base revision, 0x4452_0002 in the revision with
-       ECC allowance
+     - bits 31:16 0x4452, bits 15:8 the metal revision, bits 7:0 the
+       revision (1 base, 2 with ECC allowance): 0x4452_0101 and 0x4452_0102.
+       The layouts of releases 1.0 to 1.2 read metal revision 0
+       (0x4452_0001 and 0x4452_0002).
    * - 0x010
      - ``STATUS``
      - RO
      - core
-     - bit 0 ``INIT_DONE``, bit 1 ``BUSY`` (a region is closed or a solver is
-       working), bits 19:4 ``OPEN`` (bit 4 + *g* set while region *g* is
-       open, that is, has no session; an active region reads 0)
+     - bit 0 ``INIT_DONE``, bit 1 ``BUSY`` (a region is closed, a solution
+       or status word is in the output queue or registers, or a fail word is
+       in flight from its acceptance until it is counted and its flag word
+       sampled; release 1.2 left out the words in flight), bits 19:4
+       ``OPEN`` (bit 4 + *g* set while region *g* is open, that is, has no
+       session; an active region reads 0)
    * - 0x014
      - ``WORDS``
      - RO
@@ -368,9 +376,64 @@ bits 1:0 of the address are ignored.
      - core
      - fail words discarded for reserved bits, wrapping
 
-An access to any other offset, and a write to a read-only register, completes
-with SLVERR (``2'b10``) and changes nothing. A read with SLVERR returns zero.
-Every other access completes with OKAY.
+Responses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Offset
+     - Access
+     - Core
+     - Response
+   * - ``CTRL``, ``SPARES``
+     - read, write
+     - in reset or not
+     - OKAY
+   * - ``ID``
+     - read
+     - in reset or not
+     - OKAY
+   * - ``STATUS`` to ``FIELD_ERRORS``
+     - read
+     - not in reset
+     - OKAY
+   * - ``STATUS`` to ``FIELD_ERRORS``
+     - read
+     - in reset
+     - SLVERR, data zero
+   * - ``ID``, ``STATUS`` to ``FIELD_ERRORS``
+     - write
+     - in reset or not
+     - SLVERR, nothing changes
+   * - any other offset of 0x000 to 0xFFC
+     - read
+     - in reset or not
+     - OKAY, data zero
+   * - any other offset of 0x000 to 0xFFC
+     - write
+     - in reset or not
+     - SLVERR, nothing changes
+
+``STATUS.BUSY``. A read accepted at an ``axi_clk`` edge shows the core as
+the ``clk`` edge before it left it (specification, section Busy status,
+gives the edges in each phase). ``BUSY`` = 0 means that every fail word
+accepted before that edge is counted in ``WORDS`` or ``FIELD_ERRORS`` and
+has its flag word sampled, and that no closed region or output word is left.
+For final counts, clear ``CTRL.ENABLE``, wait for the write response, and
+read ``STATUS`` until ``BUSY`` = 0; the counts then hold until ``ENABLE`` is
+set again, by a write or by a reset of the ``axi_clk`` domain. Two limits
+stay. A solver that has read its session's lists reopens the region and is
+not shown until its first word reaches the output queue. In the revision
+with ECC allowance a waiting word keeps ``BUSY`` at 1 until the next word of
+the stream, so a stream stopped within a session, with ``ENABLE`` clear or
+an idle source, can hold ``BUSY`` at 1; a stream whose sessions have ended
+with their ``last`` words leaves no waiting word.
+
+Release 1.2 answered a read of an offset that maps no register with SLVERR
+and zero. A read with SLVERR always returns zero. The core being in reset is
+the ``clk`` domain's reset as the section Resets gives it; a reset of the
+``axi_clk`` domain drops the transaction in progress.
 
 A region latches ``SPARES``, and ``CTRL.ECC`` in the revision with ECC
 allowance, when its first word is accepted. For ``CTRL.ECC`` the edges are
@@ -450,6 +513,10 @@ Where requests meet
      - The read returns the value from before the write.
    * - AXI access to a core-domain register during a core reset alone
      - SLVERR, read data zero, nothing changes.
+   * - AXI read of an offset that maps no register during a core reset
+     - OKAY, read data zero.
+   * - AXI read and write to one unmapped offset at the same edge
+     - The read completes with OKAY and zero, the write with SLVERR.
    * - ``SPARES`` written while regions are active
      - Each active region keeps the value that it latched at its first word.
    * - ``CTRL.ECC`` written while regions are active

@@ -470,7 +470,9 @@ as one change.
    * - ``status_busy``
      - ``clk`` to ``axi_clk``
      - 1
-     - level, decode of the region states and the solution output registers
+     - level, decode of the region states, the solution output registers
+       and, from release 1.3, the valid flip-flops of the fail word pipeline
+       (section Busy status)
      - at least 1
      - ``STATUS`` read data
    * - ``status_open``
@@ -530,6 +532,72 @@ leaves reset.
 The transfer testbench runs the block in mid-traffic in each phase, with the
 core reset released on the matching edge, and holds every acceptance, flag
 word, solution word and read to the edges given here.
+
+Busy status
+~~~~~~~~~~~
+
+From release 1.3 (metal revision 1, section Metal revision 1),
+``STATUS.BUSY`` is a decode, as ``clk`` edge *F* - 1 leaves them, of:
+
+* a closed region (its session waits for a solver or is being read by one),
+* a solution or status word in the output queue or the output registers, and
+* a fail word in flight. A word accepted at edge *A* with zero reserved bits
+  is in flight after edges *A* to *A* + 4: in the word register, at
+  pipeline edges 1, 2 and 3, and in the flag word register until the
+  receiver samples it at *A* + 5. A word discarded for reserved bits is in
+  flight after edge *A* alone, and ``FIELD_ERRORS`` counts it at *A* + 1. It
+  has no flag word.
+
+The term is a decode of flip-flops, registered nowhere on its way, so a
+read accepted at ``axi_clk`` edge *F* shows a clean word accepted at *A*
+when *A* <= *F* - 1 <= *A* + 4, and a discarded word when *A* = *F* - 1. A
+read at the edge that accepts a word does not show it. Acceptance edges are
+odd, so each phase sees every other pipeline edge, and the two phases
+together see all five:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Phase
+     - Reads that show a clean word accepted at *A*
+     - Pipeline state that each read sees
+   * - 0 (``axi_clk`` at even edges)
+     - *F* = *A* + 1, *A* + 3, *A* + 5
+     - word register, edge 2, flag word register
+   * - 1 (``axi_clk`` at odd edges)
+     - *F* = *A* + 2, *A* + 4
+     - edge 1, edge 3
+
+In phase 0 a discarded word shows at *F* = *A* + 1; in phase 1 no read shows
+it, and a read at *A* + 2 already finds it in ``FIELD_ERRORS``.
+
+In the revision with ECC allowance a waiting word stays at pipeline edge 2
+until the next clean word is accepted at *N* (section Partner words), and its
+flag word is sampled at *N* + 3. It is in flight, and ``BUSY`` reads 1, from
+its acceptance until then, however late the next word comes, and a core
+reset discards it. A waiting word is always followed by its own session's
+``last`` word in a stream that keeps the order of the interface document
+(section Order of the fail stream), so a stream whose sessions have all ended
+leaves none.
+
+``BUSY`` = 0 in a read at *F* therefore means that every word accepted up to
+*F* - 1 is in ``WORDS`` or ``FIELD_ERRORS`` as that read's edge leaves them,
+that its flag word has been sampled, and that no closed region or output word
+is left. With ``CTRL.ENABLE`` clear it stays so: the last word is accepted at
+*E* + 1 at the latest after the write that clears ``ENABLE`` is accepted at
+*E*, and any read accepted at *F* >= *E* + 2 sees it. A read accepted at the
+same edge as that write, or earlier, can still miss it, and setting
+``ENABLE`` again (by a write or by a reset of the ``axi_clk`` domain) lets
+words in again. Two limits stay. A solver that has read its lists reopens
+the region at once and works on until its words reach the output queue, and
+``BUSY`` does not show it in that time, in 1.3 as in 1.2. In the revision,
+``BUSY`` stays at 1 while a word waits for its partner with the source idle
+or ``ENABLE`` clear (design review, DR-49 and DR-57).
+
+Release 1.2's rule was a closed region or the output queue alone (``|``
+of the closed regions and the output busy flag), under which a word accepted
+just before a read was still in the pipeline.
 
 Pipeline
 --------
@@ -804,6 +872,71 @@ removes or buffers them or their tie nets. A metal-only fix clears
 and is checked with the metal-only change check (integration notes, section
 Metal-only changes). The flow's constraint check passes over the spare
 flip-flops' tied clock pins, and over nothing else.
+
+Metal revision 1
+----------------
+
+Release 1.3 changes the register interface of both revisions after release
+1.2's base layers are taken as taped out, so the change is made in metal
+alone, on the spare cells, as metal revision 1. The interface document gives
+the registers as 1.3 has them; 1.2 differed in three places:
+
+* ``ID`` carries the metal revision in bits 15:8: 0x4452_0101 in the base and
+  0x4452_0102 in the revision with ECC allowance. The layouts of 1.2 read
+  metal revision 0.
+* A read of an offset that maps no register completes with OKAY and returns
+  zero, in reset or not. 1.2 answered it with SLVERR. A write to such an
+  offset or to a read-only register, and a read of a core register while the
+  core is in reset, keep SLVERR.
+* ``STATUS.BUSY`` also covers fail words in flight (section Busy status).
+
+The RTL of the change is a patch set (``eco/metal1``), applied to copies of
+each revision's sources, so the frozen 1.2 sources still build 1.2. On the
+layout it is a list of gates and rewires for each revision
+(``eco/metal1/base.eco`` and ``ecc.eco``), written against release 1.2's
+final netlist of that revision, whose nets were read for their functions
+from the kit's Liberty, and proved by sign-off's equivalence check against
+the synthesized patched RTL:
+
+* ``ID``: one NOR2 decodes "a read of ``ID`` with the ``axi_clk`` domain out
+  of reset" from two existing decode nets, and one OR2 adds it to bit 8 of
+  the read data.
+* The response: "a core register while the core is in reset", with the
+  ``axi_clk`` domain out of reset, takes the place of 1.2's term "unmapped,
+  or a core register in reset" at the response flip-flop: three cells in
+  the base, and two in the revision, where it is 1.2's term ANDed with "a
+  core register".
+* ``BUSY``: from the inverted outputs of the pipeline's valid flip-flops and
+  the existing "no word register valid" and "no edge 1 valid" terms, a tree
+  of NAND2, NOR2 and AND2 cells forms "no word in flight", ANDed into 1.2's
+  "not busy" term ahead of the read multiplexer: 12 cells in the base, 9 in
+  the revision, which has a "no edge 2 valid" term already.
+
+Each gate goes on the nearest free spare cell of its kind (``make metal``,
+``flow/scripts/metal_edit.tcl``), recorded in the views' spare cell listing.
+No spare flip-flop is needed. Cells of 1.2 whose output the change takes
+away (the response gate and its decode) stay in place without a load, since
+a metal-only change removes no cell.
+
+Routing of a metal-only change. Only the changed nets are routed again: the
+nets that the change made, the tie nets of the groups whose cells it used,
+and every net that gained or lost a pin. Every other wire, via and patch of
+the layout is held exactly: a scratch session takes them as fixed special
+wiring, routes the changed nets around them, and their wires are written
+back into the database, which is then compared, net by net, with the one it
+started from. The changed nets may use M2 to M5 and V1 to V4, so M6, M7, V5
+and V6 stay as 1.2 has them. A changed net that had wiring on M6 or M7 is not
+used: the change takes a buffered copy of its signal instead.
+
+M1 is a base layer, drawn by the cells (their wiring and pins) and by the
+power grid's rails, but a V1 via also draws an M1 pad of 18 by 22 nm around
+its 18 by 18 nm cut, and where a pin ends within 11 nm of the via's centre
+the pad shows beyond it. A route that lands on a pin, or leaves it, therefore
+changes M1 by those pads, and no route can reach an M1 pin otherwise. A
+metal-only change may change M1 inside the M1 pads of the V1 cuts of either
+layout and nowhere else; every layer below M1 must stay identical. The
+metal-only change check holds both (integration notes, section Metal-only
+changes).
 
 Clocking
 --------

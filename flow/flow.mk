@@ -163,6 +163,7 @@ else
 metal: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
 
 $(FLOW_METAL_FROM_DIR)/6_final.md5: FORCE
+	$(if $(filter ecc,$(FLOW_METAL_FROM)),$(MAKE) --no-print-directory ecc-src)
 	$(MAKE) --no-print-directory final REVISION=$(FLOW_METAL_FROM)
 
 $(FLOW_DIR)/6_1_patch.odb: $(FLOW_DIR)/6_1_patch.md5 $(FLOW_METAL_FROM_DIR)/6_final.md5

@@ -5,8 +5,8 @@
 # functions of the kit's Liberty, and sign-off's equivalence check proves
 # the result against the patched RTL.
 #
-# Names of the read decode (word address w = s_axi_araddr[11:2]), all in
-# the centre of the core but the last two:
+# Names of the read decode (word address w = s_axi_araddr[11:2]), in the
+# centre of the core but for _36912_, by the north edge:
 #   _35185_  not (w = ID)                  _35169_  1.2's "answer zero" term,
 #   _35166_  not (w[3:0] in 4..7)                   which is "axi_clk domain in
 #   _35197_  not (w[3:0] = 8)                       reset" when w = ID
@@ -16,18 +16,24 @@
 #   _36912_  axi_clk domain out of reset, beside the response flip-flop
 
 # 1. ID bits 15:8 read 0x01: bit 8 of the read data is also set on a read of
-#    ID while the axi_clk domain is out of reset.
+#    ID while the axi_clk domain is out of reset. The OR2 goes in front of
+#    the buffer chain that takes bit 8 north, and sits by the chain's first
+#    buffer: placed by its inputs it left the path from s_axi_araddr[5] 13.6
+#    ps short at the slow corner, and placed by the flip-flop its input from
+#    the centre could not be routed through the channel at y = 305 um on M2
+#    to M5 (the flow's timing and routing of two first mappings).
 gate id_read     nor2 A=_35185_ B=_35169_ Y=metal1_id_read
-gate id_bit8     or2  A=_09201_ B=metal1_id_read Y=metal1_rdata8
+gate id_bit8     or2  A=_09201_ B=metal1_id_read Y=metal1_rdata8 near=wire1328
 rewire wire1328 A metal1_rdata8
 
 # 2. SLVERR on a read only for a core register while the core is in reset:
 #    "core register and core in reset" is decoded in the centre and taken
-#    north to the response flip-flop, ANDed there with "axi_clk domain out of
-#    reset"; 1.2's response OA21 (_77674_) is left without a load.
+#    north to the response flip-flop, ANDed there, by the flip-flop, with
+#    "axi_clk domain out of reset"; 1.2's response OA21 (_77674_) is left
+#    without a load.
 gate core_idle   ao21 A1=_35166_ A2=_35197_ B=_34997_ Y=metal1_core_idle
 gate core_read   nor2 A=_35163_ B=metal1_core_idle Y=metal1_core_read
-gate response    and2 A=metal1_core_read B=_36912_ Y=metal1_response
+gate response    and2 A=metal1_core_read B=_36912_ Y=metal1_response near=u_axi_regs.s_axi_rresp\[1\]$_SDFF_PN0_
 rewire u_axi_regs.s_axi_rresp\[1\]$_SDFF_PN0_ D metal1_response
 
 # 3. STATUS.BUSY covers words in flight: the term "no region closed and the

@@ -8,6 +8,10 @@
 #                                net that no gate or database holds yet is made
 #   rewire INSTANCE PIN NET      one pin of a cell moves to another net
 #
+# A gate may end with near=INSTANCE: its place is then that cell's, for a
+# gate that must sit by one end of its nets (a term added in front of a
+# flip-flop on a path with little slack).
+#
 # A spare cell is free while every input sits on its group's tie net. Gates
 # are placed in the order in which their places become known: the place of a
 # gate is the mean of the cells that drive its inputs and of the pins that
@@ -67,13 +71,17 @@ foreach line [split [read $file] \n] {
         fail "line $number: unknown kind $kind"
       }
       set pins {}
+      set near ""
       foreach pair [lrange $words 3 end] {
+        if {[regexp {^near=(\S+)$} $pair - near]} {
+          continue
+        }
         if {![regexp {^([A-Za-z0-9]+)=(\S+)$} $pair - pin net]} {
           fail "line $number: $pair is not PIN=NET"
         }
         dict set pins $pin $net
       }
-      dict set gates $name [dict create kind $kind pins $pins]
+      dict set gates $name [dict create kind $kind pins $pins near $near]
     }
     rewire {
       if {[llength $words] != 4} {
@@ -136,6 +144,14 @@ foreach inst [$block getInsts] {
 proc known_points {name} {
   global gates made block chosen
   set points {}
+  set near [dict get $gates $name near]
+  if {$near ne ""} {
+    set inst [$block findInst $near]
+    if {$inst eq "NULL"} {
+      fail "gate $name: no instance $near"
+    }
+    return [list [center $inst]]
+  }
   dict for {pin net} [dict get $gates $name pins] {
     if {[dict exists $made $net]} {
       set other [dict get $made $net]
