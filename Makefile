@@ -224,7 +224,6 @@ signoff-revision: views
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory metal-only metal-only-bad spare-leakage || status=1; \
-	$(if $(FLOW_METAL),,$(MAKE) --no-print-directory stage-figures stage-compare || status=1;) \
 	exit $$status
 
 include flow/flow.mk

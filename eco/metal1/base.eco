@@ -7,9 +7,11 @@
 #
 # Names of the read decode (word address w = s_axi_araddr[11:2]), in the
 # centre of the core but for _36912_, by the north edge:
-#   _35185_  not (w = ID)                  _35169_  1.2's "answer zero" term,
+#   _35185_  not (w = ID)                  net2075  1.2's "answer zero" term,
 #   _35166_  not (w[3:0] in 4..7)                   which is "axi_clk domain in
-#   _35197_  not (w[3:0] = 8)                       reset" when w = ID
+#   _35197_  not (w[3:0] = 8)                       reset" when w = ID, on the
+#                                                   strong buffer chain that
+#                                                   brings it from the north
 #   _34997_  core not in reset             _35163_  w[9:4] not zero
 #   _09201_  read data bit 8 of 1.2        _35400_  part of not BUSY (closed
 #                                                   regions, output queue)
@@ -21,8 +23,11 @@
 #    buffer: placed by its inputs it left the path from s_axi_araddr[5] 13.6
 #    ps short at the slow corner, and placed by the flip-flop its input from
 #    the centre could not be routed through the channel at y = 305 um on M2
-#    to M5 (the flow's timing and routing of two first mappings).
-gate id_read     nor2 A=_35185_ B=_35169_ Y=metal1_id_read
+#    to M5 (the flow's timing and routing of two first mappings). The NOR2
+#    takes the "answer zero" term from the chain's BUFx6f (net2075), not from
+#    the BUFx2 after it (_35169_), whose eight read data loads lost 8 ps of
+#    setup to the added pin and its wire in a third mapping.
+gate id_read     nor2 A=_35185_ B=net2075 Y=metal1_id_read near=wire1328
 gate id_bit8     or2  A=_09201_ B=metal1_id_read Y=metal1_rdata8 near=wire1328
 rewire wire1328 A metal1_rdata8
 

@@ -41,7 +41,10 @@ proc report_stage {stage} {
   # digests
   # Two builds of the same files are compared stage by stage on these
   # listings and their sums: every instance's name, cell, place and
-  # orientation, and every net's pins and, once routed, its wire length.
+  # orientation, and every net's pins and, once routed, its wire's size (its
+  # entries and its shapes). (Release 1.2's listings printed the
+  # wire's length as a pointer, which differs in every session, so their
+  # sums of routed stages compare with nothing.)
   set places {}
   set mirrored 0
   foreach inst [$block getInsts] {
@@ -54,8 +57,8 @@ proc report_stage {stage} {
   foreach net [$block getNets] {
     set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
     set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-    lappend connections "[$net getName] $length $pins"
+    set shape [expr {$wire eq "NULL" ? 0 : "[$wire length] [$wire count]"}]
+    lappend connections "[$net getName] $shape $pins"
   }
 
   set file [open $reports/$stage.rpt w]
