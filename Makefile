@@ -371,11 +371,11 @@ ecc-bench: $(ECC_DIR)/design.json
 # revision's sources with the patches of eco/metal1 applied to a copy,
 # rtl.patch first and then the rest in name order: build/metal1/src from
 # rtl/, model/ and tb/, build/ecc_metal1/src from the revision's patched
-# copy in build/ecc/src. The bench runs are the revision's, with those of
-# eco/metal1/plusargs.txt added. The layouts are made from release 1.2's
-# final layouts on spare cells (flow.mk, metal_eco).
+# copy in build/ecc/src. The bench runs are the revision's: sign-off takes
+# at most 12, which both revisions have, so the checks of the metal revision
+# run in the axi run after release 1.2's (tb/metal1_cases.svh). The layouts
+# are made from release 1.2's final layouts on spare cells (flow.mk).
 METAL1_PATCHES := eco/metal1/rtl.patch $(sort $(filter-out eco/metal1/rtl.patch,$(wildcard eco/metal1/*.patch)))
-METAL1_RUNS := eco/metal1/plusargs.txt
 
 .PHONY: metal1-src metal1-bench metal1-bench-ecc
 
@@ -399,11 +399,11 @@ build/metal1/src/applied: $(ECC_BASE_SOURCES) $(METAL1_PATCHES)
 build/ecc_metal1/src/applied: $(ECC_DIR)/src/applied $(METAL1_PATCHES)
 	$(call metal1_apply,build/ecc_metal1,$(ECC_DIR)/src/)
 
-build/metal1/design.json: design.json build/metal1/src/applied scripts/ecc_design.py $(METAL1_RUNS)
-	python3 scripts/ecc_design.py design.json build/metal1/src $@ --add $(METAL1_RUNS)
+build/metal1/design.json: design.json build/metal1/src/applied scripts/ecc_design.py
+	python3 scripts/ecc_design.py design.json build/metal1/src $@
 
-build/ecc_metal1/design.json: design.json build/ecc_metal1/src/applied scripts/ecc_design.py $(ECC_PLUSARGS) $(METAL1_RUNS)
-	python3 scripts/ecc_design.py design.json build/ecc_metal1/src $@ $(ECC_PLUSARGS) --add $(METAL1_RUNS)
+build/ecc_metal1/design.json: design.json build/ecc_metal1/src/applied scripts/ecc_design.py $(ECC_PLUSARGS)
+	python3 scripts/ecc_design.py design.json build/ecc_metal1/src $@ $(ECC_PLUSARGS)
 
 .PHONY: transfer-metal1 transfer-bad-metal1
 transfer-metal1:

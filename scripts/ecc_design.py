@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Write the design.json of the revision with ECC allowance.
 
-Usage: ecc_design.py BASE_JSON SOURCE_DIR OUT_JSON [PLUSARGS_FILE] [--add ADDED_FILE]
+Usage: ecc_design.py BASE_JSON SOURCE_DIR OUT_JSON [PLUSARGS_FILE]
 
 Every path under rtl/, model/ or tb/ is moved to SOURCE_DIR, where make has
 applied the revision's patches. A plusargs file, one bench run a line,
-replaces the base's list of runs, and an added file (a metal revision's
-runs) is appended to the list.
+replaces the base's list of runs.
 """
 import json
 import sys
@@ -20,26 +19,10 @@ def moved(path, source_dir):
     return path
 
 
-def read_runs(path):
-    with open(path) as handle:
-        runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    if not runs:
-        sys.exit(f"{path}: no bench run listed")
-    return runs
-
-
 def main():
-    args = sys.argv[1:]
-    added = []
-    if "--add" in args:
-        where = args.index("--add")
-        if where + 1 >= len(args):
-            sys.exit(__doc__.strip())
-        added = read_runs(args[where + 1])
-        del args[where:where + 2]
-    if len(args) not in (3, 4):
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__.strip())
-    base_json, source_dir, out_json = args[0:3]
+    base_json, source_dir, out_json = sys.argv[1:4]
     source_dir = source_dir.rstrip("/")
 
     with open(base_json) as handle:
@@ -53,9 +36,12 @@ def main():
     if design.get("model"):
         design["model"] = moved(design["model"], source_dir)
 
-    if len(args) == 4:
-        design["bench"]["plusargs"] = read_runs(args[3])
-    design["bench"]["plusargs"] += [run for run in added if run not in design["bench"]["plusargs"]]
+    if len(sys.argv) == 5:
+        with open(sys.argv[4]) as handle:
+            runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        if not runs:
+            sys.exit(f"{sys.argv[4]}: no bench run listed")
+        design["bench"]["plusargs"] = runs
 
     with open(out_json, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -6,30 +6,28 @@
 # the result against the patched RTL.
 #
 # Names of the read decode (word address w = s_axi_araddr[11:2]), in the
-# centre of the core but for _36912_, by the north edge:
-#   _35185_  not (w = ID)                  net2075  1.2's "answer zero" term,
-#   _35166_  not (w[3:0] in 4..7)                   which is "axi_clk domain in
-#   _35197_  not (w[3:0] = 8)                       reset" when w = ID, on the
-#                                                   strong buffer chain that
-#                                                   brings it from the north
-#   _34997_  core not in reset             _35163_  w[9:4] not zero
-#   _09201_  read data bit 8 of 1.2        _35400_  part of not BUSY (closed
-#                                                   regions, output queue)
+# centre of the core but for _08783_, _36912_ and net1317, by the north
+# edge:
+#   _35185_  not (w = ID)                  _34997_  core not in reset
+#   _35166_  not (w[3:0] in 4..7)          _35163_  w[9:4] not zero
+#   _35197_  not (w[3:0] = 8)              _35400_  part of not BUSY (closed
+#   _08783_  axi_clk domain in reset                regions, output queue)
 #   _36912_  axi_clk domain out of reset, beside the response flip-flop
+#   net1317  read data bit 8 of 1.2, at the north end of its buffer chain
 
 # 1. ID bits 15:8 read 0x01: bit 8 of the read data is also set on a read of
-#    ID while the axi_clk domain is out of reset. The OR2 goes in front of
-#    the buffer chain that takes bit 8 north, and sits by the chain's first
-#    buffer: placed by its inputs it left the path from s_axi_araddr[5] 13.6
-#    ps short at the slow corner, and placed by the flip-flop its input from
-#    the centre could not be routed through the channel at y = 305 um on M2
-#    to M5 (the flow's timing and routing of two first mappings). The NOR2
-#    takes the "answer zero" term from the chain's BUFx6f (net2075), not from
-#    the BUFx2 after it (_35169_), whose eight read data loads lost 8 ps of
-#    setup to the added pin and its wire in a third mapping.
-gate id_read     nor2 A=_35185_ B=net2075 Y=metal1_id_read near=wire1328
-gate id_bit8     or2  A=_09201_ B=metal1_id_read Y=metal1_rdata8 near=wire1328
-rewire wire1328 A metal1_rdata8
+#    ID while the axi_clk domain is out of reset, by a NOR2 and an OR2 beside
+#    the read data flip-flop, where the reset term is; a BUFx4f by the
+#    decode takes "not ID" north, so that the long wire loads no read data
+#    path. In the first mappings, the OR2 placed by its inputs in the
+#    centre left the path from s_axi_araddr[5] to bit 8 13.6 ps short at the
+#    slow corner, and taking the reset term from the centre's "answer zero"
+#    net (_35169_) cost the read data paths on it 8.1 ps (the flow's final
+#    timing); the only other copy there (net2075) has wires on M6.
+gate id_far      buf  A=_35185_ Y=metal1_not_id near=_68652_
+gate id_read     nor2 A=metal1_not_id B=_08783_ Y=metal1_id_read near=u_axi_regs.s_axi_rdata\[8\]$_SDFF_PP0_
+gate id_bit8     or2  A=net1317 B=metal1_id_read Y=metal1_rdata8 near=u_axi_regs.s_axi_rdata\[8\]$_SDFF_PP0_
+rewire u_axi_regs.s_axi_rdata\[8\]$_SDFF_PP0_ D metal1_rdata8
 
 # 2. SLVERR on a read only for a core register while the core is in reset:
 #    "core register and core in reset" is decoded in the centre and taken

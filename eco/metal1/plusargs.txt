@@ -1,1 +1,0 @@
-+test=metal1_registers
