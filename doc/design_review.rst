@@ -519,7 +519,7 @@ top-level testbench (``+test=`` names).
        notes tell software to stop streams at session ends or bound the
        poll. Not taken: the review's ``STATUS.WAITING`` bit, a fourth change
        to the register map that the release does not carry. Open.
-     - ``+test=metal1_registers`` in the revision's bench: a waiting word
+     - ``+test=axi`` in the revision's bench (the metal revision's checks, which follow release 1.2's in that run): a waiting word
        held by ``ENABLE`` clear keeps ``BUSY`` at 1 until its partner, and a
        core reset during the wait clears it.
    * - DR-50
@@ -539,7 +539,7 @@ top-level testbench (``+test=`` names).
        two readings differ at two reads in each phase.
      - The discarded word is in flight after its acceptance edge alone (it
        has no flag word), stated with the per-phase rule.
-     - ``+test=metal1_registers`` and ``make transfer REVISION=metal1``.
+     - ``+test=axi`` (the metal revision's checks) and ``make transfer REVISION=metal1``.
    * - DR-52
      - moderate
      - No per-phase rule for the new term: in phase 1 a read at the
@@ -557,8 +557,10 @@ top-level testbench (``+test=`` names).
      - The register map, the transfer table and section Busy status list the
        same terms: closed regions, the output queue and registers, words in
        flight. See DR-57 for the solver.
-     - ``+test=solo`` and ``+test=axi`` keep their ``BUSY`` checks; the
-       transfer bench predicts ``BUSY`` from the same terms.
+     - ``+test=axi`` (the metal revision's checks): after a session's
+       ``last`` word, ``BUSY`` reads 1 in every read until the receiver
+       takes the status word, then 0; the transfer bench predicts ``BUSY``
+       from the same terms.
    * - DR-54
      - moderate
      - A 1.2 driver that compares the whole ``ID`` rejects 0x4452_0101, and
@@ -567,7 +569,7 @@ top-level testbench (``+test=`` names).
        drivers to mask bits 15:8 and to take a metal revision of 1 or more
        as the 1.3 rules, and give 1.2's wait of four ``axi_clk`` cycles.
        The field stays the metal revision, as the change asks.
-     - ``+test=metal1_registers``: ``ID`` in both revisions, and bit 8
+     - ``+test=axi`` (the metal revision's checks): ``ID`` in both revisions, and bit 8
        against ``SPARES`` and ``STATUS`` in the same run.
    * - DR-55
      - minor
@@ -576,7 +578,7 @@ top-level testbench (``+test=`` names).
      - The interface document defines the window as 0x000 to 0xFFC with
        every address bit 11:2 decoded, and gives the responses as a table,
        with rows in Where requests meet.
-     - ``+test=metal1_registers``: a sweep of unmapped offsets with the core
+     - ``+test=axi`` (the metal revision's checks): a sweep of unmapped offsets with the core
        running and in reset.
    * - DR-56
      - minor
@@ -585,7 +587,7 @@ top-level testbench (``+test=`` names).
      - Stated in the interface document and the integration notes. Not
        taken: a core-in-reset bit in an ``axi_clk`` register, which the
        release does not carry. Open.
-     - ``+test=metal1_registers``: core registers in core reset.
+     - ``+test=axi`` (the metal revision's checks): core registers in core reset.
    * - DR-57
      - serious
      - A solver that has read its session's lists reopens the region at
@@ -597,7 +599,8 @@ top-level testbench (``+test=`` names).
      - Stated in the specification, the interface document and the
        integration notes, which give the host a way round (count status
        words against sessions closed). Not fixed in metal revision 1: the
-       term needs the solver's idle state and its output FIFO's fill,
-       neither of which exists as a net in the final layouts, so it takes
-       about ten more spare cells and a test of its own. Open.
+       term needs the solver's output FIFO's fill, which exists as no net in
+       the final layouts (the solver's idle state exists only joined with its
+       start pulse), so it takes about ten more spare cells and a test of its
+       own. Open.
      - None yet.

@@ -924,9 +924,17 @@ and every net that gained or lost a pin. Every other wire, via and patch of
 the layout is held exactly: a scratch session takes them as fixed special
 wiring, routes the changed nets around them, and their wires are written
 back into the database, which is then compared, net by net, with the one it
-started from. The changed nets may use M2 to M5 and V1 to V4, so M6, M7, V5
-and V6 stay as 1.2 has them. A changed net that had wiring on M6 or M7 is not
-used: the change takes a buffered copy of its signal instead.
+started from. The router keeps the spacing of its own wires to special
+wiring but not every rule (the corner spacing of M2 to M4 among them), so
+the router's rule check of the whole final layout is compared with that of
+the start layout, and each new fault of a changed net becomes a routing
+blockage for a next pass, up to four passes. The changed nets may use M2 to
+M5 and V1 to V4, so M6, M7, V5 and V6 stay as 1.2 has them. A changed net
+that had wiring on M6 or M7 is not used: the change takes a buffered copy of
+its signal instead. Where an added pin slowed a path of 1.2, the gate sits
+by a chosen cell (``near=`` in the change list) or takes its input after a
+buffer; each such choice is given in the list with the mapping that it
+mended.
 
 M1 is a base layer, drawn by the cells (their wiring and pins) and by the
 power grid's rails, but a V1 via also draws an M1 pad of 18 by 22 nm around

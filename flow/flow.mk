@@ -29,6 +29,7 @@ endif
 FLOW_METAL_ECO := eco/$(FLOW_METAL)/$(FLOW_METAL_FROM).eco
 # M6, M7 and their vias stay as the start layout has them
 FLOW_METAL_LAYERS := M2-M5
+FLOW_METAL_PASSES := 4
 FLOW_ORFS := $(FLOW_DIR)/orfs
 FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/derbylite_ra/base
 FLOW_SCRIPTS := flow/scripts
@@ -110,8 +111,7 @@ ifeq ($(FLOW_METAL),)
 $(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR)/5_5_eco.md5))
 else
 $(eval $(call flow_stamp,6_1_patch,$(FLOW_METAL_LAYERS),$(FLOW_COMMON) $(FLOW_METAL_ECO) $(FLOW_SCRIPTS)/metal_edit.tcl,$(FLOW_METAL_FROM_DIR)/6_final.md5))
-$(eval $(call flow_stamp,6_2_route,$(FLOW_METAL_LAYERS),$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/metal_special.py $(FLOW_SCRIPTS)/metal_route.tcl,$(FLOW_DIR)/6_1_patch.md5))
-$(eval $(call flow_stamp,6_final,,$(FLOW_COMMON) $(FLOW_SCRIPTS)/metal_splice.py $(FLOW_SCRIPTS)/metal_final.tcl $(FLOW_SCRIPTS)/metal_compare.py,$(FLOW_DIR)/6_2_route.md5))
+$(eval $(call flow_stamp,6_final,$(FLOW_METAL_LAYERS) $(FLOW_METAL_PASSES),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,metal_special.py metal_route.tcl metal_splice.py metal_final.tcl metal_check.tcl metal_drc.py metal_compare.py),$(FLOW_DIR)/6_1_patch.md5))
 endif
 
 # ORFS judges by file dates, so its results are cleared and it runs whole
@@ -169,18 +169,33 @@ $(FLOW_METAL_FROM_DIR)/6_final.md5: FORCE
 $(FLOW_DIR)/6_1_patch.odb: $(FLOW_DIR)/6_1_patch.md5 $(FLOW_METAL_FROM_DIR)/6_final.md5
 	$(call flow_run,metal_edit,6_1_patch,METAL_BASE_ODB=$(abspath $(FLOW_METAL_FROM_DIR))/6_final.odb METAL_ECO_FILE=$(CURDIR)/$(FLOW_METAL_ECO))
 
-$(FLOW_DIR)/6_2_route_out.def: $(FLOW_DIR)/6_2_route.md5 $(FLOW_DIR)/6_1_patch.odb
-	rm -f $@
+# The changed nets are routed against every other wire held as special
+# wiring, the wires spliced back and the final views written; then the
+# router's rule check of the whole final layout is compared with that of the
+# start layout, and each new fault of a changed net becomes a routing
+# blockage for the next pass, up to FLOW_METAL_PASSES passes
+# (reports/metal_drc_PASS.txt). A fault without a changed net, or faults
+# left after the last pass, fail the stage.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/6_1_patch.odb
+	rm -f $@ $(FLOW_DIR)/6_3_splice.odb $(FLOW_DIR)/6_2_blockages.txt $(FLOW_DIR)/reports/metal_drc_*.txt
 	python3 $(FLOW_SCRIPTS)/metal_special.py $(FLOW_DIR)/6_1_patch.def $(FLOW_DIR)/reports/metal_nets.txt $(FLOW_DIR)/6_2_route_in.def \
-		> $(FLOW_DIR)/logs/6_2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_route.log; exit 1; }
-	METAL_LAYERS=$(FLOW_METAL_LAYERS) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/metal_route.tcl >> $(FLOW_DIR)/logs/6_2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_route.log; exit 1; }
-	@test -f $@ || { echo "6_2_route: no $@ written"; exit 1; }
-
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/6_2_route_out.def
-	rm -f $@ $(FLOW_DIR)/6_3_splice.odb
-	$(FLOW_ENV) $(OPENROAD) -python -no_init -exit $(FLOW_SCRIPTS)/metal_splice.py > $(FLOW_DIR)/logs/6_3_splice.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_splice.log; exit 1; }
-	@test -f $(FLOW_DIR)/6_3_splice.odb || { echo "6_3_splice: no 6_3_splice.odb written"; exit 1; }
-	$(call flow_run,metal_final,6_final)
+		> $(FLOW_DIR)/logs/6_2_special.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_special.log; exit 1; }
+	METAL_CHECK_ODB=$(abspath $(FLOW_METAL_FROM_DIR))/6_final.odb METAL_CHECK_OUT=$(abspath $(FLOW_DIR))/reports/metal_check_start.rpt \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/metal_check.tcl > $(FLOW_DIR)/logs/6_3_check_start.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_check_start.log; exit 1; }
+	pass=1; while :; do \
+		METAL_LAYERS=$(FLOW_METAL_LAYERS) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/metal_route.tcl > $(FLOW_DIR)/logs/6_2_route_$$pass.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_route_$$pass.log; exit 1; }; \
+		$(FLOW_ENV) $(OPENROAD) -python -no_init -exit $(FLOW_SCRIPTS)/metal_splice.py > $(FLOW_DIR)/logs/6_3_splice_$$pass.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_splice_$$pass.log; exit 1; }; \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/metal_final.tcl > $(FLOW_DIR)/logs/6_final_$$pass.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final_$$pass.log; exit 1; }; \
+		METAL_CHECK_ODB=$(abspath $(FLOW_DIR))/6_final.odb METAL_CHECK_OUT=$(abspath $(FLOW_DIR))/reports/metal_check_$$pass.rpt \
+			$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/metal_check.tcl > $(FLOW_DIR)/logs/6_3_check_$$pass.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_check_$$pass.log; exit 1; }; \
+		python3 $(FLOW_SCRIPTS)/metal_drc.py $(FLOW_DIR)/reports/metal_check_start.rpt $(FLOW_DIR)/reports/metal_check_$$pass.rpt \
+			$(FLOW_DIR)/reports/metal_nets.txt $(FLOW_DIR)/6_2_blockages.txt > $(FLOW_DIR)/reports/metal_drc_$$pass.txt; status=$$?; \
+		cat $(FLOW_DIR)/reports/metal_drc_$$pass.txt; \
+		if [ $$status = 0 ]; then break; fi; \
+		if [ $$status != 3 ] || [ $$pass -ge $(FLOW_METAL_PASSES) ]; then rm -f $@; echo "6_final: rule faults left after pass $$pass"; exit 1; fi; \
+		pass=$$((pass + 1)); \
+	done
+	@test -f $@ || { echo "6_final: no $@ written"; exit 1; }
 	python3 $(FLOW_SCRIPTS)/metal_compare.py $(FLOW_METAL_FROM_DIR)/6_final.def $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/reports/metal_nets.txt $(FLOW_DIR)/reports/metal_compare.txt || { rm -f $@; exit 1; }
 

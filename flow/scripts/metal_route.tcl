@@ -13,6 +13,30 @@ set reports $flow_dir/reports
 read_lefs
 read_def $flow_dir/6_2_route_in.def
 
+# Routing blockages from the earlier passes of this stage (metal_drc.py):
+# one a line, LAYER X1 Y1 X2 Y2 in database units, each round a spot where
+# a changed net's wire broke a rule against a held wire.
+set blockages 0
+if {[file exists $flow_dir/6_2_blockages.txt]} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $flow_dir/6_2_blockages.txt]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "metal_route: blockage on unknown layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr blockages
+  }
+  close $file
+}
+puts "metal_route: $blockages routing blockages from earlier passes"
+
 set layers $::env(METAL_LAYERS)
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
