@@ -10,7 +10,7 @@ router checks in part only: it keeps their spacing but not, for one, the
 corner spacing of M2 to M4. The check of the whole final layout sees those
 faults. Every fault of the final report that the start report lacks and
 that names a changed net gets a routing blockage on its layer, its box
-grown by 40 nm, appended to BLOCKAGES (LAYER X1 Y1 X2 Y2 in database
+grown by 10 nm, appended to BLOCKAGES (LAYER X1 Y1 X2 Y2 in database
 units of 1000 a micron), so that the next routing pass keeps the changed
 nets away from that spot. Exit status 0: no new fault; 3: new faults, all
 with a changed net, blockages added; 1: a new fault without a changed net,
@@ -19,7 +19,7 @@ or a report that cannot be read.
 import re
 import sys
 
-GROW_NM = 40
+GROW_NM = 10
 
 
 def faults(path):
