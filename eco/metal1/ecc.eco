@@ -36,17 +36,18 @@ rewire u_axi_regs.s_axi_rresp\[1\]$_SDFF_PN0_ D metal1_response
 #    flip-flops, before the buffer chain takes it north:
 #      _36260_  no word register valid       _43221_  no edge 1 valid
 #      _36986_  no edge 2 valid, which a waiting word holds
-#      _02028_ _02029_ _02030_ _14399_        edge 3 valids, inverted (_14399_
-#                                             is bank 3's through the BUFx2
-#                                             _43973_)
+#      _02028_ _02029_ _14403_ _14399_        edge 3 valids, inverted (_14403_
+#                                             and _14399_ are banks 2 and 3
+#                                             through their first BUFx2s,
+#                                             _43977_ and _43973_)
 #      _00589_  flag word register, inverted  _00729_  discarded word, inverted
-#    Bank 3's select is taken after its first buffer: a branch to the
-#    nearest spare NAND2 on the flip-flop's own output (_00532_, an SDFHx1
-#    with eight loads) slowed it by 27 ps, and its path to
-#    stage_flag_counts[18] missed setup by 4.8 ps (the flow's final timing
-#    of two first mappings).
+#    Banks 2 and 3's selects are taken after their first buffers: a branch
+#    to the nearest spare NAND2 on a flip-flop's own output (an SDFHx1)
+#    slowed it by up to 27 ps, and the path to stage_flag_counts[18] missed
+#    setup by 4.8 ps from bank 3 and by 2.6 ps from bank 2 (the flow's final
+#    timing of the first mappings).
 gate edge3_01    nand2 A=_02028_ B=_02029_ Y=metal1_edge3_01 near=u_classifier.bank_select3\[0\]$_SDFF_PP0_
-gate edge3_23    nand2 A=_02030_ B=_14399_ Y=metal1_edge3_23 near=_43973_
+gate edge3_23    nand2 A=_14403_ B=_14399_ Y=metal1_edge3_23 near=_43973_
 gate edge3_none  nor2  A=metal1_edge3_01 B=metal1_edge3_23 Y=metal1_edge3_none
 gate early_any   nand2 A=_36260_ B=_43221_ Y=metal1_early_any
 gate middle_any  nand2 A=_36986_ B=metal1_edge3_none Y=metal1_middle_any
