@@ -85,14 +85,14 @@ four-state-bad: $(FOUR_STATE_DIR)/reset_x.vvp
 # patched sources (make metal1-src).
 ifeq ($(REVISION),base)
 TRANSFER_DIR ?= build/transfer
-TRANSFER_SRC := .
+TRANSFER_SRC :=
 else
 TRANSFER_DIR ?= build/$(REVISION)/transfer
-TRANSFER_SRC := build/$(REVISION)/src
+TRANSFER_SRC := build/$(REVISION)/src/
 endif
 TRANSFER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_JSON)"))["files"]))')
-TRANSFER_TB := $(TRANSFER_SRC)/tb/transfer_tb.sv
-TRANSFER_INGRESS := $(TRANSFER_SRC)/rtl/ra_ingress.sv
+TRANSFER_TB := $(TRANSFER_SRC)tb/transfer_tb.sv
+TRANSFER_INGRESS := $(TRANSFER_SRC)rtl/ra_ingress.sv
 TRANSFER_MODELS = sram/fakeram_256x64.v sram/fakeram7_64x256.v sram/fakeram7_256x32.v sram/fakeram7_256x34.v \
 	tb/models/ICGx1_ASAP7_75t_R.v
 
@@ -320,10 +320,12 @@ stage-compare-bad:
 	fi
 
 # layout picture for the README and the run records, of the placed database
-# or, with PICTURE_STAGE=6_final, the final one (REVISION=ecc for the revision)
+# or, with PICTURE_STAGE=6_final, the final one (REVISION=ecc for the revision;
+# for a metal revision, the spare cells that its change uses in red)
 PICTURE_STAGE ?= 3_place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_TXT=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt openroad -no_init -exit scripts/layout_dump.tcl
+	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_TXT=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt \
+		PICTURE_MARK=$(if $(FLOW_METAL),$(FLOW_DIR)/reports/metal_spares.txt) openroad -no_init -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 
 # picture of the clock distribution down to the branch roots and the SRAM

@@ -198,6 +198,43 @@ revision. The SRAM leads are met, the spread is still missed (82.4 and
 each revision take 0.20 uW of leakage. Run 020's record gives the reports,
 and tag v1.2 holds it with ``runs/signoff.csv``.
 
+Release 1.3
+-----------
+
+Release 1.3 is metal revision 1 of both revisions: three changes to the
+register interface, made in metal on the spare cells of release 1.2's final
+layouts, with the base layers, cells, pins, outline and clock tree of 1.2
+(specification, section Metal revision 1). ``ID`` carries the metal
+revision (0x4452_0101 and 0x4452_0102), a read of an unmapped offset
+completes with OKAY and zero, and ``STATUS.BUSY`` covers fail words in flight
+(specification, section Busy status). The interface document gives the
+registers as 1.3 has them and names 1.2's behaviour where it differs, and
+the integration notes (section Release 1.3) say what the host software
+reads.
+
+The change is a patch set (``eco/metal1``: RTL, bench) applied to copies of
+each revision's sources, so the frozen 1.2 files still build 1.2, and a list
+of gates and rewires for each revision's 1.2 netlist (``base.eco``,
+``ecc.eco``). ``make metal REVISION=metal1`` (or ``ecc_metal1``) puts the
+gates on the nearest free spare cells, rewires them, routes only the changed
+nets with every other wire held as special wiring, splices their wires back,
+and repeats the routing with blockages where the router's rule check of the
+whole layout finds a new fault, up to four passes. ``make metal-only``
+compares each metal revision's GDS with its 1.2 GDS: every layer below M1
+identical, M1 only within the pads of V1 vias, and M6, M7, V5 and V6
+unchanged. Each metal revision has its own sign-off configuration
+(``signoff/derbylite_ra_metal1.toml``, ``signoff/derbylite_ra_ecc_metal1.toml``)
+with the locked limits, the patched RTL's synthesis for the equivalence
+check, and a ``[frozen]`` table started from that revision's 1.2 database
+(base layers, placement, ports, pins, pin order, outline, clock tree, and the
+layers M6, M7, V5 and V6).
+
+A review of the change before the patch gave DR-49 to DR-56 (design review),
+and DR-57 came up while mapping it: a solver that has read its lists is not
+shown by ``BUSY`` until its words reach the output queue, in 1.2 and in 1.3.
+DR-49 (a waiting word keeps ``BUSY`` at 1), DR-56 and DR-57 stay open.
+
+
 Figures
 -------
 
@@ -466,19 +503,21 @@ Release procedure
 A release is made in three steps on one checkout and build:
 
 #. ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout with an empty
-   build folder.
-#. ``signoff run signoff/derbylite_ra.toml --release --out
-   build/signoff/release_base`` and ``signoff run
-   signoff/derbylite_ra_ecc.toml --release --out build/signoff/release_ecc``
-   on the same checkout and build.
+   build folder. From release 1.3 it builds release 1.2's two revisions and
+   the metal revision 1 of each, and judges all four configurations.
+#. ``signoff run CONFIG --release --out build/signoff/release_NAME`` on the
+   same checkout and build, for the configurations being released: from
+   release 1.3 ``signoff/derbylite_ra_metal1.toml`` and
+   ``signoff/derbylite_ra_ecc_metal1.toml``; release 1.2 used
+   ``signoff/derbylite_ra.toml`` and ``signoff/derbylite_ra_ecc.toml``.
 #. Commit ``runs/signoff.csv``.
 
 The command refuses ``--record`` and ``--release`` in one run. It also fails
 a pending row under which nothing fails any more, so such a row must be
 removed before ``--record`` (run 019).
 
-Releases 1.2 and 1.1 are built from their tags the same way: ``git checkout
-v1.2`` or ``v1.1`` in a clean clone, an empty build folder, then the procedure above. Release 1.0
+Releases 1.3, 1.2 and 1.1 are built from their tags the same way: ``git
+checkout v1.3``, ``v1.2`` or ``v1.1`` in a clean clone, an empty build folder, then the procedure above. Release 1.0
 stays buildable from its tag, which stands on d35e1ae (run 015's record,
 ``runs/signoff.csv`` and the README of that release): ``git checkout v1.0``
 in a clean clone, an empty build folder, then the release procedure of that

@@ -25,6 +25,24 @@ foreach inst [$block getInsts] {
   puts $out "$kind $unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
 }
 
+# cells to mark (PICTURE_MARK: a metal-only change's record of gates, the
+# spare cell in the third column)
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set file [open $::env(PICTURE_MARK)]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set inst [$block findInst [lindex $line 2]]
+    if {$inst eq "NULL"} {
+      error "layout_dump: no cell [lindex $line 2] to mark"
+    }
+    set box [$inst getBBox]
+    puts $out "mark [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  }
+  close $file
+}
+
 foreach term [$block getBTerms] {
   foreach pin [$term getBPins] {
     set box [$pin getBBox]

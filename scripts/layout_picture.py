@@ -20,6 +20,7 @@ colours = {
     "other": (190, 190, 190),
     "macro": (70, 70, 70),
     "pin": (0, 0, 0),
+    "mark": (230, 0, 0),
 }
 
 records = []
@@ -45,8 +46,9 @@ def fill(x0, y0, x1, y1, colour, grow=0.0):
         for x in range(left, right + 1):
             row[3 * x:3 * x + 3] = bytes(colour)
 
-# cells first, then macros and pins over them
-for kind in ("cell", "macro", "pin"):
+# cells first, then macros and pins over them, and marked cells (the spare
+# cells that a metal-only change uses) last, grown to be seen
+for kind in ("cell", "macro", "pin", "mark"):
     for fields in records:
         if fields[0] != kind:
             continue
@@ -56,6 +58,8 @@ for kind in ("cell", "macro", "pin"):
             fill(x0, y0, x1, y1, colours.get(unit, colours["other"]))
         elif kind == "macro":
             fill(x0, y0, x1, y1, colours["macro"])
+        elif kind == "mark":
+            fill(x0, y0, x1, y1, colours["mark"], grow=1.0)
         elif fields[1] not in ("VDD", "VSS"):
             fill(x0, y0, x1, y1, colours["pin"], grow=0.3)
 
