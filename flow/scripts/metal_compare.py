@@ -6,13 +6,16 @@ Usage: metal_compare.py START_DEF FINAL_DEF CHANGED_NETS REPORT
 Rows, components (every cell, its master, place, orientation and status),
 pins, blockages, vias, special nets and every net outside CHANGED_NETS must
 be the same text in both; a net of CHANGED_NETS may differ, and nets that
-the change made appear only in FINAL_DEF. The report names each net whose
+the change made appear only in FINAL_DEF. Nets that the routing passes
+released for a rule fault (metal_released.txt beside CHANGED_NETS) are
+named as such. The report names each net whose
 text differs, with the layers of its wiring before and after, and the last
 line is the verdict; the exit status is 1 when anything outside the changed
 nets differs, or when a changed net's wiring on M6 or M7, or its vias to
 them (V5, V6), differs: a metal-only change keeps those masks. This is the change's own record of what it rewired; sign-off's
 frozen check judges the layout.
 """
+import os
 import re
 import sys
 
@@ -50,6 +53,8 @@ def main():
         sys.exit(__doc__.strip())
     start_def, final_def, changed_file, report = sys.argv[1:]
     changed = {line.strip() for line in open(changed_file) if line.strip()}
+    released_path = os.path.join(os.path.dirname(os.path.abspath(changed_file)), "metal_released.txt")
+    released = {line.strip() for line in open(released_path) if line.strip()} if os.path.exists(released_path) else set()
     start_header, start, start_nets = split(open(start_def).read())
     final_header, final, final_nets = split(open(final_def).read())
     faults = []
@@ -70,10 +75,12 @@ def main():
         if name not in changed:
             faults.append(f"net {name} differs and is not a changed net")
             kind = "OUTSIDE THE CHANGE"
+        elif name in released:
+            kind = "released"
         else:
             kind = "changed"
-            if upper_statements(before) != upper_statements(after):
-                faults.append(f"changed net {name} has other wiring on M6, M7, V5 or V6")
+        if name in changed and upper_statements(before) != upper_statements(after):
+            faults.append(f"changed net {name} has other wiring on M6, M7, V5 or V6")
         rerouted.append(name)
         lines.append(f"{name:32s} {kind:18s} before {','.join(layers(before)) if before else '-':18s} "
                      f"after {','.join(layers(after)) if after else '-'}")
@@ -92,7 +99,7 @@ def main():
         for fault in faults:
             handle.write(f"FAULT {fault}\n")
         verdict = (f"metal_compare: {'FAIL' if faults else 'PASS'} ({len(faults)} faults; {len(rerouted)} nets differ, "
-                   f"all of them changed nets; their wiring uses {','.join(sorted(new_layers)) or 'no layer'}; "
+                   f"all of them changed nets, {len(released)} of them released for a rule fault; their wiring uses {','.join(sorted(new_layers)) or 'no layer'}; "
                    f"cells, pins, special nets and every other net unchanged)" if not faults else
                    f"metal_compare: FAIL ({len(faults)} faults; {len(rerouted)} nets differ)")
         handle.write(verdict + "\n")

@@ -10,6 +10,9 @@
 source [file dirname [info script]]/load.tcl
 
 set reports $flow_dir/reports
+# written again for each pass, since a pass can release held nets
+# (metal_drc.py) into the changed list
+exec python3 [file dirname [info script]]/metal_special.py $flow_dir/6_1_patch.def $reports/metal_nets.txt $flow_dir/6_2_route_in.def >@ stdout
 read_lefs
 read_def $flow_dir/6_2_route_in.def
 

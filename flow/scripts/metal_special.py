@@ -149,6 +149,11 @@ def main():
     held = []
     for entry in entries(text[nets_start.end():nets_end + 1]):
         name = entry.split()[1]
+        if name in changed and "+ ROUTED" in entry:
+            # a held net released by an earlier pass (metal_drc.py) is
+            # routed again from its pins
+            keep.append(entry.split("+ ROUTED", 1)[0].rstrip() + " ;\n")
+            continue
         if name in changed or "+ ROUTED" not in entry:
             keep.append(entry)
             continue

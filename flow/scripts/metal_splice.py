@@ -21,6 +21,8 @@ block = design.getBlock()
 db_tech = block.getDb().getTech()
 
 changed = [line.strip() for line in open(f"{flow_dir}/reports/metal_nets.txt") if line.strip()]
+released_path = f"{flow_dir}/reports/metal_released.txt"
+released = set(line.strip() for line in open(released_path) if line.strip()) if os.path.exists(released_path) else set()
 text = open(f"{flow_dir}/6_2_route_out.def").read()
 nets_at = text.index("\nNETS ")
 nets_text = text[nets_at:text.index("\nEND NETS", nets_at)]
@@ -43,7 +45,10 @@ for name in changed:
     if net is None:
         fail(f"no net {name} in 6_1_patch.odb")
     if net.getWire() is not None:
-        fail(f"net {name} still has a wire in 6_1_patch.odb")
+        if name not in released:
+            fail(f"net {name} still has a wire in 6_1_patch.odb")
+        # a held net released for a rule fault (metal_drc.py)
+        odb.dbWire_destroy(net.getWire())
     match = re.search(rf"^    - {re.escape(name)} (.*?);\n", nets_text + "\n", re.M | re.S)
     if match is None:
         fail(f"net {name} is not in the routed DEF")
