@@ -177,7 +177,8 @@ $(FLOW_DIR)/6_1_patch.odb: $(FLOW_DIR)/6_1_patch.md5 $(FLOW_METAL_FROM_DIR)/6_fi
 # (reports/metal_drc_PASS.txt). A fault without a changed net, or faults
 # left after the last pass, fail the stage.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5 $(FLOW_DIR)/6_1_patch.odb
-	rm -f $@ $(FLOW_DIR)/6_3_splice.odb $(FLOW_DIR)/6_2_blockages.txt $(FLOW_DIR)/reports/metal_drc_*.txt
+	rm -f $@ $(FLOW_DIR)/6_3_splice.odb $(FLOW_DIR)/6_2_blockages.txt $(FLOW_DIR)/reports/metal_drc_*.txt $(FLOW_DIR)/reports/metal_released.txt
+	test ! -f $(FLOW_DIR)/reports/metal_edit_nets.txt || cp $(FLOW_DIR)/reports/metal_edit_nets.txt $(FLOW_DIR)/reports/metal_nets.txt
 	python3 $(FLOW_SCRIPTS)/metal_special.py $(FLOW_DIR)/6_1_patch.def $(FLOW_DIR)/reports/metal_nets.txt $(FLOW_DIR)/6_2_route_in.def \
 		> $(FLOW_DIR)/logs/6_2_special.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_special.log; exit 1; }
 	METAL_CHECK_ODB=$(abspath $(FLOW_METAL_FROM_DIR))/6_final.odb METAL_CHECK_OUT=$(abspath $(FLOW_DIR))/reports/metal_check_start.rpt \

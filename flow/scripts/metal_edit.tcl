@@ -370,11 +370,15 @@ foreach group [lsort [dict keys $left]] {
   puts $file "$group [join $text {, }]"
 }
 close $file
-set file [open $reports/metal_nets.txt w]
-foreach name [lsort [dict keys $changed]] {
-  puts $file $name
+# metal_nets.txt is the routing passes' working list, which a pass can
+# extend (metal_drc.py); metal_edit_nets.txt keeps the edit's own
+foreach listing {metal_nets.txt metal_edit_nets.txt} {
+  set file [open $reports/$listing w]
+  foreach name [lsort [dict keys $changed]] {
+    puts $file $name
+  }
+  close $file
 }
-close $file
 puts "metal_edit: [dict size $gates] gates on spare cells, [llength $rewires] rewires, [dict size $changed] nets changed, $wired of them had wires"
 
 write_db $flow_dir/6_1_patch.odb
