@@ -224,6 +224,7 @@ signoff-revision: views
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory metal-only metal-only-bad spare-leakage || status=1; \
+	$(if $(FLOW_METAL),$(MAKE) --no-print-directory metal-paths || status=1;) \
 	exit $$status
 
 include flow/flow.mk
@@ -296,6 +297,15 @@ metal-only-bad:
 	done; \
 	test $$(tail -1 $(METAL_DIR)/bad/no_v0.log | grep -c 'missing 18/0') -eq 1 || status=1; \
 	exit $$status
+
+# the paths of a metal revision's change: each spare cell's worst setup and
+# hold path, its delay and the wire after it (REVISION=metal1 or ecc_metal1)
+.PHONY: metal-paths
+metal-paths: $(FLOW_DIR)/6_final.odb
+	PROJECT_ROOT=$(CURDIR) $(FLOW_ENV) METAL_ODB=$(FLOW_DIR)/6_final.odb METAL_SPEF=$(FLOW_DIR)/6_final.spef \
+		METAL_SPARES=$(FLOW_DIR)/reports/metal_spares.txt METAL_PATHS=$(FLOW_DIR)/reports/metal_paths.rpt \
+		$(OPENROAD) -no_init -exit -threads 4 scripts/metal_paths.tcl > $(FLOW_DIR)/logs/metal_paths.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/metal_paths.log; exit 1; }
+	python3 scripts/metal_paths.py $(FLOW_DIR)/reports/metal_paths.rpt | tee $(FLOW_DIR)/reports/metal_paths.txt
 
 # stage figures of a build (scripts/stage_figures.py), and their comparison
 # with figures that an earlier build printed (STAGE_REFERENCE, such as a run
