@@ -252,7 +252,7 @@ clock-report-bad: $(FLOW_DIR)/6_final.odb
 
 # metal-only check of a final layout (B) against the one it was changed from
 # (A): base layers by GDS XOR, and a report of the nets and spare cells that
-# the change rewired; metal-only-bad gives it four copies of the base GDS
+# the change rewired; metal-only-bad gives it five copies of the base GDS
 # that a metal-only change could not give, and each must fail on its own layer
 # A metal revision (REVISION=metal1 or ecc_metal1) is compared with the
 # final layout of the revision it was changed from; a release 1.2 revision
@@ -272,7 +272,7 @@ METAL_SPARE_PREFIX ?= spare_
 METAL_DIR ?= build/metal_only_$(REVISION)
 PYTHON_EXE ?= python3
 METAL_CHECK = $(PYTHON_EXE) scripts/metal_only_check.py --spare-prefix $(METAL_SPARE_PREFIX) --threads 4
-METAL_BAD_CASES := moved:100/0 master:98/0 base_shape:18/0 no_v0:18/0
+METAL_BAD_CASES := moved:100/0 master:98/0 base_shape:18/0 no_v0:18/0 m1_shape:19/0
 .PHONY: metal-only metal-only-bad
 
 metal-only:

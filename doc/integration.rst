@@ -191,33 +191,43 @@ Metal-only changes
 Both revisions carry 21 groups of spare cells, fixed at the same places in
 both (specification, section Spare cells), so that a fix found after the
 base layers are taped out can be made in metal alone. The views list every
-spare cell with its place and group. A metal-only fix is made on the
-released final database, as an ECO round that places nothing:
+spare cell with its place and group, and mark each cell that a change uses
+with the net that it drives. Release 1.3's metal revision 1 is made this
+way (specification, section Metal revision 1), and a later fix repeats it:
 
-#. Take the group nearest the logic to be changed. Every standard cell is
-   within 30 um of a complete group's centre.
-#. Clear ``dont_touch`` on the cells and tie net that the fix uses, then
-   disconnect their inputs from the tie net and connect them to the fix's
-   nets. A flip-flop's clock goes to the nearest free-running leaf of its
-   domain, and its scan pins into the nearest chain of that domain.
-#. Take out the wires of the changed nets, route them again, and write a new
-   final database and GDS. No placement, sizing or repair step runs, and the
-   cells that stay unused keep ``dont_touch``.
-#. Sign the fix off with the sign-off command, its ``[frozen]`` section
-   started from the released database with ``base_layers`` kept, and run the
-   metal-only change check of the two layouts.
+#. Write the change into the RTL as a patch set of its own (like
+   ``eco/metal1``), and the gates and rewires of each revision as a list
+   against that revision's released final netlist (``eco/metal1/base.eco``
+   shows the form: ``gate NAME KIND PIN=NET ...``, ``rewire INSTANCE PIN
+   NET``, and ``near=`` to pin a gate beside a cell).
+#. ``make metal REVISION=...`` puts each gate on the nearest free spare cell
+   of its kind, rewires the pins, and routes only the changed nets, every
+   other wire held, on M2 to M5; it repeats the routing where the router's
+   rule check of the whole layout finds a new fault, and compares the result
+   with the start layout net by net (``reports/metal_compare.txt``). No
+   placement, sizing, buffering or fill step runs, and the cells in use stay
+   ``dont_touch``. A spare flip-flop takes its clock from a free-running leaf
+   of its domain and joins the nearest chain of that domain.
+#. Sign the change off with its own configuration, whose ``[frozen]`` table
+   starts from the released database and keeps ``base_layers`` and the
+   layers M6, M7, V5 and V6, and run the metal-only change check of the two
+   layouts (``make signoff`` does both for metal revision 1).
 
 ``make metal-only`` compares the changed layout (``METAL_B_ODB``,
 ``METAL_B_GDS``) with the one it was changed from (``METAL_A_ODB``,
 ``METAL_A_GDS``). It passes only when the base layers of the two GDS files
 are identical by XOR, and fails on any difference, on a file that lacks a
-layer that every logic cell draws, and on an input that cannot be read. The
+layer that every logic cell draws, and on an input that cannot be read. M1
+may differ only inside the M1 pads of V1 vias of either layout, 18 by 22 nm
+around each cut, which a route that lands on a pin draws where the pin is
+shorter than the pad; that XOR is reported on a line of its own. The
 base layers are every layer of the kit's layer map below V1: well, fin,
 gate, gate cut, active, the n and p selects, LIG, LISD, V0, M1, SDT and the
 threshold-voltage layers, with the cell boundaries and the die area. M1 is
 one of them because the cells draw their own wiring and pins in it, and the
 power grid its rails. Signals are routed on M2 to M7 and reach the cells'
-M1 pins through V1, so a fix makes new masks from V1 upward. A moved or
+M1 pins through V1, so a fix makes new masks from V1 upward and changes M1
+only at the pads of its V1 vias. A moved or
 swapped cell shows in the XOR on its own layers. The check also writes a
 report, with no verdict, of the nets whose pins or wires changed, the supply
 nets whose wiring changed, the spare cells whose pins were connected, and

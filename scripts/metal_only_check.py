@@ -179,7 +179,7 @@ def compare_layouts(arguments, lines, times):
         if metal and "pads" in tallies:
             tally = tallies["pads"]
             places = f"  at {' '.join(tally.places)}" if tally.count else ""
-            lines.append(f"  {'19/0 M1 inside V1 pads (V1 landings)':<40} {tally.count:>9}{places}")
+            lines.append(f"  {'V1-pads M1 inside the pads of V1 vias':<40} {tally.count:>9}{places}")
     for key in missing:
         if key not in drawn:
             lines.append(f"  {layer_name(*key):<40} missing in both layouts")

@@ -1,7 +1,8 @@
 # Copies of a final GDS that a metal-only change could not give, for
 # metal_only_check to reject by its base-layer XOR: one standard cell moved
 # right by a site, one cell swapped to its LVT twin in place, one V0 cut
-# added in the top cell, and every V0 shape taken out.
+# added in the top cell, every V0 shape taken out, and an M1 shape added in
+# the top cell away from every V1 via, where M1 may not change.
 import os
 import re
 import sys
@@ -67,3 +68,19 @@ print(f"metal_only_bad: V0 cut added at ({centre.x * layout.dbu:.3f} {centre.y *
 layout.clear_layer(v0)
 layout.write(os.path.join(bad_dir, "no_v0.gds"))
 print("metal_only_bad: every V0 shape taken out in no_v0.gds")
+
+# M1 away from the V1 pads: a 36 x 36 nm square in the die's lower left
+# corner, where no cell and no via lie
+m1 = layout.layer(19, 0)
+v1 = layout.layer(21, 0)
+corner = db.Box(top.bbox().left + int(round(0.2 / layout.dbu)), top.bbox().bottom + int(round(0.2 / layout.dbu)),
+                top.bbox().left + int(round(0.236 / layout.dbu)), top.bbox().bottom + int(round(0.236 / layout.dbu)))
+near = db.Region(top.begin_shapes_rec(v1)) & db.Region(corner.enlarged(int(round(0.1 / layout.dbu))))
+if not near.is_empty():
+    sys.exit("metal_only_bad: a V1 via lies by the corner chosen for m1_shape.gds")
+layout = db.Layout()  # the good GDS again, V0 as it was
+layout.read(good)
+top = layout.top_cells()[0]
+top.shapes(layout.layer(19, 0)).insert(corner)
+layout.write(os.path.join(bad_dir, "m1_shape.gds"))
+print(f"metal_only_bad: M1 square added at ({corner.left * layout.dbu:.3f} {corner.bottom * layout.dbu:.3f}) in m1_shape.gds")
