@@ -37,3 +37,22 @@ derbylite_ra_ecc,setup_slack_ns,0.022287
 derbylite_ra_ecc,synth_cells,46611
 derbylite_ra_ecc,timed_endpoints,49292
 derbylite_ra_ecc,wire_length_um,498169
+derbylite_ra_ecc_metal1,bench_assignments_per_kcycle,1000
+derbylite_ra_ecc_metal1,bench_cycles,3141
+derbylite_ra_ecc_metal1,bench_fail_words_per_kcycle,500
+derbylite_ra_ecc_metal1,bench_mrf_latency_cycles,5
+derbylite_ra_ecc_metal1,bench_traffic_end_ns,2697
+derbylite_ra_ecc_metal1,bench_traffic_start_ns,344
+derbylite_ra_ecc_metal1,cell_area_um2,8244.54
+derbylite_ra_ecc_metal1,core_area_um2,24811.1
+derbylite_ra_ecc_metal1,die_area_um2,26655.2
+derbylite_ra_ecc_metal1,excepted_endpoints,8
+derbylite_ra_ecc_metal1,exceptions,9
+derbylite_ra_ecc_metal1,hold_slack_ns,0.006413
+derbylite_ra_ecc_metal1,max_delays_ns,13.528
+derbylite_ra_ecc_metal1,period_ns,1.176
+derbylite_ra_ecc_metal1,power_mw,97.0194
+derbylite_ra_ecc_metal1,setup_slack_ns,0.013164
+derbylite_ra_ecc_metal1,synth_cells,46930
+derbylite_ra_ecc_metal1,timed_endpoints,49292
+derbylite_ra_ecc_metal1,wire_length_um,498852
