@@ -12,19 +12,17 @@ FOUR_STATE_DIR := build/$(REVISION)/four_state
 endif
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision signoff-base signoff-views-ecc signoff-ecc signoff-ecc-metal1
+.PHONY: all test bench mutants coverage four-state four-state-bad scan-shift scan-shift-bad scan-enable-bad early picture signoff signoff-revision signoff-base signoff-views-ecc signoff-ecc
 
 all: place
 
 # The test command, in two lanes side by side: the command's lock, design,
 # bench, mutants and coverage checks with the four-state runs, and the flow
 # through detailed placement with the floorplan checks, the scan runs and the
-# early sign-off on the placed database, then the bench of metal revision 1
-# of both revisions and its transfer runs. Each step's output goes to
+# early sign-off on the placed database. Each step's output goes to
 # build/test/STEP.log and is printed when both lanes have ended.
 TEST_LANE_RTL := bench mutants coverage four-state four-state-bad transfer transfer-bad
-TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad check-spare-bad scan-shift scan-shift-bad scan-enable-bad early \
-	metal1-bench metal1-bench-ecc transfer-metal1 transfer-bad-metal1
+TEST_LANE_FLOW := check-floorplan check-floorplan-bad check-places-bad check-spare-bad scan-shift scan-shift-bad scan-enable-bad early
 TEST_STEPS := $(TEST_LANE_RTL) $(TEST_LANE_FLOW)
 
 test:
@@ -191,32 +189,21 @@ early: build/flow/3_place.odb
 # revision whose flow fails is still judged, and fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-# Release 1.3 adds metal revision 1 of both revisions (REVISION=metal1 and
-# ecc_metal1), made from each revision's final layout once it is built and
-# judged after it; the two revisions with ECC allowance are judged last, side
-# by side.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory ecc-src metal1-src || status=1; \
+	$(MAKE) --no-print-directory ecc-src || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-views-ecc || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-ecc signoff-ecc-metal1 || status=1; \
+	$(MAKE) --no-print-directory signoff-ecc || status=1; \
 	exit $$status
 
 signoff-base:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=metal1 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-revision REVISION=base
 
 signoff-views-ecc:
 	$(MAKE) --no-print-directory views REVISION=ecc
-	$(MAKE) --no-print-directory views REVISION=ecc_metal1
 
 signoff-ecc:
-	$(MAKE) --no-print-directory signoff-revision REVISION=ecc JOBS=7
-
-signoff-ecc-metal1:
-	$(MAKE) --no-print-directory signoff-revision REVISION=ecc_metal1 JOBS=7
+	$(MAKE) --no-print-directory signoff-revision REVISION=ecc
 
 signoff-revision: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
@@ -379,14 +366,11 @@ $(ECC_DIR)/design.json: design.json $(ECC_DIR)/src/applied scripts/ecc_design.py
 ecc-bench: $(ECC_DIR)/design.json
 	signoff run $(ECC_CONFIG) -j 4 --only lock,design,bench --out build/signoff/ecc_bench
 
-# Metal revision 1 (release 1.3) of both revisions. Its sources are each
-# revision's sources with the patches of eco/metal1 applied to a copy,
-# rtl.patch first and then the rest in name order: build/metal1/src from
-# rtl/, model/ and tb/, build/ecc_metal1/src from the revision's patched
-# copy in build/ecc/src. The bench runs are the revision's: sign-off takes
-# at most 12, which both revisions have, so the checks of the metal revision
-# run in the axi run after release 1.2's (tb/metal1_cases.svh). The layouts
-# are made from release 1.2's final layouts on spare cells (flow.mk).
+# Metal revision 1 of release 1.2's layouts (REVISION=metal1 and
+# ecc_metal1), made on spare cells by the metal stage of flow.mk from the
+# patches of eco/metal1. Its change is in rtl/ and tb/ since release 1.4, so
+# these targets and the metal stage build only at commit b4a7511, and neither
+# the test nor the sign-off runs them.
 METAL1_PATCHES := eco/metal1/rtl.patch $(sort $(filter-out eco/metal1/rtl.patch,$(wildcard eco/metal1/*.patch)))
 
 .PHONY: metal1-src metal1-bench metal1-bench-ecc

@@ -160,12 +160,15 @@ top-level testbench (``+test=`` names).
        still holds the fails that its own word's column flags cover, so its
        second word flags it against the 4 columns left, and the dead rows
        then make five must-repair rows. The region is called unrepairable.
-     - A count less the crossing lines flagged is compared with the spares
-       left, which is the count against the spare total. The solver's
-       reclassify step applies the spares left to exact counts. Cause 2 can
-       now arise.
+     - A line's count holds its counted fails plus the crossing lines
+       flagged before the first of them, and is compared with the spare
+       total, which compares its fails less the crossing lines flagged since
+       with the spares left. Row 4's crossing columns were flagged after its
+       first word, so it stays unflagged. The solver's reclassify step
+       applies the spares left to exact counts. Cause 2 is never raised.
      - Bench case of this region in ``review_flags``, with the outcome
-       asserted, and a case that reaches cause 2.
+       asserted, and the counter cases 1 to 4 there, each a line that must
+       flag against the spares left.
    * - DR-16
      - serious
      - Region 0 closes with cluster entries still queued, and empty regions

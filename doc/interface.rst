@@ -285,9 +285,9 @@ and sessions leave in the order in which their ``last`` words were accepted.
      - 1 when the assignments of the session cover every fail
    * - 16:14
      - ``cause``
-     - 0 repairable, 1 must-repair rows exceed the spare rows, 2 must-repair
-       columns exceed the spare columns, 3 singles exceed the spares, 4 more
-       than 64 stored fails, 5 spares exhausted while solving
+     - 0 repairable, 1 must-repair rows exceed the spare rows, 3 singles
+       exceed the spares, 4 more than 64 stored fails, 5 spares exhausted
+       while solving; 2 is not raised (specification, section Counters)
    * - 19:17
      - ``rows_used``
      - spare rows assigned in the session's assignment words

@@ -47,9 +47,11 @@ Counters
 --------
 
 Each region has a 4-bit count for each of its 1,024 rows and 1,024
-bit-columns. A count of 15 marks a must-repair line. A count below 15 is the
-number of the line's fails that were uncovered when they arrived. A fail is
-covered when its row or its bit-column is must-repair.
+bit-columns. A count of 15 marks a must-repair line, and a count of 0 a line
+with no counted fail. Any other count is the number of the line's fails that
+were uncovered when they arrived, plus its base: the region's must-repair
+crossing lines when the first of those fails arrived. A fail is covered when
+its row or its bit-column is must-repair.
 
 An accepted word (region *g*, row *r*, column *c*, mask *M*) is classified as
 follows, with *R* the count of row *r*, *C(d)* the count of bit-column
@@ -59,42 +61,46 @@ this word.
 1. If *R* is 15 the row is must-repair and every bit is covered. Nothing
    changes and the word flags nothing.
 2. Otherwise the uncovered bits are *U* = {*d* : *M*\ [*d*] = 1 and *C(d)* <
-   15}, and *n* is their number. The new row count is *R'* = min(*R* + *n*,
-   15).
-3. If *R'* is greater than the region's spare columns, the row becomes
-   must-repair. Its count is written as 15, ``row_flag`` is set, no column
-   count changes and no column is flagged. The region's must-repair rows grow
-   by one and *rows_left* falls by one. If *rows_left* was already 0, the
-   region becomes unrepairable with cause 1 and *rows_left* stays 0.
+   15}, and *n* is their number. With *n* = 0 nothing changes. Otherwise the
+   new row count is *R'* = *R* + *n*, where a row with *R* = 0 takes the
+   region's must-repair columns as *R*.
+3. If *n* > *columns_left* or *R'* is greater than the region's spare
+   columns, the row becomes must-repair. Its count is written as 15,
+   ``row_flag`` is set, no column count changes and no column is flagged. The
+   region's must-repair rows grow by one and *rows_left* falls by one. If
+   *rows_left* was already 0, the region becomes unrepairable with cause 1
+   and *rows_left* stays 0.
 4. Otherwise the row count becomes *R'*. Each bit-column in *U* counts one
-   more fail, *C'(d)* = *C(d)* + 1, and becomes must-repair when *C'(d)* is
-   greater than the region's spare rows. A flagged bit-column is written as
-   15 and its bit is set in ``column_flags``. With *k* columns flagged,
-   *columns_left* falls by *k*. If *k* > *columns_left*, the region becomes
-   unrepairable with cause 2 and *columns_left* becomes 0.
+   more fail, *C'(d)* = *C(d)* + 1, where a bit-column with *C(d)* = 0 takes
+   the region's must-repair rows as *C(d)*. It becomes must-repair when
+   *rows_left* is 0 or *C'(d)* is greater than the region's spare rows. A
+   flagged bit-column is written as 15 and its bit is set in
+   ``column_flags``. With *k* columns flagged, *columns_left* falls by *k*.
 5. The stored bits *S* are *U* less the columns flagged in step 4 (none in
    steps 1 and 3).
 
-A count holds the fails that were uncovered when they arrived, and a crossing
-line flagged later covers at most one of them. The uncovered fails of a row
-are therefore at least its count less the region's must-repair columns, and
-the row is must-repair for certain when that number exceeds *columns_left*.
-While the region is repairable, its must-repair columns and *columns_left*
-add up to its spare columns, so the test of step 3 is *R'* against the spare
-columns, and in the same way that of step 4 is *C'(d)* against the spare
-rows. A line whose uncovered fails exceed the spares left only because
-crossing lines took spares after its fails arrived stays unflagged here. The
-solver's reclassify step counts exact uncovered fails and assigns it with
-reason 1.
+A crossing line flagged before a line's first counted fail covers none of
+its counted fails, and one flagged after it covers at most one. The uncovered
+fails of a line are therefore at least its counted fails less the crossing
+lines flagged since the first of them, and the line is must-repair for
+certain when that number exceeds the spares left across it. While the region
+is repairable, its must-repair lines and spares left in each direction add
+up to the session's spares, so that test is the count against the spare
+total, as in steps 3 and 4. The word's own uncovered bits are uncovered fails
+too, which gives the tests *n* > *columns_left* and *rows_left* = 0. A line
+stays unflagged here only when crossing lines flagged since its first counted
+fail cover fewer of its fails than their number. The solver's reclassify step
+counts exact uncovered fails and assigns such a line with reason 1.
 
-An unflagged row therefore never counts more than 8 fails and an unflagged
-column never more than 4, and a word that leaves its row unflagged has at most
-8 uncovered bits. Step 4 can flag more columns than *columns_left*, when
-columns whose fails arrived on different rows all pass the spare rows in one
-word, and the region is then unrepairable with cause 2.
+An unflagged row's count therefore never exceeds the spare columns and an
+unflagged column's never the spare rows, so an unflagged row counts at most 8
+fails and an unflagged column at most 4. A word that leaves its row
+unflagged has at most *columns_left* uncovered bits, so step 4 never flags
+more columns than are left, and cause 2 is never raised.
 
-The causes of steps 3 and 4 use the spares left as the word before it in the
-same region left them, including a word accepted two cycles later.
+Steps 3 and 4 use the must-repair lines and spares left as the word before
+it in the same region left them, including the word accepted two cycles
+before it.
 
 Lists
 -----

@@ -67,10 +67,15 @@ package ra_model;
     int             spare_columns;
     int             rows_left;
     int             columns_left;
+    int             must_rows;
+    int             must_columns;
     int             cause;
     int             stored;
     bit [3:0]       row_count [LINES];
     bit [3:0]       column_count [LINES];
+    // must-repair crossing lines when the line's first fail was counted
+    int             row_seen [LINES];
+    int             column_seen [LINES];
     line_entry_t    lines [$];
     fail_t          singles [$];
     cluster_entry_t clusters [$];
@@ -85,10 +90,14 @@ package ra_model;
       spare_columns = 0;
       rows_left = 0;
       columns_left = 0;
+      must_rows = 0;
+      must_columns = 0;
       cause = 0;
       stored = 0;
       foreach (row_count[i]) row_count[i] = '0;
       foreach (column_count[i]) column_count[i] = '0;
+      foreach (row_seen[i]) row_seen[i] = 0;
+      foreach (column_seen[i]) column_seen[i] = 0;
       lines.delete();
       singles.delete();
       clusters.delete();
@@ -207,15 +216,20 @@ package ra_model;
         end
       end
       new_row = old_row + uncovered_count;
-      if (new_row > COUNT_MUST) new_row = COUNT_MUST;
+      if (old_row == 0 && uncovered_count > 0) current.row_seen[row] = current.must_columns;
 
       // row or column flags
+      // A line is must-repair when its count, less the crossing lines
+      // flagged since its first counted fail, or the word's own uncovered
+      // fails on it exceed the spares left across it.
       word_cause = 0;
       flagged_count = 0;
       stored = '0;
-      if (new_row > current.spare_columns) begin
+      if (uncovered_count > current.columns_left ||
+          new_row - (current.must_columns - current.row_seen[row]) > current.columns_left) begin
         row_flag = 1'b1;
         current.row_count[row] = 4'(COUNT_MUST);
+        current.must_rows++;
         if (current.rows_left == 0) word_cause = 1;
         else current.rows_left--;
       end else begin
@@ -223,7 +237,9 @@ package ra_model;
         for (int d = 0; d < 64; d++) begin
           if (!uncovered[d]) continue;
           count = int'(old_column[d]) + 1;
-          if (count > current.spare_rows) begin
+          if (old_column[d] == '0) current.column_seen[column * 64 + d] = current.must_rows;
+          if (current.rows_left == 0 ||
+              count - (current.must_rows - current.column_seen[column * 64 + d]) > current.rows_left) begin
             column_flags[d] = 1'b1;
             flagged_count++;
             current.column_count[column * 64 + d] = 4'(COUNT_MUST);
@@ -231,12 +247,12 @@ package ra_model;
             current.column_count[column * 64 + d] = 4'(count);
           end
         end
-        if (flagged_count > current.columns_left) begin
-          word_cause = 2;
-          current.columns_left = 0;
-        end else begin
-          current.columns_left -= flagged_count;
-        end
+        // at most the word's uncovered bits, which the row test bounds
+        if (flagged_count > current.columns_left)
+          error_text = $sformatf("row %0d: %0d columns flagged with %0d spare columns left", row, flagged_count,
+                                 current.columns_left);
+        current.columns_left -= flagged_count;
+        current.must_columns += flagged_count;
         stored = uncovered & ~column_flags;
       end
 

@@ -81,7 +81,9 @@ module derbylite_ra #(
   logic [31:0] count_sessions;
   logic [31:0] count_unrepairable;
 
-  assign status_busy = classifier_busy | output_busy;
+  logic        status_discard;
+
+  assign status_busy = classifier_busy | output_busy | status_discard;
 
   // ingress to classifier
   logic        fail_ready_q;
@@ -123,6 +125,7 @@ module derbylite_ra #(
     .word_spare_columns (word_spare_columns),
     .status_init_done   (status_init_done),
     .count_words        (count_words),
+    .status_discard     (status_discard),
     .count_field_errors (count_field_errors)
   );
 
@@ -141,7 +144,6 @@ module derbylite_ra #(
   logic [3:0][63:0] bank_result_stored;
   logic [3:0]       bank_result_single;
   logic [3:0]       bank_result_cause_rows;
-  logic [3:0]       bank_result_cause_columns;
   logic [3:0]       bank_clear_request;
   logic [3:0][1:0]  bank_clear_region_high;
   logic [3:0]       bank_clear_done;
@@ -196,7 +198,6 @@ module derbylite_ra #(
     .bank_result_stored        (bank_result_stored),
     .bank_result_single        (bank_result_single),
     .bank_result_cause_rows    (bank_result_cause_rows),
-    .bank_result_cause_columns (bank_result_cause_columns),
     .bank_clear_request        (bank_clear_request),
     .bank_clear_region_high    (bank_clear_region_high),
     .bank_clear_done           (bank_clear_done),
@@ -238,7 +239,6 @@ module derbylite_ra #(
     .result_stored        (bank_result_stored[0]),
     .result_single        (bank_result_single[0]),
     .result_cause_rows    (bank_result_cause_rows[0]),
-    .result_cause_columns (bank_result_cause_columns[0]),
     .clear_request        (bank_clear_request[0]),
     .clear_region_high    (bank_clear_region_high[0]),
     .clear_done           (bank_clear_done[0]),
@@ -263,7 +263,6 @@ module derbylite_ra #(
     .result_stored        (bank_result_stored[1]),
     .result_single        (bank_result_single[1]),
     .result_cause_rows    (bank_result_cause_rows[1]),
-    .result_cause_columns (bank_result_cause_columns[1]),
     .clear_request        (bank_clear_request[1]),
     .clear_region_high    (bank_clear_region_high[1]),
     .clear_done           (bank_clear_done[1]),
@@ -288,7 +287,6 @@ module derbylite_ra #(
     .result_stored        (bank_result_stored[2]),
     .result_single        (bank_result_single[2]),
     .result_cause_rows    (bank_result_cause_rows[2]),
-    .result_cause_columns (bank_result_cause_columns[2]),
     .clear_request        (bank_clear_request[2]),
     .clear_region_high    (bank_clear_region_high[2]),
     .clear_done           (bank_clear_done[2]),
@@ -313,7 +311,6 @@ module derbylite_ra #(
     .result_stored        (bank_result_stored[3]),
     .result_single        (bank_result_single[3]),
     .result_cause_rows    (bank_result_cause_rows[3]),
-    .result_cause_columns (bank_result_cause_columns[3]),
     .clear_request        (bank_clear_request[3]),
     .clear_region_high    (bank_clear_region_high[3]),
     .clear_done           (bank_clear_done[3]),

@@ -48,7 +48,7 @@ module ra_axi_regs (
   localparam logic [9:0] ADDRESS_UNREPAIRABLE = 10'h007;
   localparam logic [9:0] ADDRESS_FIELD_ERRORS = 10'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'h4452_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4452_0101;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -143,7 +143,6 @@ module ra_axi_regs (
   logic [9:0]  read_address;
   logic        read_fire;
   logic        read_core;
-  logic        read_known;
   logic [31:0] read_value;
 
   assign read_address = s_axi_araddr[11:2];
@@ -151,7 +150,6 @@ module ra_axi_regs (
 
   always_comb begin
     read_value = '0;
-    read_known = 1'b1;
     read_core = 1'b0;
     case (read_address)
       ADDRESS_CTRL: begin
@@ -186,8 +184,8 @@ module ra_axi_regs (
         read_core = 1'b1;
         read_value = count_field_errors;
       end
+      // any other offset reads zero with OKAY
       default: begin
-        read_known = 1'b0;
       end
     endcase
   end
@@ -216,12 +214,13 @@ module ra_axi_regs (
     .gclk    (read_clock)
   );
 
-  // core registers answer SLVERR and zero while the core is in reset
+  // core registers answer SLVERR and zero while the core is in reset; a
+  // read of an offset that maps no register answers OKAY and zero
   always_ff @(posedge read_clock) begin
     if (!rst_n) begin
       rresp_q <= RESP_OKAY;
       rdata_q <= '0;
-    end else if (!read_known || (read_core && core_in_reset)) begin
+    end else if (read_core && core_in_reset) begin
       rresp_q <= RESP_SLVERR;
       rdata_q <= '0;
     end else begin

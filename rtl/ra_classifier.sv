@@ -37,7 +37,6 @@ module ra_classifier
   input  logic [3:0][63:0]           bank_result_stored,
   input  logic [3:0]                 bank_result_single,
   input  logic [3:0]                 bank_result_cause_rows,
-  input  logic [3:0]                 bank_result_cause_columns,
   output logic [3:0]                 bank_clear_request,
   output logic [3:0][1:0]            bank_clear_region_high,
   input  logic [3:0]                 bank_clear_done,
@@ -216,7 +215,10 @@ module ra_classifier
     end
   end
 
-  assign status_busy = |region_closed;
+  // closed regions, and fail words in flight (pipeline valids, below)
+  logic words_in_flight;
+
+  assign status_busy = (|region_closed) | words_in_flight;
 
   always_comb begin
     solver_loaded_region = '0;
@@ -267,7 +269,6 @@ module ra_classifier
   logic [63:0] result_stored;
   logic        result_single;
   logic        result_cause_rows;
-  logic        result_cause_columns;
 
   always_comb begin
     result_column_flags = '0;
@@ -281,13 +282,17 @@ module ra_classifier
   assign result_row_flag = |(bank_select3 & bank_result_row_flag);
   assign result_single = |(bank_select3 & bank_result_single);
   assign result_cause_rows = |(bank_select3 & bank_result_cause_rows);
-  assign result_cause_columns = |(bank_select3 & bank_result_cause_columns);
 
   // flag word, edge 4
   logic valid3;
   logic flag_clk;
 
   assign valid3 = |bank_select3;
+
+  // A clean word is in flight from the edge that accepts it (word
+  // register) until the receiver samples its flag word at edge 5: the
+  // word register, pipeline edges 1 to 3 and the flag word register.
+  assign words_in_flight = word_any | (|bank_select1) | (|bank_select2) | valid3 | mrf_valid_q;
 
   ra_clock_gate u_flag_gate (
     .clk     (clk),
@@ -320,7 +325,6 @@ module ra_classifier
   logic [63:0] stage_stored;
   logic        stage_single;
   logic        stage_cause_rows;
-  logic        stage_cause_columns;
   logic        stage_last;
   logic [3:0][4:0] stage_stored_counts;
   logic [3:0][4:0] stage_flag_counts;
@@ -346,7 +350,6 @@ module ra_classifier
     stage_stored <= result_stored;
     stage_single <= result_single;
     stage_cause_rows <= result_cause_rows;
-    stage_cause_columns <= result_cause_columns;
     stage_last <= meta_last;
     for (int group = 0; group < 4; group++) begin
       stage_stored_counts[group] <= count_ones16(result_stored[16 * group +: 16]);
@@ -405,8 +408,6 @@ module ra_classifier
   always_comb begin
     if (stage_cause_rows) begin
       word_cause = CAUSE_ROWS;
-    end else if (stage_cause_columns) begin
-      word_cause = CAUSE_COLUMNS;
     end else if (over_singles) begin
       word_cause = CAUSE_SINGLES;
     end else if (over_stored) begin

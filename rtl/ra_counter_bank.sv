@@ -18,7 +18,6 @@ module ra_counter_bank (
   output logic [63:0]  result_stored,
   output logic         result_single,
   output logic         result_cause_rows,
-  output logic         result_cause_columns,
 
   input  logic         clear_request,
   input  logic [1:0]   clear_region_high,
@@ -102,6 +101,10 @@ module ra_counter_bank (
   logic [3:0]   columns_taken;
   logic [2:0]   rows_left_next;
   logic [3:0]   columns_left_next;
+  logic [2:0]   rows_flagged;
+  logic [3:0]   columns_flagged;
+  logic         rows_none;
+  logic [3:0]   column_first;
 
   logic [3:0]   row_count;
   logic [63:0]  uncovered;
@@ -111,7 +114,7 @@ module ra_counter_bank (
   logic [8:0]   uncovered_at_least;
   logic [8:0]   reaching_at_least;
   logic [15:0]  uncovered_above;
-  logic [15:0]  reaching_above;
+  logic [3:0]   row_base;
   logic [3:0]   row_headroom;
   logic [3:0]   row_sum;
   logic         row_full;
@@ -300,14 +303,14 @@ module ra_counter_bank (
     end
   end
 
-  // spares left of the four regions, for causes 1 and 2
+  // spares left of the four regions
   // Each word copies its region's spares left at the capture edge. A first
   // word copies the session's spares instead, and a word that follows one of
   // its own region by two cycles copies that word's update, because the
   // update reaches the table at this same edge.
   assign columns_taken = write_column_enable ? at_least_count(write_reaching) : 4'd0;
   assign rows_left_next = (result_row_flag && rows_left != 3'd0) ? rows_left - 3'd1 : rows_left;
-  assign columns_left_next = result_cause_columns ? 4'd0 : columns_left - columns_taken;
+  assign columns_left_next = columns_left - columns_taken;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -337,17 +340,30 @@ module ra_counter_bank (
   end
 
   // classification
-  // A count below 15 never exceeds the session's spares across it, because
-  // the line is flagged as soon as it would. A column therefore reaches its
-  // flag exactly at the spare rows, and a row count needs no test alone.
+  // A line's first counted fails are written on top of the region's
+  // must-repair crossing lines, so its count holds its fails plus the
+  // crossing lines flagged before them. Against the spares of the session
+  // that is its fails less the crossing lines flagged since, against the
+  // spares left. An unflagged count never exceeds the spares across it, so
+  // a column reaches its flag exactly at the spare rows.
   assign row_count = row_word[4 * held_row[3:0] +: 4];
+  assign rows_flagged = spare_rows - rows_left;
+  assign columns_flagged = spare_columns - columns_left;
+  assign rows_none = rows_left == 3'd0;
+  assign column_first = {1'b0, rows_flagged} + 4'd1;
 
   always_comb begin
     for (int dq = 0; dq < 64; dq++) begin
       uncovered[dq] = held_mask[dq] & ~(&column_word[4 * dq +: 4]);
-      reaching[dq] = held_mask[dq] & (column_word[4 * dq +: 4] == {1'b0, spare_rows});
+      reaching[dq] = uncovered[dq] & (rows_none | (column_word[4 * dq +: 4] == {1'b0, spare_rows}));
       column_nonzero[dq] = |column_word[4 * dq +: 4];
-      column_increment[4 * dq +: 4] = reaching[dq] ? 4'hf : column_word[4 * dq +: 4] + 4'(uncovered[dq]);
+      if (reaching[dq]) begin
+        column_increment[4 * dq +: 4] = 4'hf;
+      end else if (column_nonzero[dq]) begin
+        column_increment[4 * dq +: 4] = column_word[4 * dq +: 4] + 4'(uncovered[dq]);
+      end else begin
+        column_increment[4 * dq +: 4] = column_first & {4{uncovered[dq]}};
+      end
     end
   end
 
@@ -369,12 +385,14 @@ module ra_counter_bank (
   assign uncovered_at_least = gen_count[6].uncovered_code[0];
   assign reaching_at_least = gen_count[6].reaching_code[0];
   assign uncovered_above = {7'd0, uncovered_at_least};
-  assign reaching_above = {7'd0, reaching_at_least};
 
-  // R + n > spare columns, with the headroom formed while the bits are counted
+  // R + n > spare columns or n > columns left, with the headroom formed
+  // while the bits are counted; R of an uncounted row is the must-repair
+  // columns
   assign row_full = &row_count;
-  assign row_headroom = spare_columns - row_count;
-  assign row_must = ~row_full & uncovered_above[row_headroom];
+  assign row_base = (row_count == 4'd0) ? columns_flagged : row_count;
+  assign row_headroom = spare_columns - row_base;
+  assign row_must = ~row_full & (uncovered_above[row_headroom] | uncovered_above[columns_left]);
   assign column_update = ~row_full & ~row_must;
   assign single = column_update & uncovered_at_least[0] & ~uncovered_at_least[1] & ~reaching_at_least[0] & (row_count == 4'd0) & ~(|(uncovered & column_nonzero));
 
@@ -382,7 +400,7 @@ module ra_counter_bank (
   always_comb begin
     row_sum = row_count & {4{~uncovered_at_least[0]}};
     for (int k = 1; k <= 8; k++) begin
-      row_sum = row_sum | ((row_count + 4'(k)) & {4{uncovered_at_least[k - 1] & ~uncovered_at_least[k]}});
+      row_sum = row_sum | ((row_base + 4'(k)) & {4{uncovered_at_least[k - 1] & ~uncovered_at_least[k]}});
     end
   end
 
@@ -436,8 +454,7 @@ module ra_counter_bank (
     result_column_flags <= reaching & {64{column_update}};
     result_stored <= uncovered & ~reaching & {64{column_update}};
     result_single <= single;
-    result_cause_rows <= row_must & (rows_left == 3'd0);
-    result_cause_columns <= column_update & reaching_above[columns_left];
+    result_cause_rows <= row_must & rows_none;
     write_region <= held_region;
     write_reaching <= reaching_at_least;
     write_column_enable <= column_update;

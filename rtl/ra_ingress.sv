@@ -28,6 +28,7 @@ module ra_ingress (
 
   output logic         status_init_done,
   output logic [31:0]  count_words,
+  output logic         status_discard,
   output logic [31:0]  count_field_errors
 );
 
@@ -133,5 +134,8 @@ module ra_ingress (
       count_field_errors <= count_field_errors + 32'd1;
     end
   end
+
+  // a discarded word is in flight until FIELD_ERRORS counts it
+  assign status_discard = error_q;
 
 endmodule

@@ -5,10 +5,9 @@ package ra_pkg;
   localparam logic [1:0] LIST_SINGLES = 2'd1;
   localparam logic [1:0] LIST_LINE = 2'd2;
 
-  // status causes
+  // status causes; code 2 is not raised
   localparam logic [2:0] CAUSE_NONE = 3'd0;
   localparam logic [2:0] CAUSE_ROWS = 3'd1;
-  localparam logic [2:0] CAUSE_COLUMNS = 3'd2;
   localparam logic [2:0] CAUSE_SINGLES = 3'd3;
   localparam logic [2:0] CAUSE_STORED = 3'd4;
   localparam logic [2:0] CAUSE_EXHAUSTED = 3'd5;

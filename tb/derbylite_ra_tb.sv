@@ -11,7 +11,7 @@ module derbylite_ra_tb;
   localparam logic [11:0] SESSIONS = 12'h018;
   localparam logic [11:0] UNREPAIRABLE = 12'h01C;
   localparam logic [11:0] FIELD_ERRORS = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h4452_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4452_0101;
   localparam logic [31:0] STATUS_IDLE = 32'h000F_FFF1;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
@@ -21,6 +21,9 @@ module derbylite_ra_tb;
   localparam int INIT_MARGIN = 24;
   localparam int REOPEN_CYCLES = 64;
   localparam int STATUS_SETTLE = 8;
+
+  // the revision, ID bits 7:0
+  localparam int REVISION = int'(ID_VALUE[7:0]);
 
   localparam int STYLE_SPARSE = 0;
   localparam int STYLE_CLUSTER = 1;
@@ -2056,7 +2059,14 @@ module derbylite_ra_tb;
     finish_run();
   endtask
 
+  // the axi run: the register map, then decode, BUSY and discard checks
+  // (tb/axi_cases.svh), since sign-off takes at most 12 bench runs
   task automatic test_axi();
+    test_axi_map();
+    test_axi_decode();
+  endtask
+
+  task automatic test_axi_map();
     logic [31:0] value;
     logic [31:0] old_value;
     int          response;
@@ -2125,7 +2135,7 @@ module derbylite_ra_tb;
     expect_write(FIELD_ERRORS, 32'hFFFF_FFFF, 4'hF, SLVERR);
     unmapped = '{12'h00C, 12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h00E};
     foreach (unmapped[i]) begin
-      expect_read(unmapped[i], 0, SLVERR);
+      expect_read(unmapped[i], 0);
       expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
     end
     expect_read(CTRL, 1);
@@ -2221,6 +2231,8 @@ module derbylite_ra_tb;
       report_error($sformatf("STATUS just after region 6 closed: %h", value));
     finish_run();
   endtask
+
+`include "axi_cases.svh"
 
   task automatic spares_writer();
     logic [31:0] value;

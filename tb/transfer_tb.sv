@@ -10,11 +10,12 @@ module transfer_tb;
   localparam logic [11:0] SESSIONS = 12'h018;
   localparam logic [11:0] UNREPAIRABLE = 12'h01C;
   localparam logic [11:0] FIELD_ERRORS = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h4452_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4452_0101;
   localparam logic [31:0] STATUS_IDLE = 32'h000F_FFF1;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int FLAG_LATENCY = 5;
+  localparam int UNMAPPED_COUNT = 1016;
   localparam int INIT_CYCLES = 256;
   localparam int CYCLE_LIMIT = 60000;
 
@@ -254,6 +255,9 @@ module transfer_tb;
     logic [1:0]  response;
     logic [31:0] must_one;
     logic [31:0] must_zero;
+    bit          busy_known;
+    bit          busy;
+    logic [15:0] active;
   } read_expect_t;
 
   logic [$bits(read_expect_t)-1:0] read_expects [$];
@@ -261,6 +265,8 @@ module transfer_tb;
   int unsigned  write_responses;
   int unsigned  reads_accepted;
   int unsigned  read_responses;
+  int unsigned  busy_exact_reads;
+  int unsigned  busy_exact_high;
   logic [1:0]   write_response_expected [$];
   int unsigned  spares_write_edge;
   int unsigned  ctrl_write_edge;
@@ -435,6 +441,28 @@ module transfer_tb;
     if (stimulus.word[82]) close_region(region, accept_edge);
   endfunction
 
+  function automatic bit mapped(logic [11:0] address);
+    case (address[11:2])
+      CTRL[11:2], SPARES[11:2], ID[11:2], STATUS[11:2], WORDS[11:2], SESSIONS[11:2], UNREPAIRABLE[11:2],
+      FIELD_ERRORS[11:2]:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // every unmapped word offset in turn, with address bits 1:0 stepping through all four values
+  function automatic logic [11:0] unmapped_address(int unsigned index);
+    int unsigned count;
+    count = 0;
+    for (int offset = 0; offset < 4096; offset += 4) begin
+      if (mapped(12'(offset))) continue;
+      if (count == index % UNMAPPED_COUNT) return 12'(offset + index % 4);
+      count++;
+    end
+    return 12'hFFC;
+  endfunction
+
   // what a read accepted at this axi_clk edge must return
   // Counts are taken just before the edge. A word's count rises one edge
   // after its acceptance and a status word's at the edge that takes it.
@@ -450,6 +478,13 @@ module transfer_tb;
     expected.response = OKAY;
     expected.must_one = '0;
     expected.must_zero = '0;
+    expected.busy_known = 1'b0;
+    expected.busy = 1'b0;
+    expected.active = '0;
+    if (!mapped(address)) begin
+      expected.must_zero = '1;
+      return expected;
+    end
     case (address)
       CTRL: begin
         expected.must_one = {31'd0, registers.enable};
@@ -481,6 +516,17 @@ module transfer_tb;
           for (int g = 0; g < 16; g++)
             if (region_active[g] && region_first_edge[g] + 2 <= accept_edge) active_mask[g] = 1'b1;
           expected.must_zero[19:4] = active_mask;
+
+          // words in flight: a clean word through the fourth edge after its
+          // acceptance, a discarded word at its acceptance edge only
+          if (words_total != 0 && last_word_edge + 5 >= accept_edge) expected.must_one[1] = 1'b1;
+          if (field_errors_total != 0 && last_field_error_edge + 1 == accept_edge) expected.must_one[1] = 1'b1;
+
+          // With no session left to send, BUSY is exactly the in-flight term
+          // whenever OPEN shows no closed region, which only the read data tells.
+          expected.busy_known = close_edges.size() == 0;
+          expected.busy = expected.must_one[1];
+          expected.active = active_mask;
         end else begin
           case (address)
             WORDS: value = words_total - (last_word_edge + 1 == accept_edge && words_total != 0 ? 1 : 0);
@@ -551,6 +597,13 @@ module transfer_tb;
         check(okay, $sformatf("read of 0x%03h accepted at edge %0d returned %h response %b, expected ones %h zeros %h response %b",
                               expected.address, expected.accept_edge, s_axi_rdata, s_axi_rresp, expected.must_one,
                               expected.must_zero, expected.response));
+        if (okay && expected.busy_known && s_axi_rdata[19:4] == ~expected.active) begin
+          busy_exact_reads++;
+          if (expected.busy) busy_exact_high++;
+          check(s_axi_rdata[1] == expected.busy,
+                $sformatf("STATUS read at edge %0d with no region closed: BUSY %0d, expected %0d", expected.accept_edge,
+                          s_axi_rdata[1], expected.busy));
+        end
         if (expected.address == STATUS && s_axi_rresp == OKAY && s_axi_rdata[0] && !core_in_reset &&
             expected.accept_edge > core_release_edge)
           init_seen = 1'b1;
@@ -814,15 +867,18 @@ module transfer_tb;
   endtask
 
   // background reads of every register, checked by the monitor
-  bit reader_on;
-  bit reader_busy;
+  bit          reader_on;
+  bit          reader_busy;
+  int unsigned unmapped_next;
 
   initial begin
     logic [31:0] data;
     logic [1:0]  response;
     logic [11:0] address;
+    int unsigned pick;
     reader_on = 1'b0;
     reader_busy = 1'b0;
+    unmapped_next = 0;
     forever begin
       @(posedge axi_clk);
       if (reader_on && !finished) begin
@@ -835,7 +891,17 @@ module transfer_tb;
           4: address = SESSIONS;
           5: address = UNREPAIRABLE;
           6: address = FIELD_ERRORS;
-          default: address = random_below(4) == 0 ? ID : WORDS;
+          default: begin
+            pick = random_below(4);
+            if (pick == 0) begin
+              address = ID;
+            end else if (pick == 1) begin
+              address = unmapped_address(unmapped_next);
+              unmapped_next++;
+            end else begin
+              address = WORDS;
+            end
+          end
         endcase
         axi_read(address, data, response);
         reader_busy = 1'b0;
@@ -1021,6 +1087,8 @@ module transfer_tb;
     axi_read(SPARES, data, response);
     axi_read(CTRL, data, response);
     axi_read(FIELD_ERRORS, data, response);
+    axi_read(unmapped_address(unmapped_next), data, response);
+    unmapped_next++;
     if (boundary) begin
       @(posedge axi_clk);
       fork
@@ -1041,6 +1109,43 @@ module transfer_tb;
     reader_on = 1'b1;
   endtask
 
+  // Clean and discarded words one at a time under back-to-back STATUS reads.
+  // No region is closed meanwhile, so every read's BUSY is known exactly.
+  bit status_reads_on;
+  bit status_reads_busy;
+
+  task automatic status_reads();
+    logic [31:0] data;
+    logic [1:0]  response;
+    status_reads_busy = 1'b1;
+    while (status_reads_on) axi_read(STATUS, data, response);
+    status_reads_busy = 1'b0;
+  endtask
+
+  task automatic isolated_words();
+    logic [95:0] word;
+    int unsigned count;
+    drain();
+    pause_reader();
+    status_reads_on = 1'b1;
+    fork
+      status_reads();
+    join_none
+    for (int i = 0; i < 60; i++) begin
+      word = fail_word(5 + i % 2, 100 + i, i / 2 % 16, 64'(1) << (7 * i % 64), 1'b0);
+      if (i % 5 == 4) word[88] = 1'b1;
+      count = acceptances;
+      pending.push_back(stimulus(word, i % 5 == 4 ? KIND_FIELD : KIND_SINGLES));
+      while (acceptances == count) @(posedge clk);
+      repeat (i % 11) @(posedge clk);
+    end
+    status_reads_on = 1'b0;
+    while (status_reads_busy) @(posedge clk);
+    pending.push_back(stimulus(fail_word(5, 900, 15, 64'h1, 1'b1), KIND_SINGLES));
+    pending.push_back(stimulus(fail_word(6, 900, 15, 64'h1, 1'b1), KIND_SINGLES));
+    drain();
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [1:0]  response;
@@ -1052,6 +1157,10 @@ module transfer_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 8) ^ 64'(phase);
     passed = 0;
     failed = 0;
+    busy_exact_reads = 0;
+    busy_exact_high = 0;
+    status_reads_on = 1'b0;
+    status_reads_busy = 1'b0;
     finished = 1'b0;
     enable_now = 1'b1;
     rows_now = 4;
@@ -1097,6 +1206,7 @@ module transfer_tb;
     axi_read(ID, data, response);
     axi_read(STATUS, data, response);
     axi_read(WORDS, data, response);
+    for (int i = 0; i < UNMAPPED_COUNT; i++) axi_read(unmapped_address(i), data, response);
     axi_write(SPARES, 32'h0000_0603, 4'b0011);
     axi_read(SPARES, data, response);
     release_core();
@@ -1119,6 +1229,7 @@ module transfer_tb;
     random_writes(20);
     traffic_on = 1'b0;
     drain();
+    isolated_words();
 
     // final counts against the stimulus
     pause_reader();
@@ -1139,11 +1250,16 @@ module transfer_tb;
                                                       read_responses));
     check(boundary_old + boundary_new != 0, "no first word was accepted at or just after a SPARES write's edge");
     check(core_releases == 3, $sformatf("%0d core reset releases, expected 3", core_releases));
+    check(busy_exact_reads > 100 && busy_exact_high > 20,
+          $sformatf("only %0d STATUS reads with BUSY known exactly, %0d of them with words in flight", busy_exact_reads,
+                    busy_exact_high));
     check(unrepairable_seen != 0 && field_errors_seen != 0, "no unrepairable session or no field error in the run");
     $display("phase %0d: %0d writes, %0d reads, %0d sessions closed after the last core reset, %0d unrepairable and %0d field errors in the run",
              phase, writes_accepted, reads_accepted, close_number, unrepairable_seen, field_errors_seen);
     $display("phase %0d: first words at the edge of a SPARES write %0d, at the edge after it %0d", phase,
              boundary_old, boundary_new);
+    $display("phase %0d: %0d STATUS reads with BUSY known exactly (%0d with words in flight), %0d unmapped reads after the sweep",
+             phase, busy_exact_reads, busy_exact_high, unmapped_next);
     finish_run();
   end
 

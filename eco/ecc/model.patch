@@ -1,3 +1,4 @@
+diff -ruN a/model/ra_model.sv b/model/ra_model.sv
 --- a/model/ra_model.sv
 +++ b/model/ra_model.sv
 @@ -65,6 +65,7 @@
@@ -7,16 +8,16 @@
 +    bit             ecc;
      int             rows_left;
      int             columns_left;
-     int             cause;
-@@ -83,6 +84,7 @@
+     int             must_rows;
+@@ -88,6 +89,7 @@
        state = REGION_OPEN;
        spare_rows = 0;
        spare_columns = 0;
 +      ecc = 1'b0;
        rows_left = 0;
        columns_left = 0;
-       cause = 0;
-@@ -94,11 +96,12 @@
+       must_rows = 0;
+@@ -103,11 +105,12 @@
        clusters.delete();
      endfunction
  
@@ -30,7 +31,7 @@
        rows_left = rows;
        columns_left = columns;
      endfunction
-@@ -115,6 +118,16 @@
+@@ -124,6 +127,16 @@
      int unsigned cause_count [6];
      string       error_text;
  
@@ -47,7 +48,7 @@
      // matcher of the session being solved
      bit [9:0]    entry_row [$];
      bit [9:0]    entry_bit_column [$];
-@@ -139,22 +152,34 @@
+@@ -148,22 +161,34 @@
        unrepairable = 0;
        foreach (cause_count[i]) cause_count[i] = 0;
        error_text = "";
@@ -87,7 +88,7 @@
        if (word[95:83] != '0) begin
          field_errors++;
          return 1'b0;
-@@ -162,21 +187,50 @@
+@@ -171,21 +196,50 @@
        words++;
  
        mask = word[63:0];
@@ -145,7 +146,7 @@
      local function void classify(ra_region current, int row, int column, bit [63:0] mask, output bit row_flag,
                                   output bit [63:0] column_flags);
        int        old_row;
-@@ -247,6 +301,7 @@
+@@ -263,6 +317,7 @@
          if (stored[d] && stored_count == 1 && uncovered_count == 1 && old_row == 0 && old_column[d] == '0)
            single = 1'b1;
        end
@@ -153,7 +154,7 @@
        if (current.cause != 0) return;
        if (single && current.singles.size() + 1 > current.spare_rows + current.spare_columns) begin
          if (word_cause == 0) word_cause = 3;
-@@ -317,6 +372,19 @@
+@@ -333,6 +388,19 @@
        return n;
      endfunction
  
@@ -173,7 +174,7 @@
      local function void assign_spare(int region, int close_sequence, bit column, bit [9:0] line, int reason);
        if (column) begin
          solutions.push_back(assignment_word(region, close_sequence, 1'b1, int'(line), columns_used, reason));
-@@ -382,6 +450,7 @@
+@@ -398,6 +466,7 @@
  
        // reclassify
        forever begin

@@ -9,7 +9,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
    logic [2:0]  cfg_spare_rows;
    logic [3:0]  cfg_spare_columns;
    logic        status_init_done;
-@@ -97,6 +98,11 @@
+@@ -99,6 +100,11 @@
    logic        word_first;
    logic [2:0]  word_spare_rows;
    logic [3:0]  word_spare_columns;
@@ -21,7 +21,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
  
    ra_ingress u_ingress (
      .clk                (clk),
-@@ -106,6 +112,7 @@
+@@ -108,6 +114,7 @@
      .fail_data          (fail_data),
      .fail_ready_q       (fail_ready_q),
      .cfg_enable         (cfg_enable),
@@ -29,7 +29,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
      .cfg_spare_rows     (cfg_spare_rows),
      .cfg_spare_columns  (cfg_spare_columns),
      .bank_init_done     (bank_init_done),
-@@ -121,6 +128,11 @@
+@@ -123,6 +130,11 @@
      .word_first         (word_first),
      .word_spare_rows    (word_spare_rows),
      .word_spare_columns (word_spare_columns),
@@ -40,8 +40,8 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
 +    .region_ecc         (region_ecc),
      .status_init_done   (status_init_done),
      .count_words        (count_words),
-     .count_field_errors (count_field_errors)
-@@ -135,6 +147,10 @@
+     .status_discard     (status_discard),
+@@ -138,6 +150,10 @@
    logic             bank_word_first;
    logic [2:0]       bank_word_spare_rows;
    logic [3:0]       bank_word_spare_columns;
@@ -52,7 +52,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
    logic [3:0]       bank_result_valid;
    logic [3:0]       bank_result_row_flag;
    logic [3:0][63:0] bank_result_column_flags;
-@@ -180,6 +196,11 @@
+@@ -182,6 +198,11 @@
      .word_first                (word_first),
      .word_spare_rows           (word_spare_rows),
      .word_spare_columns        (word_spare_columns),
@@ -64,7 +64,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
      .region_closed             (region_closed),
      .line_room                 (line_room),
      .bank_word_valid           (bank_word_valid),
-@@ -190,6 +211,10 @@
+@@ -192,6 +213,10 @@
      .bank_word_first           (bank_word_first),
      .bank_word_spare_rows      (bank_word_spare_rows),
      .bank_word_spare_columns   (bank_word_spare_columns),
@@ -75,7 +75,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
      .bank_result_valid         (bank_result_valid),
      .bank_result_row_flag      (bank_result_row_flag),
      .bank_result_column_flags  (bank_result_column_flags),
-@@ -232,6 +257,10 @@
+@@ -233,6 +258,10 @@
      .word_first           (bank_word_first),
      .word_spare_rows      (bank_word_spare_rows),
      .word_spare_columns   (bank_word_spare_columns),
@@ -97,7 +97,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
      .result_valid         (bank_result_valid[1]),
      .result_row_flag      (bank_result_row_flag[1]),
      .result_column_flags  (bank_result_column_flags[1]),
-@@ -282,6 +315,10 @@
+@@ -281,6 +314,10 @@
      .word_first           (bank_word_first),
      .word_spare_rows      (bank_word_spare_rows),
      .word_spare_columns   (bank_word_spare_columns),
@@ -108,7 +108,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
      .result_valid         (bank_result_valid[2]),
      .result_row_flag      (bank_result_row_flag[2]),
      .result_column_flags  (bank_result_column_flags[2]),
-@@ -307,6 +344,10 @@
+@@ -305,6 +342,10 @@
      .word_first           (bank_word_first),
      .word_spare_rows      (bank_word_spare_rows),
      .word_spare_columns   (bank_word_spare_columns),
@@ -119,7 +119,7 @@ diff -ruN a/rtl/derbylite_ra.sv b/rtl/derbylite_ra.sv
      .result_valid         (bank_result_valid[3]),
      .result_row_flag      (bank_result_row_flag[3]),
      .result_column_flags  (bank_result_column_flags[3]),
-@@ -432,6 +473,7 @@
+@@ -429,6 +470,7 @@
      .s_axi_rvalid       (rvalid_q),
      .s_axi_rready       (s_axi_rready),
      .cfg_enable         (cfg_enable),
@@ -142,8 +142,8 @@ diff -ruN a/rtl/ra_axi_regs.sv b/rtl/ra_axi_regs.sv
    localparam logic [9:0] ADDRESS_UNREPAIRABLE = 10'h007;
    localparam logic [9:0] ADDRESS_FIELD_ERRORS = 10'h008;
  
--  localparam logic [31:0] ID_VALUE = 32'h4452_0001;
-+  localparam logic [31:0] ID_VALUE = 32'h4452_0002;
+-  localparam logic [31:0] ID_VALUE = 32'h4452_0101;
++  localparam logic [31:0] ID_VALUE = 32'h4452_0102;
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
  
@@ -169,7 +169,7 @@ diff -ruN a/rtl/ra_axi_regs.sv b/rtl/ra_axi_regs.sv
        end
        if (write_spares && s_axi_wstrb[0]) begin
          spare_rows_q <= written_rows;
-@@ -156,6 +160,7 @@
+@@ -154,6 +158,7 @@
      case (read_address)
        ADDRESS_CTRL: begin
          read_value[0] = enable_q;
@@ -177,7 +177,7 @@ diff -ruN a/rtl/ra_axi_regs.sv b/rtl/ra_axi_regs.sv
        end
        ADDRESS_SPARES: begin
          read_value[2:0] = spare_rows_q;
-@@ -240,6 +245,7 @@
+@@ -239,6 +244,7 @@
    assign s_axi_rdata = rdata_q;
  
    assign cfg_enable = enable_q;
@@ -211,7 +211,7 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
    // the word's own pipeline selects the bank, so the bank's valid goes unused
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [3:0]                 bank_result_valid,
-@@ -146,25 +155,43 @@
+@@ -145,25 +154,43 @@
    assign bank_word_first = word_first;
    assign bank_word_spare_rows = word_spare_rows;
    assign bank_word_spare_columns = word_spare_columns;
@@ -257,7 +257,7 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
      end
    end
  
-@@ -175,6 +202,7 @@
+@@ -174,6 +201,7 @@
    logic [9:0] meta_row;
    logic [3:0] meta_column;
    logic       meta_last;
@@ -265,7 +265,7 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
  
    ra_clock_gate u_meta_gate (
      .clk     (clk),
-@@ -188,6 +216,7 @@
+@@ -187,6 +215,7 @@
      meta_row <= word_row;
      meta_column <= word_column;
      meta_last <= word_last;
@@ -273,23 +273,23 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
    end
  
    // region table
-@@ -322,6 +351,7 @@
+@@ -326,6 +355,7 @@
+   logic        stage_single;
    logic        stage_cause_rows;
-   logic        stage_cause_columns;
    logic        stage_last;
 +  logic        stage_ecc;
    logic [3:0][4:0] stage_stored_counts;
    logic [3:0][4:0] stage_flag_counts;
    logic [3:0]  stage_groups;
-@@ -348,6 +378,7 @@
+@@ -351,6 +381,7 @@
+     stage_single <= result_single;
      stage_cause_rows <= result_cause_rows;
-     stage_cause_columns <= result_cause_columns;
      stage_last <= meta_last;
 +    stage_ecc <= meta_ecc;
      for (int group = 0; group < 4; group++) begin
        stage_stored_counts[group] <= count_ones16(result_stored[16 * group +: 16]);
        stage_flag_counts[group] <= count_ones16(result_column_flags[16 * group +: 16]);
-@@ -400,7 +431,9 @@
+@@ -403,7 +434,9 @@
    assign cluster_add = 3'(stage_groups[0]) + 3'(stage_groups[1]) + 3'(stage_groups[2]) + 3'(stage_groups[3]);
  
    assign over_stored = stored_add > previous_room;
@@ -300,7 +300,7 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
  
    always_comb begin
      if (stage_cause_rows) begin
-@@ -418,8 +451,8 @@
+@@ -419,8 +452,8 @@
  
    assign region_repairable = previous_cause == CAUSE_NONE;
    assign write_entries = region_repairable & (word_cause == CAUSE_NONE);
@@ -311,7 +311,7 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
    assign write_line = write_entries & (stage_row_flag | (|stage_column_flags));
  
    assign cause_next = region_repairable ? word_cause : previous_cause;
-@@ -514,7 +547,7 @@
+@@ -515,7 +548,7 @@
  
    ra_clock_gate u_singles_write_gate (
      .clk     (clk),
@@ -320,7 +320,7 @@ diff -ruN a/rtl/ra_classifier.sv b/rtl/ra_classifier.sv
      .scan_en (scan_en),
      .gclk    (singles_write_clk)
    );
-@@ -745,6 +778,7 @@
+@@ -746,6 +779,7 @@
      close_info.cluster_count <= cluster_table[close_head];
      close_info.singles_count <= singles_table[close_head];
      close_info.line_count <= line_table[close_head];
@@ -342,7 +342,7 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
  
    output logic         result_valid,
    output logic         result_row_flag,
-@@ -65,6 +69,11 @@
+@@ -64,6 +68,11 @@
    logic         held_first;
    logic [2:0]   held_spare_rows;
    logic [3:0]   held_spare_columns;
@@ -354,7 +354,7 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
  
    logic         row_ce;
    logic         row_we;
-@@ -133,6 +142,10 @@
+@@ -136,6 +145,10 @@
    logic [8:0]   write_reaching;
  
    // pipeline valids
@@ -365,7 +365,7 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        read_valid <= 1'b0;
-@@ -140,8 +153,8 @@
+@@ -143,8 +156,8 @@
        write_valid <= 1'b0;
      end else begin
        read_valid <= word_valid;
@@ -376,7 +376,7 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
      end
    end
  
-@@ -163,6 +176,8 @@
+@@ -166,6 +179,8 @@
      held_first <= word_first;
      held_spare_rows <= word_spare_rows;
      held_spare_columns <= word_spare_columns;
@@ -385,7 +385,7 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
    end
  
    // macro ports
-@@ -172,7 +187,7 @@
+@@ -175,7 +190,7 @@
    assign clear_column = clear_index[5:4] == 2'd0;
    assign clear_last = (&clear_index[5:0]) & (~initializing | (&clear_index[7:6]));
  
@@ -394,7 +394,7 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
    assign row_we = write_valid | clear_slot;
    assign row_wdata = write_valid ? write_row_data : '0;
  
-@@ -253,7 +268,7 @@
+@@ -256,7 +271,7 @@
    // read capture with forwarding
    // The word accepted two cycles earlier writes back at this capture edge,
    // so its write data replaces the stale read data when the address matches.
@@ -403,20 +403,20 @@ diff -ruN a/rtl/ra_counter_bank.sv b/rtl/ra_counter_bank.sv
    assign column_forward = write_valid & write_column_enable & (write_column_address == {held_region, held_column});
  
    ra_clock_gate u_row_capture_gate (
-@@ -374,8 +389,10 @@
-   // R + n > spare columns, with the headroom formed while the bits are counted
+@@ -392,8 +407,10 @@
    assign row_full = &row_count;
-   assign row_headroom = spare_columns - row_count;
--  assign row_must = ~row_full & uncovered_above[row_headroom];
+   assign row_base = (row_count == 4'd0) ? columns_flagged : row_count;
+   assign row_headroom = spare_columns - row_base;
+-  assign row_must = ~row_full & (uncovered_above[row_headroom] | uncovered_above[columns_left]);
 -  assign column_update = ~row_full & ~row_must;
 +  // a lone bit is corrected by the device and leaves every count as it is
 +  assign lone = held_lone | (held_wait & release_lone);
-+  assign row_must = ~row_full & ~lone & uncovered_above[row_headroom];
++  assign row_must = ~row_full & ~lone & (uncovered_above[row_headroom] | uncovered_above[columns_left]);
 +  assign column_update = ~row_full & ~lone & ~row_must;
    assign single = column_update & uncovered_at_least[0] & ~uncovered_at_least[1] & ~reaching_at_least[0] & (row_count == 4'd0) & ~(|(uncovered & column_nonzero));
  
    // R + n picked from sums formed beside the count tree
-@@ -441,6 +458,7 @@
+@@ -458,6 +475,7 @@
      write_region <= held_region;
      write_reaching <= reaching_at_least;
      write_column_enable <= column_update;
@@ -447,7 +447,7 @@ diff -ruN a/rtl/ra_ingress.sv b/rtl/ra_ingress.sv
  
    output logic         status_init_done,
    output logic [31:0]  count_words,
-@@ -44,6 +50,13 @@
+@@ -45,6 +51,13 @@
    logic        word_clk;
    logic        words_clk;
    logic        errors_clk;
@@ -461,7 +461,7 @@ diff -ruN a/rtl/ra_ingress.sv b/rtl/ra_ingress.sv
  
    assign fail_region = fail_data[81:78];
    assign fail_last = fail_data[82];
-@@ -72,6 +85,47 @@
+@@ -73,6 +86,47 @@
  
    assign status_init_done = init_done_q;
  
@@ -509,7 +509,7 @@ diff -ruN a/rtl/ra_ingress.sv b/rtl/ra_ingress.sv
    // word register
    ra_clock_gate u_word_gate (
      .clk     (clk),
-@@ -89,6 +143,10 @@
+@@ -90,6 +144,10 @@
      word_first <= region_open[fail_region];
      word_spare_rows <= cfg_spare_rows;
      word_spare_columns <= cfg_spare_columns;
@@ -613,7 +613,7 @@ diff -ruN a/rtl/ra_matcher.sv b/rtl/ra_matcher.sv
 diff -ruN a/rtl/ra_pkg.sv b/rtl/ra_pkg.sv
 --- a/rtl/ra_pkg.sv
 +++ b/rtl/ra_pkg.sv
-@@ -28,6 +28,7 @@
+@@ -27,6 +27,7 @@
      logic [6:0] cluster_count;
      logic [4:0] singles_count;
      logic [4:0] line_count;

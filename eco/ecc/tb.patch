@@ -1,15 +1,16 @@
+diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
 --- a/tb/derbylite_ra_tb.sv
 +++ b/tb/derbylite_ra_tb.sv
 @@ -11,7 +11,7 @@
    localparam logic [11:0] SESSIONS = 12'h018;
    localparam logic [11:0] UNREPAIRABLE = 12'h01C;
    localparam logic [11:0] FIELD_ERRORS = 12'h020;
--  localparam logic [31:0] ID_VALUE = 32'h4452_0001;
-+  localparam logic [31:0] ID_VALUE = 32'h4452_0002;
+-  localparam logic [31:0] ID_VALUE = 32'h4452_0101;
++  localparam logic [31:0] ID_VALUE = 32'h4452_0102;
    localparam logic [31:0] STATUS_IDLE = 32'h000F_FFF1;
    localparam int OKAY = 0;
    localparam int SLVERR = 2;
-@@ -199,12 +199,14 @@
+@@ -202,12 +202,14 @@
    // registers in the axi domain as the core sees them
    bit enable_now;
    bit enable_decided;
@@ -24,7 +25,7 @@
      spare_rows_now = 4;
      spare_columns_now = 8;
    endfunction
-@@ -212,6 +214,7 @@
+@@ -215,6 +217,7 @@
    function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
      if (address[11:2] == CTRL[11:2]) begin
        if (strobe[0]) enable_now = data[0];
@@ -32,7 +33,7 @@
      end else if (address[11:2] == SPARES[11:2]) begin
        if (strobe[0]) spare_rows_now = data[2:0] > 3'd4 ? 4 : int'(data[2:0]);
        if (strobe[1]) spare_columns_now = data[11:8] > 4'd8 ? 8 : int'(data[11:8]);
-@@ -302,11 +305,12 @@
+@@ -305,11 +308,12 @@
        region_deferred[region] = 1'b1;
        flag_queue.push_back('{data: '0, accept_cycle: cycle, late: 1'b0, deferred: 1'b1, word: word});
      end else begin
@@ -46,7 +47,7 @@
        if (has_flag) flag_queue.push_back('{data: flag, accept_cycle: cycle, late: 1'b0, deferred: 1'b0, word: word});
        if (directed_flag_on && flag !== directed_flag)
          report_error({"model flag word ", flag_text(flag), ", expected ", flag_text(directed_flag)});
-@@ -2072,13 +2076,13 @@
+@@ -2082,13 +2086,13 @@
  
      // CTRL
      expect_write(CTRL, 32'hFFFF_FFFF, 4'hF);
@@ -64,7 +65,7 @@
      fork
        send(fail_word(0, 1, 1, 64'h1));
      join_none
-@@ -2329,6 +2333,8 @@
+@@ -2341,6 +2345,8 @@
      finish_run();
    endtask
  
@@ -73,7 +74,7 @@
    // main
  
    initial begin
-@@ -2457,6 +2463,10 @@
+@@ -2469,6 +2475,10 @@
        "solver": test_solver();
        "axi": test_axi();
        "random": test_random();
@@ -84,7 +85,8 @@
        "review_repeat": test_review_repeat();
        default: begin
          report_error({"unknown test ", test});
---- /dev/null
+diff -ruN a/tb/ecc_cases.svh b/tb/ecc_cases.svh
+--- a/tb/ecc_cases.svh
 +++ b/tb/ecc_cases.svh
 @@ -0,0 +1,463 @@
 +  // waiting words of sessions with CTRL.ECC set
