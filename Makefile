@@ -210,6 +210,7 @@ signoff-revision: views
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad scan-enable-bad SCAN_ODB=$(FLOW_DIR)/6_final.odb SCAN_DIR=build/scan_final_$(REVISION) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final four-state four-state-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory crossing-slack crossing-slack-bad || status=1; \
 	$(MAKE) --no-print-directory metal-only metal-only-bad spare-leakage || status=1; \
 	$(if $(FLOW_METAL),$(MAKE) --no-print-directory metal-paths || status=1;) \
 	exit $$status
@@ -235,6 +236,33 @@ clock-report-bad: $(FLOW_DIR)/6_final.odb
 		echo "the clock report passed a layout with a delayed register clock"; exit 1; \
 	else \
 		echo "the clock report failed the layout with a delayed register clock, as it must"; \
+	fi
+
+# worst setup and hold slack between clk and axi_clk at each corner of the
+# final layout, one session a corner, and the window of axi_clk against clk
+# at the pins that they allow; crossing-slack-bad gives the window a corner
+# file without its hold line from axi_clk to clk, which must fail
+CROSSING_CORNERS := slow fast typical
+.PHONY: crossing-slack crossing-slack-bad
+
+crossing-slack: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FLOW_DIR)/reports
+	for corner in $(CROSSING_CORNERS); do \
+		$(FLOW_ENV) CROSSING_ODB=$(FLOW_DIR)/6_final.odb CROSSING_SPEF=$(FLOW_DIR)/6_final.spef CROSSING_CORNER=$$corner \
+			CROSSING_REPORT=$(FLOW_DIR)/reports/crossing_$$corner.txt $(OPENROAD) -no_init -exit -threads 4 \
+			scripts/crossing_slack.tcl || exit 1; \
+	done
+	tclsh scripts/crossing_window.tcl $(FLOW_DIR)/reports/crossing_window.txt \
+		$(foreach corner,$(CROSSING_CORNERS),$(FLOW_DIR)/reports/crossing_$(corner).txt)
+
+crossing-slack-bad: crossing-slack
+	mkdir -p build/crossing_bad_$(REVISION)
+	grep -v '^fast axi_clk clk hold ' $(FLOW_DIR)/reports/crossing_fast.txt > build/crossing_bad_$(REVISION)/crossing_fast.txt
+	if tclsh scripts/crossing_window.tcl build/crossing_bad_$(REVISION)/window.txt $(FLOW_DIR)/reports/crossing_slow.txt \
+		build/crossing_bad_$(REVISION)/crossing_fast.txt; then \
+		echo "the window passed a corner without its hold line"; exit 1; \
+	else \
+		echo "the window failed a corner without its hold line, as it must"; \
 	fi
 
 # metal-only check of a final layout (B) against the one it was changed from
