@@ -20,10 +20,11 @@ clocks (specification, sections Spare cells and Clocks and resets), made
 from the requirements and the specification alone before the release run.
 Their delays are the review's estimates from the kit's tables and the
 platform's wire values, not measurements. DR-49 to DR-56 come from a review
-of release 1.3's register change (metal revision 1), made before the patch
-from the requirements, the specification, the interface document and the
-change alone, by working its cases edge by edge; DR-57 was found afterwards
-while mapping the change onto the layout. Each finding names
+of the register change (the metal revision in ``ID``, OKAY for unmapped
+reads, ``BUSY`` over words in flight), made before its RTL from the
+requirements, the specification, the interface document and the change
+alone, by working its cases edge by edge. DR-57 was raised afterwards, while
+the change was mapped onto the layout, and does not occur. Each finding names
 the bench case or run that shows the fix. The bench runs are those of the
 top-level testbench (``+test=`` names).
 
@@ -522,9 +523,9 @@ top-level testbench (``+test=`` names).
        notes tell software to stop streams at session ends or bound the
        poll. Not taken: the review's ``STATUS.WAITING`` bit, a fourth change
        to the register map that the release does not carry. Open.
-     - ``+test=axi`` in the revision's bench (the metal revision's checks, which follow release 1.2's in that run): a waiting word
-       held by ``ENABLE`` clear keeps ``BUSY`` at 1 until its partner, and a
-       core reset during the wait clears it.
+     - ``+test=axi`` in the revision's bench (``tb/axi_cases.svh``): a
+       waiting word held by ``ENABLE`` clear keeps ``BUSY`` at 1 until its
+       partner, and a core reset during the wait clears it.
    * - DR-50
      - moderate
      - ``BUSY`` = 0 gives final counts only in a read accepted after the
@@ -533,8 +534,9 @@ top-level testbench (``+test=`` names).
      - The specification and the interface document state the procedure:
        wait for the write response, and a read accepted at *F* >= *E* + 2
        sees every word; the counts hold until ``ENABLE`` is set again.
-     - ``make transfer REVISION=metal1``: every read in both phases against
-       the rule, with ``ENABLE`` cleared and set in mid-traffic.
+     - ``make transfer``: every read in both phases against the rule, with
+       ``ENABLE`` cleared and set in mid-traffic; ``make transfer-bad`` fails
+       with ``CTRL.ENABLE`` one edge late.
    * - DR-51
      - moderate
      - A word discarded for reserved bits: the change ends its span when
@@ -542,7 +544,7 @@ top-level testbench (``+test=`` names).
        two readings differ at two reads in each phase.
      - The discarded word is in flight after its acceptance edge alone (it
        has no flag word), stated with the per-phase rule.
-     - ``+test=axi`` (the metal revision's checks) and ``make transfer REVISION=metal1``.
+     - ``+test=axi`` (``tb/axi_cases.svh``) and ``make transfer``.
    * - DR-52
      - moderate
      - No per-phase rule for the new term: in phase 1 a read at the
@@ -550,7 +552,7 @@ top-level testbench (``+test=`` names).
        other pipeline edge.
      - Specification, section Busy status: the reads that show a word in
        each phase, and the pipeline state that each sees.
-     - ``make transfer REVISION=metal1`` in both phases.
+     - ``make transfer`` in both phases.
    * - DR-53
      - moderate
      - The register map ("a solver is working"), the transfer table (the
@@ -559,8 +561,8 @@ top-level testbench (``+test=`` names).
        while ``SESSIONS`` is still to change.
      - The register map, the transfer table and section Busy status list the
        same terms: closed regions, the output queue and registers, words in
-       flight. See DR-57 for the solver.
-     - ``+test=axi`` (the metal revision's checks): after a session's
+       flight (see DR-57 for the solver).
+     - ``+test=axi`` (``tb/axi_cases.svh``): after a session's
        ``last`` word, ``BUSY`` reads 1 in every read until the receiver
        takes the status word, then 0; the transfer bench predicts ``BUSY``
        from the same terms.
@@ -568,12 +570,12 @@ top-level testbench (``+test=`` names).
      - moderate
      - A 1.2 driver that compares the whole ``ID`` rejects 0x4452_0101, and
        the metal revision counts metal fixes on one set of base layers.
-     - The register map defines the fields; the integration notes tell
-       drivers to mask bits 15:8 and to take a metal revision of 1 or more
-       as the 1.3 rules, and give 1.2's wait of four ``axi_clk`` cycles.
-       The field stays the metal revision, as the change asks.
-     - ``+test=axi`` (the metal revision's checks): ``ID`` in both revisions, and bit 8
-       against ``SPARES`` and ``STATUS`` in the same run.
+     - The register map defines the fields and gives 0 for the layouts of
+       releases 1.0 to 1.2, and the integration notes tell drivers to
+       compare bits 31:16 and 7:0 only. The field stays the metal revision,
+       as the change asks.
+     - ``+test=axi`` (``tb/axi_cases.svh``): ``ID`` in both revisions, and
+       bit 8 against ``SPARES`` and ``STATUS`` in the same run.
    * - DR-55
      - minor
      - "The whole window" was not defined, nor whether 0x408 aliases ``ID``
@@ -581,8 +583,8 @@ top-level testbench (``+test=`` names).
      - The interface document defines the window as 0x000 to 0xFFC with
        every address bit 11:2 decoded, and gives the responses as a table,
        with rows in Where requests meet.
-     - ``+test=axi`` (the metal revision's checks): a sweep of unmapped offsets with the core
-       running and in reset.
+     - ``+test=axi`` (``tb/axi_cases.svh``): a sweep of unmapped offsets
+       with the core running and in reset.
    * - DR-56
      - minor
      - A dump during a core reset still takes SLVERR on ``STATUS`` to
@@ -590,20 +592,22 @@ top-level testbench (``+test=`` names).
      - Stated in the interface document and the integration notes. Not
        taken: a core-in-reset bit in an ``axi_clk`` register, which the
        release does not carry. Open.
-     - ``+test=axi`` (the metal revision's checks): core registers in core reset.
+     - ``+test=axi`` (``tb/axi_cases.svh``): core registers in core reset.
    * - DR-57
-     - serious
-     - A solver that has read its session's lists reopens the region at
-       once (the region table reopens on the solver's ``loaded`` pulse) and
-       then works for up to several hundred cycles before its words reach
-       the output queue; ``BUSY`` reads 0 in that time, in 1.2 and in 1.3,
-       so ``SESSIONS`` is not final at ``BUSY`` = 0. The 1.2 register map's
-       "a solver is working" was not true of the RTL.
-     - Stated in the specification, the interface document and the
-       integration notes, which give the host a way round (count status
-       words against sessions closed). Not fixed in metal revision 1: the
-       term needs the solver's output FIFO's fill, which exists as no net in
-       the final layouts (the solver's idle state exists only joined with its
-       start pulse), so it takes about ten more spare cells and a test of its
-       own. Open.
-     - None yet.
+     - none
+     - Raised: a solver that has read its session's lists reopens the region
+       (on its ``loaded`` pulse) and works for up to several hundred cycles
+       before its words reach the output, with ``BUSY`` at 0, so
+       ``SESSIONS`` would not be final at ``BUSY`` = 0. The case does not
+       occur. The solution output takes the session into its close order
+       queue at the edge after the solver's start pulse, while the region is
+       still closed, and that queue and the output registers are terms of
+       ``BUSY`` until the status word is taken.
+     - No fix needed. The specification (section Busy status), the
+       interface document and the integration notes state that ``BUSY`` = 0
+       also means that every closed session's status word has been taken.
+       Closed.
+     - ``+test=axi`` (``tb/axi_cases.svh``): after a one-word session's
+       ``last`` word, ``BUSY`` reads 1 in every read, while the solver runs,
+       until the status word is taken. No bench case reads ``STATUS``
+       through a long reclassify phase.

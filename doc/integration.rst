@@ -119,6 +119,28 @@ can leave a repair out when a codeword is repeated or its two words are split
 by another word. The rules are in the interface document, section Order of
 the fail stream.
 
+Host software
+-------------
+
+* ``ID`` reads 0x4452_0101 in the base and 0x4452_0102 in the revision with
+  ECC allowance. Bits 15:8 are the metal revision, which reads 0 on the
+  layouts of releases 1.0 to 1.2, so a driver that tells the revisions
+  apart compares bits 31:16 and 7:0 only. The release notes (section
+  Release 1.3) list the register rules in which those layouts differ.
+* A read of any offset of the window that maps no register completes with
+  OKAY and returns zero, so a dump of 0x000 to 0xFFC takes no bus fault
+  while the core runs. While the core alone is in reset, the reads of
+  ``STATUS`` to ``FIELD_ERRORS`` complete with SLVERR and zero. Writes to
+  unmapped or read-only offsets always answer SLVERR.
+* To take final counts, clear ``CTRL.ENABLE``, wait for its write response,
+  then poll ``STATUS`` until ``BUSY`` = 0 and read the counters. Every closed
+  session's status word has then been taken, so ``SESSIONS`` and
+  ``UNREPAIRABLE`` are final as well as ``WORDS`` and ``FIELD_ERRORS``.
+* In the revision with ECC allowance, a stream stopped within a session
+  (``ENABLE`` clear or an idle source) can leave a waiting word, which keeps
+  ``BUSY`` at 1 until the next word. Stop streams at session ends, or bound
+  the poll.
+
 Test
 ----
 
@@ -192,8 +214,11 @@ Both revisions carry 21 groups of spare cells, fixed at the same places in
 both (specification, section Spare cells), so that a fix found after the
 base layers are taped out can be made in metal alone. The views list every
 spare cell with its place and group, and mark each cell that a change uses
-with the net that it drives. Release 1.3's metal revision 1 is made this
-way (specification, section Metal revision 1), and a later fix repeats it:
+with the net that it drives. The metal stage makes such a change in the
+steps below (specification, section Metal revision 1). It builds only at
+commit b4a7511, where it makes metal revision 1 of release 1.2's final
+layouts (``make metal REVISION=metal1`` or ``ecc_metal1``), and neither
+``make test`` nor ``make signoff`` runs it.
 
 #. Write the change into the RTL as a patch set of its own (like
    ``eco/metal1``), and the gates and rewires of each revision as a list
@@ -211,7 +236,7 @@ way (specification, section Metal revision 1), and a later fix repeats it:
 #. Sign the change off with its own configuration, whose ``[frozen]`` table
    starts from the released database and keeps ``base_layers`` and the
    layers M6, M7, V5 and V6, and run the metal-only change check of the two
-   layouts (``make signoff`` does both for metal revision 1).
+   layouts.
 
 ``make metal-only`` compares the changed layout (``METAL_B_ODB``,
 ``METAL_B_GDS``) with the one it was changed from (``METAL_A_ODB``,
@@ -233,46 +258,12 @@ report, with no verdict, of the nets whose pins or wires changed, the supply
 nets whose wiring changed, the spare cells whose pins were connected, and
 the XOR of each metal and via layer, which names the masks to be made
 again. The SRAMs are empty cells in the streamed GDS, so only their places
-are compared, by sign-off. ``make metal-only-bad`` gives the check four
+are compared, by sign-off. ``make metal-only-bad`` gives the check five
 copies of a final GDS that no metal-only fix could give (a cell moved by a
 site, a cell changed to its LVT twin, a V0 cut added, every V0 shape taken
-out), and each must fail on its own layer.
-
-Release 1.3: metal revision 1
------------------------------
-
-Release 1.3 is metal revision 1 of both revisions: release 1.2's base layers,
-pins, outline, clock tree and cell places, with three register changes made
-in metal on the spare cells (specification, section Metal revision 1). For
-the host software:
-
-* ``ID`` bits 15:8 give the metal revision: 0x4452_0101 in the base and
-  0x4452_0102 in the revision with ECC allowance. Bits 7:0 keep the
-  revision and bits 31:16 the block's code. A driver that compares the whole
-  word with 1.2's values (0x4452_0001, 0x4452_0002) must mask bits 15:8;
-  a metal revision of 1 or more means the 1.3 rules below.
-* A read of any offset of the window that maps no register completes with
-  OKAY and returns zero, so a dump of 0x000 to 0xFFC takes no bus fault
-  while the core runs. While the core alone is in reset, the reads of
-  ``STATUS`` to ``FIELD_ERRORS`` still complete with SLVERR and zero (a dump
-  taken then faults on those five words), and writes to unmapped or
-  read-only offsets keep SLVERR.
-* ``STATUS.BUSY`` covers fail words in flight. To take final counts: clear
-  ``CTRL.ENABLE``, wait for its write response, then poll ``STATUS`` until
-  ``BUSY`` = 0 and read the counters. On 1.2 the same procedure needs a wait
-  of four ``axi_clk`` cycles after the write response before the ``STATUS``
-  read, since 1.2's ``BUSY`` did not show the last words.
-* In the revision with ECC allowance, a stream stopped within a session
-  (``ENABLE`` clear or an idle source) can leave a waiting word, which keeps
-  ``BUSY`` at 1 until the next word. Stop streams at session ends, or bound
-  the poll. A solver that has read its lists is not shown by ``BUSY`` until
-  its first word reaches the output queue, as in 1.2: read ``SESSIONS``
-  against the number of sessions closed to know that all status words are
-  out.
-
-The timing views, pins and clock latency are release 1.2's: the metal change
-adds no clock load and moves no cell (the run record of release 1.3 gives
-the figures).
+out, an M1 square away from every V1 via), and each must fail on its own
+layer. The sign-off of each revision runs both, the first on its final
+layout against itself.
 
 Open items
 ----------
@@ -289,6 +280,6 @@ Open items
 * Release 1.2's power on the workload is 97.19 mW (base) and 97.00 mW
   (revision), 0.4 and 0.6 mW above release 1.0's; the supply plan above
   covers it. The spare cells add 0.20 uW of leakage.
-* No metal-only fix has been made with the spare cells yet.
+* No released layout carries a metal-only fix.
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.

@@ -282,7 +282,9 @@ and sessions leave in the order in which their ``last`` words were accepted.
      - Meaning
    * - 13
      - ``repairable``
-     - 1 when the assignments of the session cover every fail
+     - 1 when ``cause`` is 0: the assignments cover every fail, except,
+       with ``CTRL.ECC`` set, fails that are each the only uncovered fail of
+       their codeword
    * - 16:14
      - ``cause``
      - 0 repairable, 1 must-repair rows exceed the spare rows, 3 singles
@@ -312,8 +314,7 @@ write accepted at the same edge to the same register return the value from
 before the write. Unused bits read as zero. Addresses are byte addresses, and
 bits 1:0 of the address are ignored. The register window is the whole 12-bit
 address space, 0x000 to 0xFFC, and the slave decodes every one of bits 11:2,
-so no register has an alias. The map is release 1.3's (metal revision 1);
-1.2 differs where the text names it.
+so no register has an alias.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -341,18 +342,16 @@ so no register has an alias. The map is release 1.3's (metal revision 1);
      - ``ID``
      - RO
      - AXI
-     - bits 31:16 0x4452, bits 15:8 the metal revision, bits 7:0 the
-       revision (1 base, 2 with ECC allowance): 0x4452_0101 and 0x4452_0102.
-       The layouts of releases 1.0 to 1.2 read metal revision 0
-       (0x4452_0001 and 0x4452_0002).
+     - bits 31:16 0x4452, bits 15:8 the metal revision (1, and 0 on the
+       layouts of releases 1.0 to 1.2), bits 7:0 the revision (1 base, 2
+       with ECC allowance): 0x4452_0101 and 0x4452_0102
    * - 0x010
      - ``STATUS``
      - RO
      - core
-     - bit 0 ``INIT_DONE``, bit 1 ``BUSY`` (a region is closed, a solution
-       or status word is in the output queue or registers, or a fail word is
-       in flight from its acceptance until it is counted and its flag word
-       sampled; release 1.2 left out the words in flight), bits 19:4
+     - bit 0 ``INIT_DONE``, bit 1 ``BUSY`` (a fail word is in flight from
+       its acceptance until it is counted and its flag word sampled, or a
+       session is closed and its status word not yet taken), bits 19:4
        ``OPEN`` (bit 4 + *g* set while region *g* is open, that is, has no
        session; an active region reads 0)
    * - 0x014
@@ -419,19 +418,19 @@ Responses:
 the ``clk`` edge before it left it (specification, section Busy status,
 gives the edges in each phase). ``BUSY`` = 0 means that every fail word
 accepted before that edge is counted in ``WORDS`` or ``FIELD_ERRORS`` and
-has its flag word sampled, and that no closed region or output word is left.
-For final counts, clear ``CTRL.ENABLE``, wait for the write response, and
-read ``STATUS`` until ``BUSY`` = 0; the counts then hold until ``ENABLE`` is
-set again, by a write or by a reset of the ``axi_clk`` domain. Two limits
-stay. A solver that has read its session's lists reopens the region and is
-not shown until its first word reaches the output queue. In the revision
-with ECC allowance a waiting word keeps ``BUSY`` at 1 until the next word of
-the stream, so a stream stopped within a session, with ``ENABLE`` clear or
-an idle source, can hold ``BUSY`` at 1; a stream whose sessions have ended
-with their ``last`` words leaves no waiting word.
+has its flag word sampled. ``BUSY`` = 0 also means that every closed
+session's status word has been taken. A session keeps ``BUSY`` at 1 from its
+``last`` word until its status word is taken, with no gap, including the
+time in which a solver works on it after its region has reopened. For final
+counts, clear ``CTRL.ENABLE``, wait for the write response, and read
+``STATUS`` until ``BUSY`` = 0. The counts then hold until ``ENABLE`` is set
+again, by a write or by a reset of the ``axi_clk`` domain. One limit stays.
+In the revision with ECC allowance a waiting word keeps ``BUSY`` at 1 until
+the next word of the stream, so a stream stopped within a session, with
+``ENABLE`` clear or an idle source, can hold ``BUSY`` at 1. A stream whose
+sessions have ended with their ``last`` words leaves no waiting word.
 
-Release 1.2 answered a read of an offset that maps no register with SLVERR
-and zero. A read with SLVERR always returns zero. The core being in reset is
+A read with SLVERR always returns zero. The core being in reset is
 the ``clk`` domain's reset as the section Resets gives it; a reset of the
 ``axi_clk`` domain drops the transaction in progress.
 
@@ -465,8 +464,9 @@ reset.
      - Kept
    * - ``rst_n`` alone
      - every region, counter, list, solver, waiting word and solution word
-       in flight; ``STATUS``, ``WORDS``, ``SESSIONS``, ``UNREPAIRABLE``,
-       ``FIELD_ERRORS``; the session sequence number
+       in flight; the last accepted word, so a word accepted after the reset
+       has no partner before it; ``STATUS``, ``WORDS``, ``SESSIONS``,
+       ``UNREPAIRABLE``, ``FIELD_ERRORS``; the session sequence number
      - ``CTRL`` and ``SPARES``
    * - ``axi_rst_n`` alone
      - ``CTRL`` and ``SPARES`` return to their reset values; an AXI
@@ -476,9 +476,12 @@ reset.
 
 After ``rst_n`` is released, the engine writes zero to every counter word,
 which takes 256 cycles, and sets ``INIT_DONE``. ``fail_ready`` stays low until
-then. After the ``axi_clk`` domain leaves reset, an access offered in the first
-``axi_clk`` cycle is accepted at the second rising edge of ``axi_clk``, because
-the ready outputs are registered. A region latches the ``SPARES`` value held at
+then. Take *X* as the edge at which the core leaves reset. ``INIT_DONE`` is
+set at edge *X* + 257 (a read accepted at *F* shows it when
+*F* - 1 >= *X* + 257), and a word offered from then on is accepted at
+*X* + 259 at the earliest. After the ``axi_clk`` domain leaves reset, an
+access offered in the first ``axi_clk`` cycle is accepted at the second
+rising edge of ``axi_clk``, because the ready outputs are registered. A region latches the ``SPARES`` value held at
 its first word's acceptance, so a region that opens while the ``axi_clk``
 domain enters reset latches the programmed value or the reset value.
 
@@ -515,6 +518,9 @@ Where requests meet
      - SLVERR, read data zero, nothing changes.
    * - AXI read of an offset that maps no register during a core reset
      - OKAY, read data zero.
+   * - ``STATUS`` read while a solver works on a session whose region has
+       reopened
+     - ``BUSY`` reads 1 until the session's status word is taken.
    * - AXI read and write to one unmapped offset at the same edge
      - The read completes with OKAY and zero, the write with SLVERR.
    * - ``SPARES`` written while regions are active

@@ -191,20 +191,34 @@ word writes at most one entry to each cluster macro and to the singles macro,
 through a one-entry write register beside each macro that writes ahead of any
 solver read, so these lists never hold up a word. Only the line list can take
 several entries from one word (a row, or up to 8 flagged bit-columns). Its
-queue holds 6 words' entries and keeps room for three words' worst case, and a
-repairable region writes at most 12 line entries, so it holds up words only
-for a few cycles after such a word. A closed region reopens only after a solver has
-read its lists, and a solver reads a session's lists only after it has
-finished the session before. A reclassify step takes about as many cycles as
-the session has valid entries, so a session with many stored fails can keep
-one solver busy for several hundred cycles. With one solver, sessions must
+queue holds the entries of 6 words and writes one entry a cycle. A word is
+accepted only while at most three words are queued or staged, since the
+three accepted after that decision still push. The three words ahead then
+have at most 22 entries left (the oldest has written two or more), so a word
+is accepted at most 24 cycles after the word before it, against 2 at the
+full rate.
+
+A closed region reopens only after a solver has read its lists, and a solver
+reads a session's lists only after it has finished the session before. A free
+solver starts a session at the earliest 8 cycles after its ``last`` word is
+accepted. With *N* stored fails, *L* line entries and *M* matching
+assignments, the load takes *N* + *L* + 4 cycles, the must-repair lines
+*L* + 1, each reclassify scan *V* + 5 for *V* valid entries at its start (2
+with none), matching *M* + 1 and the status word 1. The scans include the last one,
+which finds no candidate, and with ``CTRL.ECC`` set each repeated scan. Two
+cycles after the status word is written, the receiver takes it (with
+``sol_ready`` high) and the solver can start its next session. A session of 64
+stored fails on 4 rows of 8 and 8 bit-columns of 4 scans 64, 56, 52, 44, 36,
+28, 24, 20, 16, 12, 8 and 4 entries in its 12 reclassify steps and none in the
+last scan, so its status word is taken 507 cycles after its ``last`` word, and
+it keeps a solver busy for 499 cycles. With one solver, sessions must
 therefore close less often than that on average, or words for closed regions
-wait at the port. The flag word of every accepted word is sampled by
-the receiver five cycles after its acceptance, which meets the specified
-maximum of 5 cycles. The waiting words of the revision with ECC allowance
-are the one exception, and their flag words are sampled at the third edge
-after the acceptance of the next word. In the matching phase each solver assigns one spare a
-cycle while ``sol_ready`` is high.
+wait at the port. The flag word of every accepted word is sampled by the
+receiver five cycles after its acceptance, which meets the specified maximum
+of 5 cycles. The waiting words of the revision with ECC allowance are the one
+exception, and their flag words are sampled at the third edge after the
+acceptance of the next word. In the matching phase each solver assigns one
+spare a cycle while ``sol_ready`` is high.
 
 Revision with ECC allowance
 ---------------------------
@@ -476,9 +490,9 @@ as one change.
    * - ``status_busy``
      - ``clk`` to ``axi_clk``
      - 1
-     - level, decode of the region states, the solution output registers
-       and, from release 1.3, the valid flip-flops of the fail word pipeline
-       (section Busy status)
+     - level, decode of the region states, the solution output's close
+       order queue and registers, and the valid flip-flops of the fail word
+       pipeline (section Busy status)
      - at least 1
      - ``STATUS`` read data
    * - ``status_open``
@@ -542,11 +556,12 @@ word, solution word and read to the edges given here.
 Busy status
 ~~~~~~~~~~~
 
-From release 1.3 (metal revision 1, section Metal revision 1),
 ``STATUS.BUSY`` is a decode, as ``clk`` edge *F* - 1 leaves them, of:
 
 * a closed region (its session waits for a solver or is being read by one),
-* a solution or status word in the output queue or the output registers, and
+* a session in the solution output, which enters its close order queue at
+  the edge after its solver starts and leaves the output registers when the
+  receiver takes its status word, and
 * a fail word in flight. A word accepted at edge *A* with zero reserved bits
   is in flight after edges *A* to *A* + 4: in the word register, at
   pipeline edges 1, 2 and 3, and in the flag word register until the
@@ -587,23 +602,23 @@ reset discards it. A waiting word is always followed by its own session's
 (section Order of the fail stream), so a stream whose sessions have all ended
 leaves none.
 
-``BUSY`` = 0 in a read at *F* therefore means that every word accepted up to
-*F* - 1 is in ``WORDS`` or ``FIELD_ERRORS`` as that read's edge leaves them,
-that its flag word has been sampled, and that no closed region or output word
-is left. With ``CTRL.ENABLE`` clear it stays so: the last word is accepted at
-*E* + 1 at the latest after the write that clears ``ENABLE`` is accepted at
-*E*, and any read accepted at *F* >= *E* + 2 sees it. A read accepted at the
-same edge as that write, or earlier, can still miss it, and setting
-``ENABLE`` again (by a write or by a reset of the ``axi_clk`` domain) lets
-words in again. Two limits stay. A solver that has read its lists reopens
-the region at once and works on until its words reach the output queue, and
-``BUSY`` does not show it in that time, in 1.3 as in 1.2. In the revision,
-``BUSY`` stays at 1 while a word waits for its partner with the source idle
-or ``ENABLE`` clear (design review, DR-49 and DR-57).
+A solver starts a session while its region is still closed, and the region
+reopens only after the solver has read the lists, so the second term begins
+before the first ends. ``BUSY`` reads 1 from a session's ``last`` word until
+its status word is taken, with no gap, in both revisions and for any value of
+``SOLVERS``.
 
-Release 1.2's rule was a closed region or the output queue alone (``|``
-of the closed regions and the output busy flag), under which a word accepted
-just before a read was still in the pipeline.
+``BUSY`` = 0 in a read at *F* therefore means that every word accepted up to
+*F* - 1 is in ``WORDS`` or ``FIELD_ERRORS`` as that read's edge leaves them
+and has had its flag word sampled. ``BUSY`` = 0 also means that every closed
+session's status word has been taken. With ``CTRL.ENABLE`` clear it stays so:
+the last word is accepted at *E* + 1 at the latest after the write that clears
+``ENABLE`` is accepted at *E*, and any read accepted at *F* >= *E* + 2 sees
+it. A read accepted at the same edge as that write, or earlier, can still miss
+it, and setting ``ENABLE`` again (by a write or by a reset of the ``axi_clk``
+domain) lets words in again. One limit stays. In the revision, ``BUSY`` stays
+at 1 while a word waits for its partner with the source idle or ``ENABLE``
+clear (design review, DR-49).
 
 Pipeline
 --------
@@ -882,47 +897,24 @@ flip-flops' tied clock pins, and over nothing else.
 Metal revision 1
 ----------------
 
-Release 1.3 changes the register interface of both revisions after release
-1.2's base layers are taken as taped out, so the change is made in metal
-alone, on the spare cells, as metal revision 1. The interface document gives
-the registers as 1.3 has them; 1.2 differed in three places:
+A fix found after the base layers are taped out is made in metal alone, on
+the spare cells, by the metal stage of the flow (``make metal``), and judged
+by the metal-only change check (integration notes, section Metal-only
+changes). The stage builds only at commit b4a7511, where it makes metal
+revision 1 of release 1.2's final layouts (``make metal REVISION=metal1`` or
+``ecc_metal1``), and neither ``make test`` nor ``make signoff`` runs it. Its
+change lists (``eco/metal1/base.eco`` and ``ecc.eco``) give it gate by gate,
+and the record of run 021 its sign-off. The rules below are the rules of
+every metal-only change.
 
-* ``ID`` carries the metal revision in bits 15:8: 0x4452_0101 in the base and
-  0x4452_0102 in the revision with ECC allowance. The layouts of 1.2 read
-  metal revision 0.
-* A read of an offset that maps no register completes with OKAY and returns
-  zero, in reset or not. 1.2 answered it with SLVERR. A write to such an
-  offset or to a read-only register, and a read of a core register while the
-  core is in reset, keep SLVERR.
-* ``STATUS.BUSY`` also covers fail words in flight (section Busy status).
-
-The RTL of the change is a patch set (``eco/metal1``), applied to copies of
-each revision's sources, so the frozen 1.2 sources still build 1.2. On the
-layout it is a list of gates and rewires for each revision
-(``eco/metal1/base.eco`` and ``ecc.eco``), written against release 1.2's
-final netlist of that revision, whose nets were read for their functions
-from the kit's Liberty, and proved by sign-off's equivalence check against
-the synthesized patched RTL:
-
-* ``ID``: one NOR2 decodes "a read of ``ID`` with the ``axi_clk`` domain out
-  of reset" from two existing decode nets, and one OR2 adds it to bit 8 of
-  the read data.
-* The response: "a core register while the core is in reset", with the
-  ``axi_clk`` domain out of reset, takes the place of 1.2's term "unmapped,
-  or a core register in reset" at the response flip-flop: three cells in
-  the base, and two in the revision, where it is 1.2's term ANDed with "a
-  core register".
-* ``BUSY``: from the inverted outputs of the pipeline's valid flip-flops and
-  the existing "no word register valid" and "no edge 1 valid" terms, a tree
-  of NAND2, NOR2 and AND2 cells forms "no word in flight", ANDed into 1.2's
-  "not busy" term ahead of the read multiplexer: 12 cells in the base, 9 in
-  the revision, which has a "no edge 2 valid" term already.
-
-Each gate goes on the nearest free spare cell of its kind (``make metal``,
-``flow/scripts/metal_edit.tcl``), recorded in the views' spare cell listing.
-No spare flip-flop is needed. Cells of 1.2 whose output the change takes
-away (the response gate and its decode) stay in place without a load, since
-a metal-only change removes no cell.
+The RTL of a change is a patch set of its own, applied to copies of each
+revision's sources, and on the layout a list of gates and rewires written
+against the released final netlist of that revision and proved by sign-off's
+equivalence check against the synthesized patched RTL. Each gate goes on the
+nearest free spare cell of its kind (``flow/scripts/metal_edit.tcl``),
+recorded in the views' spare cell listing. Cells whose output the change
+takes away stay in place without a load, since a metal-only change removes
+no cell.
 
 Routing of a metal-only change. Only the changed nets are routed again: the
 nets that the change made, the tie nets of the groups whose cells it used,
@@ -935,12 +927,12 @@ wiring but not every rule (the corner spacing of M2 to M4 among them), so
 the router's rule check of the whole final layout is compared with that of
 the start layout, and each new fault of a changed net becomes a routing
 blockage for a next pass, up to four passes. The changed nets may use M2 to
-M5 and V1 to V4, so M6, M7, V5 and V6 stay as 1.2 has them. A changed net
-that had wiring on M6 or M7 is not used: the change takes a buffered copy of
-its signal instead. Where an added pin slowed a path of 1.2, the gate sits
-by a chosen cell (``near=`` in the change list) or takes its input after a
-buffer; each such choice is given in the list with the mapping that it
-mended.
+M5 and V1 to V4, so M6, M7, V5 and V6 stay as the start layout has them. A
+changed net that had wiring on M6 or M7 is not used: the change takes a
+buffered copy of its signal instead. Where an added pin slowed a path of the
+start layout, the gate sits by a chosen cell (``near=`` in the change list)
+or takes its input after a buffer; each such choice is given in the list
+with the mapping that it mended.
 
 M1 is a base layer, drawn by the cells (their wiring and pins) and by the
 power grid's rails, but a V1 via also draws an M1 pad of 18 by 22 nm around
