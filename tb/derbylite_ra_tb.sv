@@ -149,6 +149,7 @@ module derbylite_ra_tb;
   int          errors;
   bit          finished;
   int unsigned worst_latency;
+  int unsigned worst_clean_latency;
 
   function automatic void finish_bench();
     if (finished) return;
@@ -226,13 +227,36 @@ module derbylite_ra_tb;
   endfunction
 
   // model and scoreboards
+  // due_cycle is the edge at which the receiver samples the flag word, and
+  // accept_cycle the edge that accepted its own fail word
   typedef struct {
     logic [82:0] data;
     int unsigned accept_cycle;
+    int unsigned due_cycle;
     bit          late;
     bit          deferred;
+    bit          waited;
+    bit          directed;
+    logic [82:0] directed_data;
+    string       label;
     logic [95:0] word;
   } flag_expect_t;
+
+  function automatic flag_expect_t flag_entry(logic [82:0] data, int unsigned accept_cycle, int unsigned due_cycle,
+                                              logic [95:0] word, bit deferred = 1'b0, bit waited = 1'b0);
+    flag_expect_t entry;
+    entry.data = data;
+    entry.accept_cycle = accept_cycle;
+    entry.due_cycle = due_cycle;
+    entry.late = 1'b0;
+    entry.deferred = deferred;
+    entry.waited = waited;
+    entry.directed = 1'b0;
+    entry.directed_data = '0;
+    entry.label = "";
+    entry.word = word;
+    return entry;
+  endfunction
 
   repair_model  model;
   flag_expect_t flag_queue [$];
@@ -268,6 +292,10 @@ module derbylite_ra_tb;
   logic [63:0]  status_log [$];
   bit           directed_flag_on;
   logic [82:0]  directed_flag;
+  string        directed_label;
+  logic [63:0]  session_words [16][$];
+  int unsigned  flag_sampled [int unsigned];
+  logic [63:0]  closed_words [16][$];
   bit           spares_uncertain;
   int unsigned  spares_uncertain_end;
   int           uncertain_rows;
@@ -303,18 +331,26 @@ module derbylite_ra_tb;
     if (clean && spares_uncertain && cycle <= spares_uncertain_end && model.state(region) != REGION_ACTIVE) begin
       if (word[82]) report_error("a last word is the first word of a region near the axi reset");
       region_deferred[region] = 1'b1;
-      flag_queue.push_back('{data: '0, accept_cycle: cycle, late: 1'b0, deferred: 1'b1, word: word});
+      flag_queue.push_back(flag_entry('0, cycle, cycle + FLAG_LATENCY, word, 1'b1));
     end else begin
       has_flag = model.accept(word, spare_rows_now, spare_columns_now, flag);
       if (model.error_text != "") begin
         report_error({"model: ", model.error_text});
         model.error_text = "";
       end
-      if (has_flag) flag_queue.push_back('{data: flag, accept_cycle: cycle, late: 1'b0, deferred: 1'b0, word: word});
+      if (has_flag) begin
+        flag_queue.push_back(flag_entry(flag, cycle, cycle + FLAG_LATENCY, word));
+        if (directed_flag_on) begin
+          flag_queue[$].directed = 1'b1;
+          flag_queue[$].directed_data = directed_flag;
+          flag_queue[$].label = directed_label;
+        end
+      end
       if (directed_flag_on && flag !== directed_flag)
-        report_error({"model flag word ", flag_text(flag), ", expected ", flag_text(directed_flag)});
+        report_error({directed_label, "model flag word ", flag_text(flag), ", expected ", flag_text(directed_flag)});
     end
     directed_flag_on = 1'b0;
+    directed_label = "";
     if (clean && word[82]) close_cycle[region] = cycle;
 
     words_accepted++;
@@ -335,6 +371,11 @@ module derbylite_ra_tb;
     expected = model.solutions.pop_front();
     if (word !== expected)
       report_error({"solution word ", solution_text(word), ", expected ", solution_text(expected)});
+    session_words[word[3:0]].push_back(word);
+    if (word[12]) begin
+      closed_words[word[3:0]] = session_words[word[3:0]];
+      session_words[word[3:0]].delete();
+    end
 
     // matching phase rate
     if (!word[12] && word[28:27] == 2'd3) begin
@@ -417,19 +458,26 @@ module derbylite_ra_tb;
       end else begin
         expected = flag_queue.pop_front();
         latency = cycle - expected.accept_cycle;
+        flag_sampled[expected.accept_cycle] = cycle;
         if (latency > worst_latency) worst_latency = latency;
+        if (!expected.waited && latency > worst_clean_latency) worst_clean_latency = latency;
         if (expected.deferred) begin
           resolve_spares(expected.word, mrf_data);
         end else if (mrf_data !== expected.data) begin
           report_error({"flag word ", flag_text(mrf_data), ", expected ", flag_text(expected.data)});
         end
-        if (latency != FLAG_LATENCY)
-          report_error($sformatf("flag word sampled %0d edges after acceptance: %s", latency, flag_text(mrf_data)));
+        if (expected.directed && mrf_data !== expected.directed_data)
+          report_error({expected.label, "flag word ", flag_text(mrf_data), ", expected ",
+                        flag_text(expected.directed_data)});
+        if (cycle != expected.due_cycle)
+          report_error($sformatf("%sflag word sampled %0d edges after acceptance, due at edge %0d: %s", expected.label,
+                                 latency, expected.due_cycle - expected.accept_cycle, flag_text(mrf_data)));
       end
     end else begin
       if (mrf_data !== '0) report_error("mrf_data not zero while mrf_valid is low");
-      if (flag_queue.size() != 0 && !flag_queue[0].late && cycle - flag_queue[0].accept_cycle >= FLAG_LATENCY) begin
-        report_error({"no flag word at the fifth edge after acceptance, expected ", flag_text(flag_queue[0].data)});
+      if (flag_queue.size() != 0 && !flag_queue[0].late && cycle >= flag_queue[0].due_cycle) begin
+        report_error($sformatf("%sno flag word at edge %0d after acceptance, expected %s", flag_queue[0].label,
+                               flag_queue[0].due_cycle - flag_queue[0].accept_cycle, flag_text(flag_queue[0].data)));
         flag_queue[0].late = 1'b1;
       end
     end
@@ -454,6 +502,7 @@ module derbylite_ra_tb;
     core_high_edges = 0;
     model.reset();
     flag_queue.delete();
+    foreach (session_words[g]) session_words[g].delete();
     foreach (region_deferred[g]) region_deferred[g] = 1'b0;
     sol_held = 1'b0;
     single_open = 1'b0;
@@ -1143,35 +1192,172 @@ module derbylite_ra_tb;
 
   // runs
 
-  task automatic test_workload();
-    int          region;
-    logic [95:0] word;
-    real         rate;
+  // workload sessions, built whole, with each word once and the two words
+  // of a codeword back to back, even address first
+  localparam int PHASE_SHORT = 0;
+  localparam int PHASE_LONG = 3;
+  localparam int WARM_SESSIONS = 16;
 
+  logic [63:0] session_masks [int];
+  int          next_region;
+
+  function automatic void add_fail_bits(int row, int column, logic [63:0] mask);
+    int key;
+    key = row * 16 + column;
+    if (session_masks.exists(key)) session_masks[key] |= mask;
+    else session_masks[key] = mask;
+  endfunction
+
+  function automatic logic [63:0] random_bits(int count);
+    logic [63:0] mask;
+    mask = '0;
+    while ($countones(mask) < count) mask[random_below(64)] = 1'b1;
+    return mask;
+  endfunction
+
+  // singles, weak rows and columns and small clusters, with whole failing
+  // rows and bit-columns added in the longer phases
+  function automatic void session_fails(int phase);
+    int row;
+    int column;
+    int dq;
+    int count;
+    int words;
+    int group;
+
+    for (int i = 2 + random_below(3); i > 0; i--) add_fail_bits(random_below(1024), random_below(16), random_bits(1));
+
+    // rows of up to 8 fails
+    for (int i = 1 + random_below(2); i > 0; i--) begin
+      row = random_below(1024);
+      words = 2 + random_below(3);
+      count = words + random_below(9 - words);
+      for (int w = 0; w < words; w++)
+        add_fail_bits(row, (3 * w + row) % 16, random_bits(count / words + (w < count % words ? 1 : 0)));
+    end
+
+    // bit-columns of up to 4 fails
+    for (int i = 1 + random_below(3); i > 0; i--) begin
+      column = random_below(16);
+      dq = random_below(64);
+      for (int r = 3 + random_below(2); r > 0; r--) add_fail_bits(random_below(1024), column, 64'(1) << dq);
+    end
+
+    // clusters of one to three rows in one group of 16 DQs
+    for (int i = 1 + random_below(2); i > 0; i--) begin
+      row = random_below(1022);
+      column = random_below(16);
+      group = random_below(4);
+      for (int r = 1 + random_below(3); r > 0; r--) begin
+        dq = 16 * group + random_below(14);
+        add_fail_bits(row + r - 1, column, 64'h3 << dq | 64'(random_below(2)) << (dq + 2));
+      end
+    end
+
+    // failing rows at every column address, failing bit-columns on many rows
+    if (phase == PHASE_SHORT) return;
+    for (int i = phase == PHASE_LONG ? 3 : phase; i > 0; i--) begin
+      row = random_below(1024);
+      for (int c = 0; c < 16; c++) add_fail_bits(row, c, random_below(4) == 0 ? '1 : random_bits(1 + random_below(6)));
+    end
+    for (int i = phase == PHASE_LONG ? 6 : 2 * phase - 1; i > 0; i--) begin
+      column = random_below(16);
+      dq = random_below(64);
+      count = phase == 1 ? 3 + random_below(6) : (phase == 2 ? 14 + random_below(8) : 26 + random_below(12));
+      for (int r = count; r > 0; r--) add_fail_bits(random_below(1024), column, 64'(1) << dq);
+    end
+  endfunction
+
+  function automatic void build_session(int region, int phase, ref logic [95:0] words [$]);
+    int codewords [$];
+    int key;
+    int pick;
+    int last_key;
+
+    words.delete();
+    session_masks.delete();
+    session_fails(phase);
+
+    foreach (session_masks[k]) begin
+      if (codewords.size() == 0 || codewords[$] != k / 2) codewords.push_back(k / 2);
+    end
+    for (int i = codewords.size() - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      key = codewords[i];
+      codewords[i] = codewords[pick];
+      codewords[pick] = key;
+    end
+    foreach (codewords[i]) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        key = 2 * codewords[i] + odd;
+        if (session_masks.exists(key)) words.push_back(fail_word(region, key / 16, key % 16, session_masks[key]));
+      end
+    end
+
+    // last on the final fail, or on a word of its own with no fail
+    if (random_below(2) == 0) begin
+      words[$][82] = 1'b1;
+    end else begin
+      do last_key = 2 * random_below(8192); while (session_masks.exists(last_key) || session_masks.exists(last_key + 1));
+      words.push_back(fail_word(region, last_key / 16, last_key % 16, '0, 1'b1));
+    end
+  endfunction
+
+  // Phases of sessions of one kind, each region in turn, with sol_ready high
+  // and a word always offered, so a word for a closed region waits at the
+  // port. The first 16 sessions of a phase are not measured, because they
+  // find every region free whatever the solver's backlog.
+  task automatic workload_phases(output real lowest);
+    logic [95:0] words [$];
+    int          measured [4];
+    int unsigned sessions;
+    int unsigned total;
+    real         rate;
+    real         mean;
+
+    measured = '{48, 24, 12, 8};
+    lowest = 0.0;
+    for (int phase = 0; phase < 4; phase++) begin
+      sessions = 0;
+      total = 0;
+      rate_words = 0;
+      for (int s = 0; s < WARM_SESSIONS + measured[phase]; s++) begin
+        build_session(next_region, phase, words);
+        if (s == WARM_SESSIONS) measure_rate = 1'b1;
+        if (s >= WARM_SESSIONS) begin
+          sessions++;
+          total += words.size();
+        end
+        foreach (words[i]) begin
+          send(words[i]);
+          note_sent(words[i], 0);
+        end
+        next_region = (next_region + 1) % 16;
+      end
+      measure_rate = 1'b0;
+
+      rate = rate_last > rate_first ? 1000.0 * real'(rate_words - 1) / real'(rate_last - rate_first) : 0.0;
+      mean = real'(total) / real'(sessions);
+      $display("note: phase %0d: %0d sessions of %0.1f words on average, %0d words in %0d cycles", phase, sessions,
+               mean, rate_words, rate_last - rate_first);
+      $display("FIGURE fail_words_per_kcycle_%0d %0.1f", int'(mean), rate);
+      if (phase == 0 || rate < lowest) lowest = rate;
+    end
+  endtask
+
+  task automatic test_workload();
+    real rate;
+
+    watchdog_cycles = 150000;
     wait_init_done();
     polling = 1'b1;
     fork
       poll_status();
     join_none
 
-    measure_rate = 1'b1;
     $display("FIGURE traffic_start_ns %0d", int'($realtime));
-    for (int n = 0; n < 2600; n++) begin
-      region = pick_region(0, 16);
-      if (region < 0) begin
-        report_error("no region open for the workload");
-        region = 0;
-      end
-      if (!plan_active[region])
-        start_plan(region, pick_style(10, 70, 8, 4, 8), 150 + random_below(200));
-      word = plan_word(region);
-      send(word);
-      note_sent(word, 0);
-    end
-    measure_rate = 1'b0;
+    workload_phases(rate);
     $display("FIGURE traffic_end_ns %0d", int'($realtime));
-
-    rate = rate_last > rate_first ? 1000.0 * real'(rate_words - 1) / real'(rate_last - rate_first) : 0.0;
     $display("FIGURE fail_words_per_kcycle %0.1f", rate);
     finish_run_with_latency();
   endtask
@@ -1186,6 +1372,10 @@ module derbylite_ra_tb;
     end
     wait_drained(30000);
     $display("FIGURE mrf_latency_cycles %0d", worst_latency);
+    $display("FIGURE mrf_latency_clean_cycles %0d", worst_clean_latency);
+    if (worst_clean_latency != FLAG_LATENCY)
+      report_error($sformatf("flag words of words that do not wait sampled up to %0d edges after acceptance",
+                             worst_clean_latency));
     finish_run();
   endtask
 
@@ -1475,11 +1665,129 @@ module derbylite_ra_tb;
     end
   endtask
 
-  // a word whose flag word is also given here, besides the model's
-  task automatic send_flagged(logic [95:0] word, bit row_flag, logic [63:0] column_flags = '0);
+  // a word whose flag word is also given here, checked against the model's
+  // and against the one sampled from the port
+  task automatic send_flagged(logic [95:0] word, bit row_flag, logic [63:0] column_flags = '0, string label = "");
     directed_flag = {row_flag, word[81:64], column_flags};
     directed_flag_on = 1'b1;
+    directed_label = label;
     send(word);
+  endtask
+
+  // a word of a directed case, accepted offset cycles after the case's first word
+  int unsigned case_edge;
+
+  task automatic send_case(string label, int offset, logic [95:0] word, bit row_flag, logic [63:0] column_flags = '0);
+    send_flagged(word, row_flag, column_flags, label);
+    if (offset == 0) case_edge = last_accept_cycle;
+    else if (last_accept_cycle != case_edge + offset)
+      report_error($sformatf("%sword accepted at A+%0d, expected at A+%0d", label, last_accept_cycle - case_edge, offset));
+  endtask
+
+  // every solution word of a region's next session after mark of them, the
+  // close number aside
+  task automatic expect_session_words(int region, int unsigned mark, logic [63:0] expected [$], string label = "");
+    int unsigned start;
+    start = cycle;
+    while (status_count[region] <= mark) begin
+      if (cycle - start > 20000) begin
+        report_error($sformatf("%sno status word for region %0d", label, region));
+        return;
+      end
+      @(posedge clk);
+    end
+    if (closed_words[region].size() != expected.size()) begin
+      string text;
+      text = "";
+      foreach (closed_words[region][i]) text = {text, i == 0 ? "" : "; ", solution_text(closed_words[region][i])};
+      report_error($sformatf("%s%0d solution words for region %0d, expected %0d: %s", label,
+                             closed_words[region].size(), region, expected.size(), text));
+      return;
+    end
+    foreach (expected[i]) begin
+      if (closed_words[region][i][63:12] !== expected[i][63:12] || closed_words[region][i][3:0] !== expected[i][3:0])
+        report_error($sformatf("%ssolution word %0d: %s, expected %s", label, i, solution_text(closed_words[region][i]),
+                               solution_text(expected[i])));
+    end
+  endtask
+
+  // must-repair lines against the spares left
+  // Each case ends in a line whose count, less the crossing lines flagged
+  // since its first counted fail, exceeds the spares left across it, while
+  // its count alone does not exceed the spares of the session.
+  task automatic counter_cases();
+    logic [63:0] words [$];
+    int unsigned mark;
+    string       label;
+
+    // case 1: four flagged columns leave 4, then a row of five fails
+    label = "counter case 1: ";
+    mark = status_count[3];
+    for (int r = 1; r <= 5; r++) send_case(label, 2 * (r - 1), fail_word(3, r, 0, 64'hF), 1'b0, r == 5 ? 64'hF : '0);
+    send_case(label, 10, fail_word(3, 100, 1, 64'h1F), 1'b1);
+    send_case(label, 12, fail_word(3, 101, 2, '0, 1'b1), 1'b0);
+    words = {};
+    for (int d = 0; d < 4; d++) words.push_back(assignment_word(3, 0, 1'b1, d, d, REASON_MUST));
+    words.push_back(assignment_word(3, 0, 1'b0, 100, 0, REASON_MUST));
+    words.push_back(status_word(3, 0, 0, 1, 4, 16));
+    expect_session_words(3, mark, words, label);
+
+    // case 2: two flagged rows leave 2, then a bit-column of three fails
+    label = "counter case 2: ";
+    mark = status_count[4];
+    send_case(label, 0, fail_word(4, 10, 0, 64'h1FF), 1'b1);
+    send_case(label, 2, fail_word(4, 11, 0, 64'h1FF), 1'b1);
+    for (int r = 20; r <= 22; r++) send_case(label, 4 + 2 * (r - 20), fail_word(4, r, 2, 64'h80), 1'b0, r == 22 ? 64'h80 : '0);
+    send_case(label, 10, fail_word(4, 30, 3, '0, 1'b1), 1'b0);
+    words = {};
+    words.push_back(assignment_word(4, 0, 1'b0, 10, 0, REASON_MUST));
+    words.push_back(assignment_word(4, 0, 1'b0, 11, 1, REASON_MUST));
+    words.push_back(assignment_word(4, 0, 1'b1, 2 * 64 + 7, 0, REASON_MUST));
+    words.push_back(status_word(4, 0, 0, 2, 1, 2));
+    expect_session_words(4, mark, words, label);
+
+    // case 3: every spare row taken, then one fail on a fresh bit-column
+    label = "counter case 3: ";
+    mark = status_count[5];
+    for (int r = 10; r <= 13; r++) send_case(label, 2 * (r - 10), fail_word(5, r, 0, 64'h1FF), 1'b1);
+    send_case(label, 8, fail_word(5, 20, 5, 64'h1), 1'b0, 64'h1);
+    send_case(label, 10, fail_word(5, 30, 6, '0, 1'b1), 1'b0);
+    words = {};
+    for (int r = 10; r <= 13; r++) words.push_back(assignment_word(5, 0, 1'b0, r, r - 10, REASON_MUST));
+    words.push_back(assignment_word(5, 0, 1'b1, 5 * 64, 0, REASON_MUST));
+    words.push_back(status_word(5, 0, 0, 4, 1, 0));
+    expect_session_words(5, mark, words, label);
+
+    // case 4: four columns and four rows flagged, then a fifth must-repair
+    // row with no spare row left, so the session sends its status word alone
+    label = "counter case 4: ";
+    mark = status_count[6];
+    for (int r = 1; r <= 5; r++) send_case(label, 2 * (r - 1), fail_word(6, r, 0, 64'hF), 1'b0, r == 5 ? 64'hF : '0);
+    for (int r = 200; r <= 203; r++) send_case(label, 10 + 2 * (r - 200), fail_word(6, r, 9, 64'h1FF), 1'b1);
+    send_case(label, 18, fail_word(6, 100, 1, 64'h1F), 1'b1);
+    send_case(label, 20, fail_word(6, 101, 2, '0, 1'b1), 1'b0);
+    words = {};
+    words.push_back(status_word(6, 0, 1, 0, 0, 16));
+    expect_session_words(6, mark, words, label);
+
+    // case 5: eight bad bit-columns on rows 0 to 7 in row order, then four
+    // rows of nine fails at column address 5
+    // Row 4's second word flags DQs 0 to 3 at column address 1 with no column
+    // left after it. The columns at address 0 were flagged after its first
+    // fail, so its count of 8 less those 4 stays within the 4 columns left.
+    label = "counter case 5: ";
+    mark = status_count[7];
+    for (int r = 0; r < 8; r++) begin
+      send_flagged(fail_word(7, r, 0, 64'hF), 1'b0, r == 4 ? 64'hF : '0, label);
+      send_flagged(fail_word(7, r, 1, 64'hF), 1'b0, r == 4 ? 64'hF : '0, label);
+    end
+    for (int r = 100; r < 104; r++) send_flagged(fail_word(7, r, 5, 64'h1FF, r == 103), 1'b1, '0, label);
+    words = {};
+    for (int d = 0; d < 4; d++) words.push_back(assignment_word(7, 0, 1'b1, d, d, REASON_MUST));
+    for (int d = 0; d < 4; d++) words.push_back(assignment_word(7, 0, 1'b1, 64 + d, 4 + d, REASON_MUST));
+    for (int r = 100; r < 104; r++) words.push_back(assignment_word(7, 0, 1'b0, r, r - 100, REASON_MUST));
+    words.push_back(status_word(7, 0, 0, 4, 8, 32));
+    expect_session_words(7, mark, words, label);
   endtask
 
   // the next status word of a region after mark of them, against fixed fields
@@ -1541,10 +1849,10 @@ module derbylite_ra_tb;
   // With no spare row every uncovered bit flags its column. Each word puts
   // one pair of counts, summing to 8 or less, in the two halves of a 16-DQ
   // group, and the words of a session take exactly the eight spare columns,
-  // so the one-bit word after them flags a ninth column and raises cause 2.
-  // Pairs summing to 9 cannot be made. Nine flagged columns need nine
-  // uncovered bits, which flag the row first, and the count of flagged
-  // columns is read only while the row stays unflagged. A fault that only
+  // so the one-bit word after them finds no column left, flags its row and
+  // raises cause 1. Pairs summing to 9 cannot be made. Nine flagged columns
+  // need nine uncovered bits, which flag the row first, and the count of
+  // flagged columns is read only while the row stays unflagged. A fault that only
   // drops a group's "at least 9" term of this count (bank 3, group 2, six
   // and three) is therefore equivalent and stays listed as a survivor.
   typedef struct {
@@ -1606,10 +1914,10 @@ module derbylite_ra_tb;
   endtask
 
   // covered bits of every DQ in every bank
-  // With one spare row, two words flag a block of eight bit-columns, and row
-  // 100 then holds eight uncovered fails against the eight spare columns. A
-  // last word on the flagged block adds nothing, so row 100 stays unflagged,
-  // while a single covered bit counted as uncovered would flag it.
+  // With one spare row, two words flag a block of eight bit-columns, which
+  // leaves no spare column. A last word of row 100 on the flagged block adds
+  // nothing, so row 100 stays unflagged, while a single covered bit counted
+  // as uncovered would flag it.
   task automatic covered_every_dq();
     expect_write(SPARES, 32'h0000_0801, 4'b0011);
     for (int block = 0; block < 8; block++) begin
@@ -1620,7 +1928,6 @@ module derbylite_ra_tb;
         mask = 64'hFF << (8 * block);
         send_flagged(fail_word(region, 0, block, mask), 1'b0);
         send_flagged(fail_word(region, 1, block, mask), 1'b0, mask);
-        send_flagged(fail_word(region, 100, 15 - block, mask), 1'b0);
         send_flagged(fail_word(region, 100, block, mask, 1'b1), 1'b0);
       end
     end
@@ -1631,15 +1938,16 @@ module derbylite_ra_tb;
     int unsigned mark;
 
     wait_init_done();
+    counter_cases();
 
     // three dead rows at column 0 against three spare rows
+    mark = status_count[0];
     expect_write(SPARES, 32'h0000_0803, 4'b0011);
     send(fail_word(0, 10, 0, '1));
     send(fail_word(0, 20, 0, '1));
     send(fail_word(0, 30, 0, '1, 1'b1));
     expect_write(SPARES, 32'h0000_0804, 4'b0011);
-    wait_status_words(1);
-    if (last_status[0][13] !== 1'b1) report_error("three dead rows with three spare rows not repairable");
+    expect_session(0, mark, 0, 3, 0, 0);
 
     // eight bad bit-columns and four dead rows take every spare
     // Row 4 brings DQs 0 to 3 at column addresses 0 and 1 past the spare rows
@@ -1656,36 +1964,39 @@ module derbylite_ra_tb;
     expect_session(15, mark, 0, 4, 8, 32);
 
     // covered bits add nothing to the row count, in a region of bank 0
-    // Row 6 fails on the four flagged columns and on eight more, so its count
-    // of 8 stays unflagged and the solver repairs it with reason 1.
+    // Row 6 fails on the four flagged columns and on four more, so only
+    // those four count against the four columns left and it stays unflagged.
+    // The solver gives it a spare row for most fails.
     mark = status_count[4];
     for (int r = 0; r < 5; r++) send_flagged(fail_word(4, r, 0, 64'hF), 1'b0, r == 4 ? 64'hF : 64'h0);
-    send_flagged(fail_word(4, 6, 0, 64'hFFF), 1'b0);
+    send_flagged(fail_word(4, 6, 0, 64'hFF), 1'b0);
     send_flagged(fail_word(4, 7, 0, 64'h1, 1'b1), 1'b0);
-    expect_session(4, mark, 0, 1, 4, 24);
+    expect_session(4, mark, 0, 1, 4, 20);
 
-    // a third flagged column against two spare columns and one spare row
+    // rows flagged with no spare column left, against one spare row
     // DQs 3 and 9 at column address 2 take both spare columns at row 11. DQ 7
-    // at column address 5 then fails at rows 20 and 21 and is flagged with
-    // no spare column left.
+    // at column address 5 then fails at rows 20 and 21, and each of these
+    // rows is must-repair at once. Row 21 finds no spare row left.
     expect_write(SPARES, 32'h0000_0201, 4'b0011);
     mark = status_count[9];
     send_flagged(fail_word(9, 10, 2, 64'h208), 1'b0);
     send_flagged(fail_word(9, 11, 2, 64'h208), 1'b0, 64'h208);
-    send_flagged(fail_word(9, 20, 5, 64'h80), 1'b0);
-    send_flagged(fail_word(9, 21, 5, 64'h80), 1'b0, 64'h80);
+    send_flagged(fail_word(9, 20, 5, 64'h80), 1'b1);
+    send_flagged(fail_word(9, 21, 5, 64'h80), 1'b1);
     send_flagged(fail_word(9, 22, 0, '0, 1'b1), 1'b0);
-    expect_session(9, mark, 2, 0, 0, 3);
+    expect_session(9, mark, 1, 0, 0, 2);
 
-    // causes 1 and 2 from the spares left by the word two cycles before, and
-    // a region of the same bank right after with its own spares
+    // cause 1 from the spares left by the word two cycles before, and a
+    // region of the same bank right after with its own spares
+    // With no spare row, region 13's first fail takes its only spare column,
+    // so the one fail of its next word makes that row must-repair.
     expect_write(SPARES, 32'h0000_0801, 4'b0011);
     send_flagged(fail_word(8, 1, 0, '1), 1'b1);
     send_flagged(fail_word(8, 2, 0, '1), 1'b1);
     send_flagged(fail_word(12, 3, 0, '1), 1'b1);
     expect_write(SPARES, 32'h0000_0100, 4'b0011);
     send_flagged(fail_word(13, 1, 0, 64'h1), 1'b0, 64'h1);
-    send_flagged(fail_word(13, 2, 0, 64'h20), 1'b0, 64'h20);
+    send_flagged(fail_word(13, 2, 0, 64'h20), 1'b1);
     send_flagged(fail_word(5, 3, 0, 64'h20), 1'b0, 64'h20);
     expect_write(SPARES, 32'h0000_0804, 4'b0011);
     mark = status_count[8];
@@ -1696,7 +2007,7 @@ module derbylite_ra_tb;
     expect_session(12, mark, 0, 1, 0, 0);
     mark = status_count[13];
     send(fail_word(13, 0, 1, '0, 1'b1));
-    expect_session(13, mark, 2, 0, 0, 0);
+    expect_session(13, mark, 1, 0, 0, 0);
     mark = status_count[5];
     send(fail_word(5, 0, 1, '0, 1'b1));
     expect_session(5, mark, 0, 0, 1, 0);
@@ -1710,7 +2021,8 @@ module derbylite_ra_tb;
     send(fail_word(1, 0, 0, '0, 1'b1));
     send(fail_word(2, 0, 0, '0, 1'b1));
 
-    // nine must-repair columns, the ninth raising cause 2, beside region 4
+    // eight must-repair columns, then five rows of one fail on a ninth
+    // bit-column, the fifth raising cause 1, beside region 4
     for (int r = 0; r < 5; r++) begin
       send(fail_word(3, 400 + r, 7, 64'hFF));
       send(fail_word(4, 400 + r, 7, 64'h3));
@@ -2301,8 +2613,10 @@ module derbylite_ra_tb;
   // bit 3 at (row 7, column 2) is stored again as a cluster entry, and the
   // row is repaired for three stored fails. In region 5 the repeat brings
   // row 10 past the two spare columns, so it takes the only spare row that
-  // region 6, without the repeat, keeps, and regions 9 and 10 show the same
-  // spare missing for a later single.
+  // region 6, without the repeat, keeps. In region 9 the repeat takes that
+  // row the same way, the two columns go to {5,7} and {0,0}, and row 30's
+  // fail then finds neither a column nor a row left (cause 1), while
+  // region 10 gives its single the spare row.
   task automatic test_review_repeat();
     int unsigned mark [16];
 
@@ -2335,7 +2649,7 @@ module derbylite_ra_tb;
       send(fail_word(g, 20, 0, 64'h1));
       send(fail_word(g, 30, 0, 64'h2, 1'b1));
     end
-    expect_session(9, mark[9], 5, 1, 2, 3);
+    expect_session(9, mark[9], 1, 0, 0, 2);
     expect_session(10, mark[10], 0, 1, 2, 3);
     expect_write(SPARES, 32'h0000_0804, 4'b0011);
     finish_run();
@@ -2367,6 +2681,7 @@ module derbylite_ra_tb;
     finished = 1'b0;
     armed = 1'b0;
     worst_latency = 0;
+    worst_clean_latency = 0;
     core_release_cycle = 0;
     axi_release_cycle = 0;
     core_in_reset = 1'b1;
@@ -2378,6 +2693,7 @@ module derbylite_ra_tb;
     axi_high_edges = 0;
     directed_flag_on = 1'b0;
     directed_flag = '0;
+    directed_label = "";
     spares_uncertain = 1'b0;
     spares_uncertain_end = 0;
     uncertain_rows = 4;
@@ -2447,6 +2763,7 @@ module derbylite_ra_tb;
     traffic_first = 0;
     traffic_count = 16;
     traffic_max_gap = 0;
+    next_region = 0;
     registers_to_default();
     model = new();
 

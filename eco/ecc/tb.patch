@@ -10,7 +10,7 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
    localparam logic [31:0] STATUS_IDLE = 32'h000F_FFF1;
    localparam int OKAY = 0;
    localparam int SLVERR = 2;
-@@ -202,12 +202,14 @@
+@@ -203,12 +203,14 @@
    // registers in the axi domain as the core sees them
    bit enable_now;
    bit enable_decided;
@@ -25,7 +25,7 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
      spare_rows_now = 4;
      spare_columns_now = 8;
    endfunction
-@@ -215,6 +217,7 @@
+@@ -216,6 +218,7 @@
    function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
      if (address[11:2] == CTRL[11:2]) begin
        if (strobe[0]) enable_now = data[0];
@@ -33,9 +33,9 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
      end else if (address[11:2] == SPARES[11:2]) begin
        if (strobe[0]) spare_rows_now = data[2:0] > 3'd4 ? 4 : int'(data[2:0]);
        if (strobe[1]) spare_columns_now = data[11:8] > 4'd8 ? 8 : int'(data[11:8]);
-@@ -305,11 +308,12 @@
+@@ -333,11 +336,12 @@
        region_deferred[region] = 1'b1;
-       flag_queue.push_back('{data: '0, accept_cycle: cycle, late: 1'b0, deferred: 1'b1, word: word});
+       flag_queue.push_back(flag_entry('0, cycle, cycle + FLAG_LATENCY, word, 1'b1));
      end else begin
 -      has_flag = model.accept(word, spare_rows_now, spare_columns_now, flag);
 +      has_flag = model.accept(word, spare_rows_now, spare_columns_now, flag, ecc_now);
@@ -44,10 +44,10 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
          model.error_text = "";
        end
 +      note_pairing(word);
-       if (has_flag) flag_queue.push_back('{data: flag, accept_cycle: cycle, late: 1'b0, deferred: 1'b0, word: word});
-       if (directed_flag_on && flag !== directed_flag)
-         report_error({"model flag word ", flag_text(flag), ", expected ", flag_text(directed_flag)});
-@@ -2082,13 +2086,13 @@
+       if (has_flag) begin
+         flag_queue.push_back(flag_entry(flag, cycle, cycle + FLAG_LATENCY, word));
+         if (directed_flag_on) begin
+@@ -2394,13 +2398,13 @@
  
      // CTRL
      expect_write(CTRL, 32'hFFFF_FFFF, 4'hF);
@@ -65,7 +65,7 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
      fork
        send(fail_word(0, 1, 1, 64'h1));
      join_none
-@@ -2341,6 +2345,8 @@
+@@ -2655,6 +2659,8 @@
      finish_run();
    endtask
  
@@ -74,7 +74,7 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
    // main
  
    initial begin
-@@ -2469,6 +2475,10 @@
+@@ -2786,6 +2792,10 @@
        "solver": test_solver();
        "axi": test_axi();
        "random": test_random();
@@ -88,22 +88,23 @@ diff -ruN a/tb/derbylite_ra_tb.sv b/tb/derbylite_ra_tb.sv
 diff -ruN a/tb/ecc_cases.svh b/tb/ecc_cases.svh
 --- a/tb/ecc_cases.svh
 +++ b/tb/ecc_cases.svh
-@@ -0,0 +1,463 @@
+@@ -0,0 +1,559 @@
 +  // waiting words of sessions with CTRL.ECC set
 +  int unsigned waiting_since;
 +  int unsigned waiting_words;
 +  int unsigned released_words;
 +  int unsigned longest_wait;
 +
++  localparam int RELEASE_LATENCY = 3;
++
 +  // The model decides a waiting word when the next word is accepted. Its flag
-+  // word is due at the third edge after that acceptance, so it is queued with
-+  // an acceptance two cycles back and the exact fifth-edge check applies.
++  // word is due at the third edge after that acceptance, and its latency
++  // counts from its own acceptance.
 +  function automatic void note_pairing(logic [95:0] word);
 +    if (model.released) begin
 +      released_words++;
 +      if (cycle - waiting_since > longest_wait) longest_wait = cycle - waiting_since;
-+      flag_queue.push_back('{data: model.released_flag, accept_cycle: cycle - 2, late: 1'b0, deferred: 1'b0,
-+                             word: word});
++      flag_queue.push_back(flag_entry(model.released_flag, waiting_since, cycle + RELEASE_LATENCY, word, 1'b0, 1'b1));
 +    end
 +    if (model.waiting) begin
 +      waiting_words++;
@@ -347,8 +348,61 @@ diff -ruN a/tb/ecc_cases.svh b/tb/ecc_cases.svh
 +    send(fail_word(3, 11, 9, 64'h8, 1'b1));
 +    expect_session(3, mark[3], 0, 0, 0, 0);
 +
++    wait_drained(20000);
++    wait_regions_open(16'h003F);
++    waiting_cases();
 +    report_waiting();
 +    finish_run();
++  endtask
++
++  // a waiting word's flag word against the acceptance of the next word
++  task automatic expect_released(string label, int unsigned even_edge, int unsigned odd_edge, int unsigned odd_offset);
++    int unsigned start;
++    if (odd_edge != even_edge + odd_offset)
++      report_error($sformatf("%sodd word accepted at A+%0d, expected at A+%0d", label, odd_edge - even_edge, odd_offset));
++    start = cycle;
++    while (!flag_sampled.exists(even_edge) && cycle - start < 200) @(posedge clk);
++    if (!flag_sampled.exists(even_edge)) begin
++      report_error({label, "no flag word for the even word"});
++    end else begin
++      $display("note: %seven word accepted at A, odd word at A+%0d, even word's flag word sampled at A+%0d", label,
++               odd_edge - even_edge, flag_sampled[even_edge] - even_edge);
++      if (flag_sampled[even_edge] != odd_edge + RELEASE_LATENCY)
++        report_error($sformatf("%seven word's flag word sampled at A+%0d, expected at A+%0d", label,
++                               flag_sampled[even_edge] - even_edge, odd_edge + RELEASE_LATENCY - even_edge));
++    end
++  endtask
++
++  task automatic waiting_cases();
++    int unsigned mark;
++    int unsigned even_edge;
++    string       label;
++
++    // case 1: a waiting word, then 20 idle cycles of the source, so the odd
++    // word is offered from edge A+21 and taken at A+22 at the earliest
++    label = "waiting case 1: ";
++    mark = status_count[0];
++    send(fail_word(0, 5, 2, 64'h200));
++    even_edge = last_accept_cycle;
++    send(fail_word(0, 5, 3, 64'h400, 1'b1), 20);
++    expect_released(label, even_edge, last_accept_cycle, 22);
++    expect_session(0, mark, 0, 1, 0, 2);
++
++    // case 2: five words of eight line entries each fill the line queue
++    // ahead of the waiting word, so its partner waits at the port
++    // Region 0 must be open again first, or the even word would wait at the
++    // port while the queue drains.
++    label = "waiting case 2: ";
++    wait_regions_open(16'h003F);
++    set_spares(0, 8);
++    for (int g = 1; g <= 5; g++) send(fail_word(g, 10, 4, 64'hFF));
++    send(fail_word(0, 5, 2, 64'h200));
++    even_edge = last_accept_cycle;
++    send(fail_word(0, 5, 3, 64'h400));
++    expect_released(label, even_edge, last_accept_cycle, 14);
++    set_spares(4, 8);
++    finish_sessions(0, 6);
++    wait_drained(20000);
 +  endtask
 +
 +  // random sessions that keep the order of the fail stream
@@ -505,27 +559,65 @@ diff -ruN a/tb/ecc_cases.svh b/tb/ecc_cases.svh
 +    finish_run();
 +  endtask
 +
-+  // 1,000 isolated single-bit fails over the 16 regions, then sessions of
-+  // singles with CTRL.ECC clear for the matching rate, since a session with
-+  // the bit set has no single left for the matching phase
++  // partner words split by pauses of the source, CTRL.ENABLE stalls and
++  // line queue stalls, in sessions over the 16 regions
++  task automatic partner_stalls();
++    int unsigned count;
++    int unsigned gap;
++    int          row;
++    int          pair;
++
++    wait_drained(30000);
++    wait_regions_open(16'hFFFF);
++    for (int g = 0; g < 16; g++) begin
++      row = 300 + 7 * g;
++      pair = g % 8;
++
++      // pause
++      send(fail_word(g, row, 2 * pair, 64'(1) << (5 * g % 64)));
++      send(fail_word(g, row, 2 * pair + 1, 64'(1) << ((5 * g + 3) % 64)), 1 + random_below(40));
++
++      // CTRL.ENABLE clear
++      send(fail_word(g, row + 1, 2 * pair, 64'(1) << (3 * g % 64)));
++      set_ctrl(1'b1, 1'b0);
++      count = words_accepted;
++      fork
++        send(fail_word(g, row + 1, 2 * pair + 1, 64'h3 << (3 * g % 62)));
++      join_none
++      wait_cycles(10 + random_below(50));
++      set_ctrl(1'b1, 1'b1);
++      wait_accepted(count + 1);
++
++      // a lone bit whose next word, after a pause, is another codeword
++      send(fail_word(g, row + 2, 2 * pair, 64'(1) << (7 * g % 64)));
++      send(fail_word(g, row + 3, 2 * ((pair + 1) % 8), 64'h5 << g, 1'b1), 1 + random_below(30));
++    end
++    for (int k = 3; k <= 8; k++) pair_behind_line_entries(k, gap);
++  endtask
++
++  // 1,000 isolated single-bit fails over the 16 regions, then the phases of
++  // the base workload with CTRL.ECC set, partner words under stalls, and
++  // sessions of singles with CTRL.ECC clear for the matching rate, since a
++  // session with the bit set has no single left for the matching phase
 +  task automatic test_ecc_workload();
 +    real         rate;
 +    int          row;
 +    int unsigned seen;
 +
++    watchdog_cycles = 150000;
 +    wait_init_done();
 +    set_ctrl(1'b1);
 +    seen = status_words;
-+    measure_rate = 1'b1;
 +    $display("FIGURE traffic_start_ns %0d", int'($realtime));
++    measure_rate = 1'b1;
++    rate_words = 0;
 +    for (int n = 0; n < 1000; n++) begin
 +      row = 16 * (n / 16) + (n * 7) % 16;
 +      send(fail_word(n % 16, row, (n * 5 + n / 16) % 16, 64'(1) << ((n * 11) % 64), n >= 984));
 +    end
 +    measure_rate = 1'b0;
-+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
 +    rate = rate_last > rate_first ? 1000.0 * real'(rate_words - 1) / real'(rate_last - rate_first) : 0.0;
-+    $display("FIGURE fail_words_per_kcycle %0.1f", rate);
++    $display("note: %0d isolated fails at %0.1f words per kcycle", rate_words, rate);
 +    if (rate_words != 1000 || rate_last - rate_first != 2 * (rate_words - 1))
 +      report_error($sformatf("%0d isolated fails took %0d cycles", rate_words, rate_last - rate_first));
 +    wait_status_words(seen + 16);
@@ -533,6 +625,9 @@ diff -ruN a/tb/ecc_cases.svh b/tb/ecc_cases.svh
 +      if (last_status[g][13] !== 1'b1 || last_status[g][23:17] !== '0 || last_status[g][30:24] !== '0)
 +        report_error({"isolated fails: ", solution_text(last_status[g])});
 +    end
++
++    workload_phases(rate);
++    partner_stalls();
 +    report_waiting();
 +
 +    set_ctrl(1'b0);
@@ -544,11 +639,12 @@ diff -ruN a/tb/ecc_cases.svh b/tb/ecc_cases.svh
 +      seen++;
 +      wait_status_words(seen);
 +    end
++    $display("FIGURE traffic_end_ns %0d", int'($realtime));
++    $display("FIGURE fail_words_per_kcycle %0.1f", rate);
 +    if (assignment_cycles == 0) begin
 +      report_error("no matching phase measured");
 +    end else begin
-+      rate = 1000.0 * real'(assignments_matched) / real'(assignment_cycles);
-+      $display("FIGURE assignments_per_kcycle %0.1f", rate);
++      $display("FIGURE assignments_per_kcycle %0.1f", 1000.0 * real'(assignments_matched) / real'(assignment_cycles));
 +    end
 +    finish_run_with_latency();
 +  endtask
