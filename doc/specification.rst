@@ -211,14 +211,44 @@ cycles after the status word is written, the receiver takes it (with
 stored fails on 4 rows of 8 and 8 bit-columns of 4 scans 64, 56, 52, 44, 36,
 28, 24, 20, 16, 12, 8 and 4 entries in its 12 reclassify steps and none in the
 last scan, so its status word is taken 507 cycles after its ``last`` word, and
-it keeps a solver busy for 499 cycles. With one solver, sessions must
-therefore close less often than that on average, or words for closed regions
-wait at the port. The flag word of every accepted word is sampled by the
-receiver five cycles after its acceptance, which meets the specified maximum
-of 5 cycles. The waiting words of the revision with ECC allowance are the one
-exception, and their flag words are sampled at the third edge after the
-acceptance of the next word. In the matching phase each solver assigns one
-spare a cycle while ``sol_ready`` is high.
+it keeps a solver busy for 499 cycles. With one solver a session must
+therefore close no more often than the solver's time for the session before,
+or words for closed regions wait at the port. The sustained rate therefore
+follows the session length, and one word every two cycles is met only on
+long sessions:
+
+.. list-table:: Sustained fail words a kcycle, one solver, ``sol_ready`` high
+   :header-rows: 1
+
+   * - Words a session (mean)
+     - about 19
+     - about 40
+     - about 100
+     - about 250
+   * - Base
+     - 106.5
+     - 206.5
+     - 500
+     - 500
+   * - Revision with ECC allowance, ``CTRL.ECC`` set
+     - 262.4
+     - 416.0
+     - 500
+     - 500
+
+These are the bench's workload runs (mixed fails over all 16 regions, the
+first 16 sessions of each length left out), and the short sessions miss the
+specified rate. A short session of the base keeps the solver busy for about
+176 cycles, against the 38 that one word every two cycles would leave it.
+
+The flag word of every accepted word is sampled by the receiver five cycles
+after its acceptance, which meets the specified maximum of 5 cycles. The
+waiting words of the revision with ECC allowance are the exception: their
+flag words are sampled at the third edge after the acceptance of the next
+word, so their latency follows the source's pause between partners and the
+engine's own stalls, and has no bound (75 cycles in the revision's workload).
+In the matching phase each solver assigns one spare a cycle while
+``sol_ready`` is high.
 
 Revision with ECC allowance
 ---------------------------
@@ -367,8 +397,7 @@ flag and solution ports. ``SPARES`` is 4 and 8 unless a case says otherwise.
    * - DR-21
      - Sustained run of 1,000 isolated single-bit fails, even and odd column
        addresses mixed, over all 16 regions.
-     - One word every two cycles (``fail_words_per_kcycle`` at least 500), no
-       assignment.
+     - One word every two cycles, no assignment.
    * - DR-22
      - ``CTRL.ECC`` clear. Row 7, column 2, bit 3 reported five times.
      - Bit-column {2,3} is flagged must-repair at the fifth word and takes a
@@ -415,9 +444,11 @@ flag and solution ports. ``SPARES`` is 4 and 8 unless a case says otherwise.
      - Core reset with a waiting word.
      - No flag word for it, and the region is open after the reset.
 
-The sustained run of DR-21 also measures the revision's figures and gives its
-activity for power. The flag latency figure counts a waiting word from the
-acceptance of the next word. The assignment rate is measured with
+The revision's workload measures the sustained rate at four session lengths
+with ``CTRL.ECC`` set, as the base's does, and gives its activity for power.
+It puts pauses, ``CTRL.ENABLE`` stalls and line-queue bursts between
+partners, and the flag latency figure counts every word from its own
+acceptance, waiting words included. The assignment rate is measured with
 ``CTRL.ECC`` clear, because a session with the bit set has no matching phase.
 
 Clocks and resets
