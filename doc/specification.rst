@@ -745,6 +745,12 @@ utilization. The revision with ECC allowance keeps it, with the same pins and
 macro places. A later RTL change needs a reason from a report, a review or a
 failing test.
 
+The counter lanes that hold a line's base (section Counters) add about 3% of
+standard-cell area, so in this outline the base's utilization at the
+floorplan is 52.36% and the revision's 53.63%, with spare cells. The
+floorplan check holds them to 52% and 54%, each within one point, and the
+revision stays below the 55% allowed for it.
+
 The 14 SRAMs stand in two columns along the west and east edges, with their
 pin edges (all pins on the macro's left edge, on M4) facing a central spine of
 logic. West macros are mirrored about the y axis and east macros keep the
@@ -862,8 +868,8 @@ is within 30 um of a complete group's centre. A gate of the group lies up to
 which by an estimate from the kit's tables and the platform's wire values
 costs a few picoseconds of wire and about 115 ps for one gate of the group at
 the slow corner, and so suits paths with that much slack or a hold fix. The floorplan of both revisions gives 21 groups and 378 cells of 49.0 um2,
-which raises the utilization at the floorplan from 50.71% to 51.07%
-(base) and from 51.47% to 51.83% (revision with ECC allowance). The places
+which adds 0.36 points to the utilization at the floorplan of each
+revision. The places
 are listed in the flow's spare cell plan, which the floorplan check compares
 on the placed and the final database, and they are the same in both
 revisions. Each group's lower left corner is given below, from north to

@@ -43,13 +43,17 @@ FLOW_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # floorplan
-# The utilization is the base's 51%, and 52% for the revision with ECC
-# allowance on the same core, whose synthesis gives about 2% more cells. The
-# outline does not follow from it.
+# The outline was sized at the RTL freeze from the base's 51%, and the
+# revision with ECC allowance was set at 52% on the same core, so these
+# settings stay and the outline does not follow from them. The floorplan
+# check holds each revision's utilization in that outline to the
+# specification's figure since the counter change, 52% and 54%.
 ifeq ($(if $(FLOW_METAL),$(FLOW_METAL_FROM),$(REVISION)),base)
 FLOW_UTILIZATION := 51
+FLOW_CHECK_UTILIZATION := 52
 else
 FLOW_UTILIZATION := 52
+FLOW_CHECK_UTILIZATION := 54
 endif
 FLOW_ASPECT_RATIO := 5
 # The outline is frozen at the RTL freeze (e9a09dd): core 70.47 x 352.08 um,
@@ -66,7 +70,7 @@ FLOW_OPENROAD := $(FLOW_ENV) $(OPENROAD) -no_init -exit -threads 8
 # Both revisions hold the spare cells of one plan, flow/spare_cells.txt,
 # which the check writes from a layout as CHECK_SPARE_OUT (make spare-plan).
 FLOW_SPARE_PLAN := flow/spare_cells.txt
-FLOW_CHECK_ENV := CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_PLACES_OUT=$(FLOW_DIR)/reports/places.txt \
+FLOW_CHECK_ENV := CHECK_UTILIZATION=$(FLOW_CHECK_UTILIZATION) CHECK_SIZING=$(FLOW_UTILIZATION) CHECK_PLACES_OUT=$(FLOW_DIR)/reports/places.txt \
 	CHECK_PLACES_REFERENCE=$(FLOW_PLACES_REFERENCE) CHECK_SPARE_PLAN=$(FLOW_SPARE_PLAN) CHECK_SPARE_OUT=$(FLOW_DIR)/reports/spare_cells.txt
 ifneq ($(FLOW_METAL),)
 FLOW_CHECK_ENV += CHECK_SPARE_USED=$(FLOW_DIR)/reports/metal_spares.txt

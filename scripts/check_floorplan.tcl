@@ -1,10 +1,15 @@
 # usage: CHECK_ODB=build/flow/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # targets
-# the base revision's 51%, or the revision's own share (CHECK_UTILIZATION)
-set target_utilization 0.51
+# the revision's utilization in the frozen outline (CHECK_UTILIZATION), and
+# the setting that sized the outline (CHECK_SIZING)
+set target_utilization 0.52
 if {[info exists ::env(CHECK_UTILIZATION)]} {
   set target_utilization [expr {$::env(CHECK_UTILIZATION) / 100.0}]
+}
+set sizing_utilization 51
+if {[info exists ::env(CHECK_SIZING)]} {
+  set sizing_utilization $::env(CHECK_SIZING)
 }
 set utilization_tolerance 0.01
 set target_aspect_ratio 5.0
@@ -57,7 +62,7 @@ proc property {name} {
 }
 
 # settings
-foreach {name value} [list CORE_UTILIZATION [expr {100 * $target_utilization}] CORE_ASPECT_RATIO $target_aspect_ratio] {
+foreach {name value} [list CORE_UTILIZATION $sizing_utilization CORE_ASPECT_RATIO $target_aspect_ratio] {
   if {[info exists ::env($name)] && abs($::env($name) - $value) > 1e-6} {
     fail "flow setting $name is $::env($name), the target is $value"
   }

@@ -1,7 +1,7 @@
-# Metal revision 1 (release 1.3) of the revision with ECC allowance: the
+# Metal revision 1 of the revision with ECC allowance: the
 # register changes of eco/metal1 made on spare cells of release 1.2's final
 # layout, whose base layers, pins and clock tree stay as they were (make
-# metal1; flow.mk).
+# metal1; flow.mk). It builds only at commit b4a7511.
 include = "signoff/derbylite_ra.limits.toml"
 name = "derbylite_ra_ecc_metal1"
 design = "build/ecc_metal1/design.json"
