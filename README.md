@@ -1,45 +1,58 @@
 # Derbylite-RA
 
-Derbylite-RA is the repair analysis engine of a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block and counts fails on every row and bit-column of 16 repair regions of 1,024 by 1,024 cells. It flags must-repair lines within five cycles, and when a region closes it assigns the 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions go to the host DMA on a 64-bit stream, and an AXI4-Lite slave holds spare counts, enables and status. The block is `derbylite_ra`, flat, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 14 SRAM macros in a strip about five times taller than wide. Two revisions share its outline and pins: the base, and the revision with ECC allowance, in which a lone single-bit fail in a 128-bit codeword takes no spare while `CTRL.ECC` is set.
+Derbylite-RA is the repair analysis engine of a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block and counts fails on every row and bit-column of 16 repair regions of 1,024 by 1,024 cells. It flags a line must-repair when its count exceeds the spares left in the other direction, five cycles after the word's acceptance (the waiting words of the revision with ECC allowance wait for their partner), and when a region closes it assigns the 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions go to the host DMA on a 64-bit stream, and an AXI4-Lite slave holds spare counts, enables and status. The block is `derbylite_ra`, flat, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 14 SRAM macros in a strip about five times taller than wide. Two revisions share its outline and pins: the base, and the revision with ECC allowance, in which a lone single-bit fail in a 128-bit codeword takes no spare while `CTRL.ECC` is set.
 
-<img src="runs/021-ecc-metal1.png" width="120" alt="Revision with ECC allowance, metal revision 1, run 021">
+<img src="runs/020-base-final.png" width="120" alt="Routed layout of the base, run 020">
 
-Revision with ECC allowance, metal revision 1 (run 021): the spare cells that the change uses in red, on release 1.2's layout.
+Routed layout of the base of release 1.2 (run 020).
 
 ## Targets and results
 
-The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Release 1.3 (metal revision 1: ID metal revision, OKAY for unmapped reads, BUSY over words in flight) is not released. Run 021 (f0e2f16, clean clone) gave SIGNOFF PASS on both 1.2 configurations and on the revision's metal revision 1 (also with `--release`: setup +13.2 ps, hold +6.4 ps, 0 cells changed, 34 nets rerouted, base layers and M6/M7/V5/V6 unchanged), but the base's metal stage failed: its routing passes left rule faults after four passes. See [run 021's record](runs/021-release-1.3.rst) and the [release notes](doc/release_notes.rst).
+The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Release 1.4 is in work and not signed off: its RTL flags must-repair lines against the spares left (specification, section Counters), so cause 2 is never raised, and it takes in the register changes that metal revision 1 made on spares (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Metal revision 1 itself (release 1.3) was never released. Both revisions need a new layout from this RTL, which run 022 builds on a clean clone of a6401d2 (flow files as in d9b0726).
+
+Two targets of the requirements are missed and listed in `signoff/pending` (bench runs of dc23859):
+
+| Sustained fail words a kcycle, one solver | about 19 words a session | about 40 | about 100 | about 250 |
+|---|---|---|---|---|
+| Base | 106.5 | 206.5 | 500 | 500 |
+| Revision with ECC allowance, `CTRL.ECC` set | 262.4 | 416.0 | 500 | 500 |
+
+- One word every two cycles (500 a kcycle) holds only on long sessions: a closed region reopens only after the solver has read its lists, and a short session keeps the one solver busy for about 176 cycles.
+- The flag latency is 5 cycles for every word except the waiting words of the revision with ECC allowance, which wait for their partner: 75 cycles in the revision's workload, and without bound, since the interface allows any pause between partners.
 
 ## Status
 
-Closed: the change is specified (specification, sections Busy status and Metal revision 1; interface document; integration notes), reviewed (DR-49 to DR-57), patched (`eco/metal1`), tested in both revisions' benches and the transfer bench, and made on spares for the revision. Open: the base's metal revision 1 (routing passes did not converge), DR-49, DR-56, DR-57, and the pending rows `clock_spread`, `clock_power`, `sram_lead` with run 020's figures.
+Closed in the RTL, model, bench and documents: must-repair flags against the spares left (counter cases 1 to 4 in `review_flags` fail on the earlier design and pass), the register changes of metal revision 1, the rate and latency measured as the requirements state them, `BUSY` over a working solver (DR-57 closed, no fix needed), and the figures of the line queue, the solver, `INIT_DONE`, partners across a reset and `repairable`. The floorplan check holds the base to 52% and the revision to 54% in the frozen outline (52.36% and 53.63% at the floorplan).
+
+Open: run 022's layouts and sign-off, the window of `axi_clk` against `clk` (make crossing-slack, on run 022's layouts), the two missed targets above, DR-49 (a waiting word keeps `BUSY` at 1), DR-56, the pending rows `clock_spread`, `clock_power` and `sram_lead` with run 020's figures. The unit benches in `tb/unit` date from the first RTL; no target runs them, and they no longer match the counter bank, the classifier and the register map.
 
 ## Use
 
-`make test` is the test command that CI runs (`.ci/run` calls `make test`). A CI dry run on bd1b45e failed `transfer-bad`, which 82bdeb0 fixes; no dry run followed. Stages rerun only when the content of their inputs changes.
+`make test` is the test command that CI runs (`.ci/run` calls `make test`). A CI dry run on a6401d2 gave 13 passed and 2 failed (the floorplan check on the new utilization, mended in d9b0726) in 31 minutes beside a layout run. Stages rerun only when the content of their inputs changes.
 
 | Target | What it does |
 |---|---|
-| `make test` | the CI test in two lanes, one with lock, design, bench, mutants, coverage, the four-state and transfer runs, the other with the flow to detailed placement, the floorplan checks, scan runs, `signoff run --early`, and the bench and transfer runs of metal revision 1 (logs in `build/test/`) |
+| `make test` | the CI test in two lanes, one with lock, design, bench, mutants, coverage, the four-state and transfer runs, the other with the flow to detailed placement, the floorplan checks, scan runs and `signoff run --early` (logs in `build/test/`) |
 | `make bench`, `mutants`, `coverage` | `signoff run --only lock,design,bench`, and the other two checks alone |
 | `make four-state`, `four-state-bad` | no output unknown after reset (Icarus), and the run without resets, which must fail |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route-global`, `route`, `eco`, `final` | one flow stage each, in `build/flow`, up to `6_final.gds` |
-| `make metal REVISION=metal1` (or `ecc_metal1`) | metal revision 1 of the base (or the revision) on the spare cells of its 1.2 final layout, in `build/metal1/flow` (or `build/ecc_metal1/flow`), with the patched RTL's synthesis |
-| `make metal1-src`, `metal1-bench`, `metal1-bench-ecc`, `transfer-metal1`, `transfer-bad-metal1` | the metal revision's patched sources, the bench of each revision, and its transfer run and failing case |
 | `make check-floorplan`, `check-floorplan-bad`, `check-places-bad`, `check-spare-bad` | floorplan, spare cell and scan targets on the placed database, and three cases that must fail |
 | `make spare-plan`, `spare-leakage` | the spare cell plan `flow/spare_cells.txt` from the placed database, and the spare cells' leakage on the final layout |
-| `make metal-only`, `metal-only-bad` | the metal-only change check of two final layouts (a metal revision against its 1.2 layout), and four GDS copies that must fail |
+| `make metal-only`, `metal-only-bad` | the metal-only change check of two final layouts (here a revision's final layout against itself), and five GDS copies that must fail |
 | `make transfer`, `transfer-bad` | the block in mid-traffic with `axi_clk` on each `clk` phase, and the run with the settings one edge late, which must fail |
 | `make scan-shift`, `scan-shift-bad`, `scan-enable-bad` | every chain shifted in the placed netlist, and two runs that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF, SDC and the spare cell listing in `build/flow/views` |
 | `make clock-report`, `clock-report-bad` | the final layout's clock against its targets, and a spoiled copy that must fail |
+| `make crossing-slack`, `crossing-slack-bad` | the worst setup and hold slack between `clk` and `axi_clk` at each corner of the final layout, one session a corner, and the window of `axi_clk` against `clk` at the pins that they allow; a corner without its hold line must fail |
 | `make stage-figures`, `stage-compare`, `stage-compare-bad` | each stage's figures, their comparison with an earlier build's, and a changed copy that must fail |
 | `make picture`, `clock-picture` | layout and clock distribution pictures |
 | `make ecc-src`, `ecc-bench` | the revision's patched sources in `build/ecc/src`, and its bench |
-| `REVISION=ecc`, `metal1`, `ecc_metal1` | any flow or check target for the revision or a metal revision |
-| `make signoff` | release 1.2's two revisions and their metal revisions to GDS and views, then `signoff` and the project's own scripts on all four |
+| `REVISION=ecc` | any flow or check target for the revision |
+| `make signoff` | both revisions to GDS and views, then `signoff` and the project's own scripts on both |
 | `make signoff SIGNOFF_ARGS=--record` | the same, renewing `runs/signoff.csv`, as the first step of a release |
+
+Metal revision 1 of release 1.2's layouts (`eco/metal1`, `flow/scripts/metal_*`, the `metal*` targets and `signoff/derbylite_ra_metal1.toml`, `signoff/derbylite_ra_ecc_metal1.toml`) stays in the tree but builds only at commit b4a7511 (`make metal REVISION=metal1` or `ecc_metal1` there); its register changes are in `rtl/` since release 1.4, and neither `make test` nor `make signoff` runs it.
 
 ## Tools
 
@@ -47,4 +60,4 @@ Closed: the change is specified (specification, sections Busy status and Metal r
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`)
 - Yosys with `read_slang`
 - Verilator and Icarus Verilog
-- KLayout, with its Python module in `PYTHON_EXE` for the metal-only check, Python 3, GNU make and GNU patch
+- KLayout, with its Python module in `PYTHON_EXE` for the metal-only check, Python 3, Tcl, GNU make and GNU patch
