@@ -201,7 +201,7 @@ and tag v1.2 holds it with ``runs/signoff.csv``.
 Release 1.3
 -----------
 
-Release 1.3 is metal revision 1 of both revisions: three changes to the
+Release 1.3 was to be metal revision 1 of both revisions: three changes to the
 register interface, made in metal on the spare cells of release 1.2's final
 layouts, with the base layers, cells, pins, outline and clock tree of 1.2
 (specification, section Metal revision 1). ``ID`` carries the metal
@@ -230,9 +230,10 @@ check, and a ``[frozen]`` table started from that revision's 1.2 database
 layers M6, M7, V5 and V6).
 
 A review of the change before the patch gave DR-49 to DR-56 (design review),
-and DR-57 came up while mapping it: a solver that has read its lists is not
-shown by ``BUSY`` until its words reach the output queue, in 1.2 and in 1.3.
-DR-49 (a waiting word keeps ``BUSY`` at 1), DR-56 and DR-57 stay open.
+and DR-57 came up while mapping it; DR-57's case was later found not to
+occur. Run 021 signed off the revision's metal revision 1, but the base's
+routing passes did not converge, so release 1.3 was never made. Its
+register changes are in release 1.4's RTL.
 
 
 Figures
@@ -503,21 +504,21 @@ Release procedure
 A release is made in three steps on one checkout and build:
 
 #. ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout with an empty
-   build folder. From release 1.3 it builds release 1.2's two revisions and
-   the metal revision 1 of each, and judges all four configurations.
+   build folder. It builds both revisions and judges both.
 #. ``signoff run CONFIG --release --out build/signoff/release_NAME`` on the
-   same checkout and build, for the configurations being released: from
-   release 1.3 ``signoff/derbylite_ra_metal1.toml`` and
-   ``signoff/derbylite_ra_ecc_metal1.toml``; release 1.2 used
-   ``signoff/derbylite_ra.toml`` and ``signoff/derbylite_ra_ecc.toml``.
+   same checkout and build, for ``signoff/derbylite_ra.toml`` and
+   ``signoff/derbylite_ra_ecc.toml``.
 #. Commit ``runs/signoff.csv``.
 
 The command refuses ``--record`` and ``--release`` in one run. It also fails
 a pending row under which nothing fails any more, so such a row must be
 removed before ``--record`` (run 019).
 
-Releases 1.3, 1.2 and 1.1 are built from their tags the same way: ``git
-checkout v1.3``, ``v1.2`` or ``v1.1`` in a clean clone, an empty build folder, then the procedure above. Release 1.0
+Releases 1.2 and 1.1 are built from their tags the same way: ``git
+checkout v1.2`` or ``v1.1`` in a clean clone, an empty build folder, then
+the procedure above. Metal revision 1 of release 1.2's layouts, which was
+not released, builds at commit b4a7511 with that commit's procedure (its
+``make signoff`` builds release 1.2 and both metal revisions). Release 1.0
 stays buildable from its tag, which stands on d35e1ae (run 015's record,
 ``runs/signoff.csv`` and the README of that release): ``git checkout v1.0``
 in a clean clone, an empty build folder, then the release procedure of that
