@@ -55,7 +55,7 @@ foreach {from to} {clk axi_clk axi_clk clk} {
       exit 1
     }
     set path [lindex $paths 0]
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     set line [format "%s %s %s %s %.1f %s %s" $corner $from $to $check $slack $start $end]
