@@ -26,6 +26,12 @@ foreach file [lrange $argv 1 end] {
       incr failures
       continue
     }
+    # no slack between these clocks can exceed the axi_clk period
+    if {abs($slack) > 2352.0} {
+      puts "crossing_window: $file: slack out of range: $line"
+      incr failures
+      continue
+    }
     dict set found "$from $to $check" $slack
     puts $output $line
   }
