@@ -67,16 +67,45 @@ block's port registers, with a BUFx2 driver and a 5 fF load.
 
 ``axi_clk`` must be ``clk`` divided by two with its rising edges aligned to
 every other ``clk`` rising edge, because paths between the two domains are
-timed as one ``clk`` period. The block is timed with the two clock pins'
-rising edges aligned exactly, and the two clocks share no path inside it, so
-any skew between them at the pins comes straight out of the setup and hold
-margins of the paths between the domains. Inside the block the mean arrivals of the two
-trees' registers at the slow corner, as sign-off reads them in release 1.1
-(run 019), are 397.8 ps for ``clk`` and 402.3 ps for ``axi_clk`` in the
-base (4.5 ps apart) and 417.7 ps and 430.7 ps in the revision (13.0 ps
-apart), so the phase at the boundary is that of the two clock pins, within
-those figures (release 1.0, run 015: 543.0 and 515.2 ps in the base, 600.6
-and 597.8 ps in the revision). Every output is registered,
+timed as one ``clk`` period. The block is timed with both clocks starting at
+zero at their own pins, and the two trees share no buffer, so any skew
+between the pins adds to or takes from the slack of the paths between the
+domains. An ``axi_clk`` that arrives *d* ps after ``clk`` takes *d* from the
+hold slack from ``clk`` to ``axi_clk`` and from the setup slack from
+``axi_clk`` to ``clk``. Run 022's final layouts (``make crossing-slack``,
+slack in ps, setup / hold) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk``, base
+     - ``axi_clk`` to ``clk``, base
+     - ``clk`` to ``axi_clk``, revision
+     - ``axi_clk`` to ``clk``, revision
+   * - slow
+     - 51.7 / 47.0
+     - 536.3 / 95.7
+     - 67.0 / 138.7
+     - 446.0 / 32.3
+   * - fast
+     - 390.9 / 14.8
+     - 610.5 / 44.2
+     - 395.6 / 59.6
+     - 545.6 / 20.3
+   * - typical
+     - 337.9 / 28.2
+     - 594.1 / 58.0
+     - 348.7 / 91.0
+     - 502.3 / 27.2
+
+The block therefore allows ``axi_clk`` at its pin from 20.3 ps before to
+14.8 ps after ``clk``'s in both revisions (base alone 44.2 before to 14.8
+after, revision alone 20.3 before to 59.6 after). The binding paths are the
+fast-corner hold of ``FIELD_ERRORS`` into the read data register (base) and
+of ``SPARES.COLUMNS`` into the ingress (revision). The worst setup paths
+from ``axi_clk`` end at ``scan_out``, timed in the functional mode as well.
+Every output is registered,
 so no path runs from an input port to an output port. ``rst_n`` and
 ``axi_rst_n`` are asynchronous
 and may be driven from any source, but each must stay low for at least two

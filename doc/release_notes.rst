@@ -34,6 +34,16 @@ build folder, judged by the sign-off command, with its run record and
      - the flow files of 9f618a3, with sign-off in its clone
      - signed off, SIGNOFF PASS on both revisions, the clock spread and
        power missed
+   * - 1.3
+     - none
+     - 021
+     - metal revision 1 of 1.2's layouts, at b4a7511
+     - not released: the base's metal stage did not converge
+   * - 1.4
+     - none
+     - 022
+     - the RTL and flow files of 9750975, with sign-off on ec53b90
+     - not signed off: SIGNOFF OPEN on the base (the sustained rate missed), the revisions sign-off repeated (run 022)
 
 Release 1.0
 -----------
@@ -235,6 +245,44 @@ occur. Run 021 signed off the revision's metal revision 1, but the base's
 routing passes did not converge, so release 1.3 was never made. Its
 register changes are in release 1.4's RTL.
 
+
+Release 1.4
+-----------
+
+Release 1.4 lays out both revisions again from RTL with two changes.
+
+* A line is flagged must-repair when its count, less the crossing lines
+  flagged since its first counted fail, exceeds the spares left in the other
+  direction (specification, section Counters). Release 1.2 compared a
+  count with the session's spare totals, so a line whose crossing lines had
+  taken their spares before its fails arrived was not flagged at its word,
+  and the session could end with cause 5 instead of cause 1. Cause 2 is
+  never raised now, and its logic is gone.
+* The register changes that metal revision 1 made on spares: ``ID``
+  0x4452_0101 and 0x4452_0102, OKAY and zero for a read of an unmapped
+  offset, and ``STATUS.BUSY`` over fail words in flight and discarded words.
+
+The bench measures the sustained rate at four session lengths and the flag
+latency from each word's own acceptance, and two targets of the
+requirements are missed (section Figures and ``signoff/pending``): one word
+every two cycles holds only on long sessions, and the waiting words of the
+revision with ECC allowance have no latency bound. The documents give the
+line queue's hold-up, the solver's cycles, ``INIT_DONE`` after a core reset,
+partners across a reset and ``repairable`` with ECC allowance, and ``BUSY``
+covers a working solver (DR-57's case does not occur). The window of
+``axi_clk`` against ``clk`` at the pins that the block allows is in the
+integration notes (section Timing budgets). The floorplan check holds the
+base to 52% and the revision to 54% utilization in the frozen outline.
+
+Run 022 built both revisions from a clean clone of 9750975 (record in the
+run's file). The base closed its ECO stage in two rounds at +19.7 ps setup
+and +6.8 ps hold, the revision in one at +17.8 and +4.8 ps, both with no
+routing violation. The base's sign-off is SIGNOFF OPEN with 26 checks
+passed and ``goals`` open on the sustained rate (106.5 words a kcycle on
+short sessions). Power is 97.05 mW (clock 3.81 mW) and IR drop 0.51% in the
+base. The utilization at the floorplan is 52.36% and 53.63%, and the
+standard cells (57,389 and 58,412) now exceed release 1.0's counts, which
+the clock report holds them to.
 
 Figures
 -------

@@ -364,3 +364,30 @@ Runs
      - 0
      - 0 (sign-off)
      - cells 8,244.5, die 26,655
+   * - 021 release 1.2 rebuilt and metal revision 1 (release 1.3 attempt)
+     - f0e2f16
+     - sign-off; the revision's metal revision 1 SIGNOFF PASS with --release, the base's metal stage did not converge
+     - +13.2 (revision's metal revision 1)
+     - 0
+     - +6.4
+     - 0
+     - 9 faults (base metal stage)
+     - die 26,655
+   * - 022 base, release 1.4 (counters against the spares left)
+     - 9750975 (sign-off on ec53b90)
+     - sign-off, SIGNOFF OPEN with --record (goals: sustained rate)
+     - +19.7
+     - 0
+     - +6.8
+     - 0
+     - 0 (sign-off)
+     - cells 8,363.1, die 26,655
+   * - 022 revision with ECC allowance, release 1.4
+     - 9750975 (sign-off on ec53b90)
+     - final layout; first --record run failed the bench on stale patched sources, repeated
+     - +17.8 (flow)
+     - 0
+     - +4.8 (flow)
+     - 0
+     - 0 (flow)
+     - die 26,655

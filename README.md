@@ -2,15 +2,27 @@
 
 Derbylite-RA is the repair analysis engine of a memory tester's fail processor. It takes fail words (region, row, column address and a 64-bit DQ fail mask) from the fail-capture block and counts fails on every row and bit-column of 16 repair regions of 1,024 by 1,024 cells. It flags a line must-repair when its count exceeds the spares left in the other direction, five cycles after the word's acceptance (the waiting words of the revision with ECC allowance wait for their partner), and when a region closes it assigns the 4 spare rows and 8 spare columns by must-repair, most-repair and single matching. Solutions go to the host DMA on a 64-bit stream, and an AXI4-Lite slave holds spare counts, enables and status. The block is `derbylite_ra`, flat, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 14 SRAM macros in a strip about five times taller than wide. Two revisions share its outline and pins: the base, and the revision with ECC allowance, in which a lone single-bit fail in a 128-bit codeword takes no spare while `CTRL.ECC` is set.
 
-<img src="runs/020-base-final.png" width="120" alt="Routed layout of the base, run 020">
+<img src="runs/022-base-final.png" width="120" alt="Routed layout of the base, run 022"> <img src="runs/022-ecc-final.png" width="120" alt="Routed layout of the revision with ECC allowance, run 022">
 
-Routed layout of the base of release 1.2 (run 020).
+Routed layouts of release 1.4, base and revision with ECC allowance (run 022).
 
 ## Targets and results
 
-The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Release 1.4 is in work and not signed off: its RTL flags must-repair lines against the spares left (specification, section Counters), so cause 2 is never raised, and it takes in the register changes that metal revision 1 made on spares (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Metal revision 1 itself (release 1.3) was never released. Both revisions need a new layout from this RTL, which run 022 builds on a clean clone of a6401d2 (flow files as in d9b0726).
+Release 1.4 is built but not signed off, and not tagged: run 022 laid out both revisions from RTL that flags must-repair lines against the spares left (specification, section Counters; cause 2 is never raised) and takes in metal revision 1's register changes (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Its sign-off of the base is SIGNOFF OPEN: every check passes but `goals`, where the sustained rate misses, as listed in `signoff/pending`. The revision's sign-off is being repeated: its first run read a bench made before the bench's new cases (run 022's record). The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Metal revision 1 itself (release 1.3) was never released. See [run 022's record](runs/022-release-1.4.rst) and the [release notes](doc/release_notes.rst).
 
-Two targets of the requirements are missed and listed in `signoff/pending` (bench runs of dc23859):
+| Figure (run 022) | Base | Revision with ECC allowance |
+|---|---|---|
+| Setup at SS / hold at FF | +19.7 / +6.8 ps (sign-off) | +17.8 / +4.8 ps (flow's final report) |
+| Power, clock power | 97.05 mW, 3.81 mW | not yet read |
+| IR drop | 0.51% | not yet read |
+| Placed cells (taps and fill aside), SLVT | 57,389, 15.4% | 58,412, 15.0% |
+| Utilization at the floorplan | 52.36% | 53.63% |
+| Clock latency / skew (sign-off) | 426.4 / 87.5 ps | not yet read |
+| `axi_clk` window at the pins | 44.2 ps before to 14.8 ps after `clk` | 20.3 ps before to 59.6 ps after |
+
+The block allows `axi_clk` at its pin from 20.3 ps before to 14.8 ps after `clk`'s in both revisions (integration notes, section Timing budgets).
+
+Two targets of the requirements are missed and listed in `signoff/pending` (bench runs of run 022; the base's sign-off reads the same):
 
 | Sustained fail words a kcycle, one solver | about 19 words a session | about 40 | about 100 | about 250 |
 |---|---|---|---|---|
@@ -22,13 +34,13 @@ Two targets of the requirements are missed and listed in `signoff/pending` (benc
 
 ## Status
 
-Closed in the RTL, model, bench and documents: must-repair flags against the spares left (counter cases 1 to 4 in `review_flags` fail on the earlier design and pass), the register changes of metal revision 1, the rate and latency measured as the requirements state them, `BUSY` over a working solver (DR-57 closed, no fix needed), and the figures of the line queue, the solver, `INIT_DONE`, partners across a reset and `repairable`. The floorplan check holds the base to 52% and the revision to 54% in the frozen outline (52.36% and 53.63% at the floorplan).
+Closed: must-repair flags against the spares left in RTL, model, bench (counter cases 1 to 4 in `review_flags` fail on the earlier design and pass) and documents; the register changes of metal revision 1 in the RTL; both revisions laid out again with the revision's outline, pins and macro places equal to the base's (`frozen` 3 of 3, floorplan check); the rate and latency measured as the requirements state them; the window of `axi_clk` against `clk`; `BUSY` over a working solver (DR-57 closed, no fix needed); the figures of the line queue, the solver, `INIT_DONE`, partners across a reset and `repairable`.
 
-Open: run 022's layouts and sign-off, the window of `axi_clk` against `clk` (make crossing-slack, on run 022's layouts), the two missed targets above, DR-49 (a waiting word keeps `BUSY` at 1), DR-56, the pending rows `clock_spread`, `clock_power` and `sram_lead` with run 020's figures. The unit benches in `tb/unit` date from the first RTL; no target runs them, and they no longer match the counter bank, the classifier and the register map.
+Open: the sustained rate on short sessions and the revision's waiting-word latency (both missed, above); the revision's sign-off, the clock report's misses (`clock_spread` 93.0 / 103.3 ps, `sram_lead`, `clock_power` 97.05 mW with 3.81 mW of clock, `standard_cells` 57,389 / 58,412 against release 1.0's counts), DR-49 (a waiting word keeps `BUSY` at 1) and DR-56. The unit benches in `tb/unit` date from the first RTL; no target runs them, and they no longer match the counter bank, the classifier and the register map. `--release` was not run, since the goals are open.
 
 ## Use
 
-`make test` is the test command that CI runs (`.ci/run` calls `make test`). A CI dry run on a6401d2 gave 13 passed and 2 failed (the floorplan check on the new utilization, mended in d9b0726) in 31 minutes beside a layout run. Stages rerun only when the content of their inputs changes.
+`make test` is the test command that CI runs (`.ci/run` calls `make test`). A CI dry run on d9b0726 (the code of this release; later commits change documents, records, pending rows and the crossing report only) gave 15 passed, 0 failed in 31 minutes beside the layout run. Stages rerun only when the content of their inputs changes.
 
 | Target | What it does |
 |---|---|
