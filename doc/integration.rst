@@ -115,19 +115,18 @@ synchronized.
 Clock latency
 -------------
 
-Release 1.1 (run 019, tag v1.1) is the signed-off hand-off, and its clock
-latency is the figure that chip integration balances against. Sign-off reads
-the clock latency at the pins as 402.3 ps in the base and 430.7 ps in the
-revision at the slow corner (release 1.0: 543.0 and 600.6 ps), with clock
-skew 78.1 and 129.1 ps. The mean ``clk`` arrival at the registers is
-397.8 ps and 417.7 ps at the slow corner in sign-off; the project's clock
-report on the same layouts reads a mean ``clk`` insertion of 427.8 ps
-(230.1 ps at the fast corner) in the base and 448.9 ps (242.5 ps) in the
-revision, with the ``axi_clk`` registers' mean 3.2 ps (base) and 12.2 ps
-(revision) after ``clk``'s at the slow corner, and 10.5 and 18.2 ps at the
-fast corner. The port budgets of the interface tables above are unchanged;
-sign-off's port skew check passes on both revisions. Release 1.0's figures
-(run 015) stand for a chip built on tag v1.0.
+Release 1.2 (run 020, tag v1.2) is the signed-off hand-off. Release 1.4
+(run 022) is built on the same clock distribution but not signed off. In
+run 022 sign-off reads the base's clock latency at the pins as 426.4 ps at
+the slow corner with a skew of 87.5 ps, and the mean arrivals at the
+registers as 418.2 ps for ``clk`` and 426.4 ps for ``axi_clk`` (262.0 and
+271.9 ps at the fast corner). The project's clock report on the same
+layouts reads a mean ``clk`` insertion of 449.6 ps (243.1 ps at the fast
+corner) in the base and 440.5 ps (239.3 ps) in the revision, with the
+``axi_clk`` registers' mean 6.7 ps (base) and 7.9 ps (revision) after
+``clk``'s at the slow corner, and 10.2 and 14.4 ps at the fast corner. The
+port budgets of the interface tables above are unchanged, and sign-off's
+port skew check passes on the base.
 
 Fail stream order
 -----------------
@@ -297,18 +296,20 @@ layout against itself.
 Open items
 ----------
 
-* Both revisions are signed off and released as 1.2 by run 020, built from
-  an empty build folder (SIGNOFF PASS each with ``--record``, and with
-  ``--release``): setup +25.4 and +22.3 ps, hold +4.6 and +6.3 ps. The
-  revision's outline, every pin position, the pin order and the spare cells'
-  places are identical to the base's. Releases 1.1 and 1.0 stay buildable
-  from tags v1.1 and v1.0.
-* Release 1.2's clock spread over the registers is 82.4 ps (base) and
-  101.1 ps (revision) at the slow corner against the 60 ps aimed at. It is
-  inside the signed-off margins, which include it.
-* Release 1.2's power on the workload is 97.19 mW (base) and 97.00 mW
-  (revision), 0.4 and 0.6 mW above release 1.0's; the supply plan above
-  covers it. The spare cells add 0.20 uW of leakage.
+* Both revisions are signed off and released as 1.2 by run 020 (tag v1.2).
+  Releases 1.1 and 1.0 stay buildable from tags v1.1 and v1.0.
+* Release 1.4 (run 022) is built but not signed off. Its base reads
+  SIGNOFF OPEN, every check passing but the sustained fail-word rate on
+  short sessions (106.5 words a kcycle against 500), and the revision with
+  ECC allowance also misses the flag latency of its waiting words, which
+  has no bound. The revision's outline, every pin position, the pin order
+  and the spare cells' places are identical to the base's.
+* The clock spread over the registers is 93.0 ps (base) and 103.3 ps
+  (revision) at the slow corner in run 022 against the 60 ps aimed at. It
+  is inside the margins that sign-off reads, which include it.
+* The base's power on the workload is 97.05 mW in run 022, 0.2 mW above
+  release 1.0's; the supply plan above covers it. The spare cells add
+  0.20 uW of leakage.
 * No released layout carries a metal-only fix.
 * The SRAMs' timing and power views are typical only, so every path through
   an SRAM, the power and the drop are estimates.
