@@ -43,7 +43,7 @@ build folder, judged by the sign-off command, with its run record and
      - none
      - 022
      - the RTL and flow files of 9750975, with sign-off on ec53b90
-     - not signed off: SIGNOFF OPEN on the base (the sustained rate missed), the revisions sign-off repeated (run 022)
+     - not signed off: SIGNOFF OPEN on the base (the sustained rate missed), SIGNOFF OPEN on the revision (the rate and the waiting words' latency missed)
 
 Release 1.0
 -----------

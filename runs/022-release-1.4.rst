@@ -108,7 +108,11 @@ pins and pin order equal to the base's), equivalence, LVS, slack 36 of 36,
 clocks, constraints, routing. ``make ecc-src`` then renewed the sources
 (RTL identical, md5 62eab415...) and the run was repeated with --record:
 
-   (this run had not ended when this record was committed; see the README)
+   SIGNOFF OPEN derbylite_ra_ecc (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +17.8 ps, hold +4.8 ps, power 97.25 mW (clock 3.93 mW), IR drop 0.56%,
+clock latency 418.6 ps and skew 96.8 ps. Bench: sustained rate 262.4
+words a kcycle (lowest phase), flag latency 75.0 cycles.
 
 Own scripts of the revision in ``make signoff`` (recipe of ec53b90): scan
 shift and its failing cases, the floorplan check (53.63%, SLVT 15.0%, the

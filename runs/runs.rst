@@ -384,10 +384,10 @@ Runs
      - cells 8,363.1, die 26,655
    * - 022 revision with ECC allowance, release 1.4
      - 9750975 (sign-off on ec53b90)
-     - final layout; first --record run failed the bench on stale patched sources, repeated
-     - +17.8 (flow)
+     - sign-off, SIGNOFF OPEN with --record (goals: sustained rate, flag latency), after a first run on stale bench sources
+     - +17.8
      - 0
-     - +4.8 (flow)
+     - +4.8
      - 0
-     - 0 (flow)
+     - 0 (sign-off)
      - die 26,655

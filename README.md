@@ -8,16 +8,16 @@ Routed layouts of release 1.4, base and revision with ECC allowance (run 022).
 
 ## Targets and results
 
-Release 1.4 is built but not signed off, and not tagged: run 022 laid out both revisions from RTL that flags must-repair lines against the spares left (specification, section Counters; cause 2 is never raised) and takes in metal revision 1's register changes (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Its sign-off of the base is SIGNOFF OPEN: every check passes but `goals`, where the sustained rate misses, as listed in `signoff/pending`. The revision's sign-off is being repeated: its first run read a bench made before the bench's new cases (run 022's record). The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Metal revision 1 itself (release 1.3) was never released. See [run 022's record](runs/022-release-1.4.rst) and the [release notes](doc/release_notes.rst).
+Release 1.4 is built but not signed off, and not tagged: run 022 laid out both revisions from RTL that flags must-repair lines against the spares left (specification, section Counters; cause 2 is never raised) and takes in metal revision 1's register changes (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Its sign-off of the base is SIGNOFF OPEN: every check passes but `goals`, where the sustained rate misses, as listed in `signoff/pending`. The revision's sign-off (repeated after a first run read a stale bench, run 022's record) reads SIGNOFF OPEN derbylite_ra_ecc, with bench_fail_words_per_kcycle, bench_mrf_latency_cycles outside the listed misses. The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Metal revision 1 itself (release 1.3) was never released. See [run 022's record](runs/022-release-1.4.rst) and the [release notes](doc/release_notes.rst).
 
 | Figure (run 022) | Base | Revision with ECC allowance |
 |---|---|---|
-| Setup at SS / hold at FF | +19.7 / +6.8 ps (sign-off) | +17.8 / +4.8 ps (flow's final report) |
-| Power, clock power | 97.05 mW, 3.81 mW | not yet read |
-| IR drop | 0.51% | not yet read |
+| Setup at SS / hold at FF (sign-off) | +19.7 / +6.8 ps | +17.8 / +4.8 ps |
+| Power, clock power | 97.05 mW, 3.81 mW | 97.25 mW, 3.93 mW |
+| IR drop | 0.51% | 0.56% |
 | Placed cells (taps and fill aside), SLVT | 57,389, 15.4% | 58,412, 15.0% |
 | Utilization at the floorplan | 52.36% | 53.63% |
-| Clock latency / skew (sign-off) | 426.4 / 87.5 ps | not yet read |
+| Clock latency / skew (sign-off) | 426.4 / 87.5 ps | 418.6 / 96.8 ps |
 | `axi_clk` window at the pins | 44.2 ps before to 14.8 ps after `clk` | 20.3 ps before to 59.6 ps after |
 
 The block allows `axi_clk` at its pin from 20.3 ps before to 14.8 ps after `clk`'s in both revisions (integration notes, section Timing budgets).
@@ -36,7 +36,7 @@ Two targets of the requirements are missed and listed in `signoff/pending` (benc
 
 Closed: must-repair flags against the spares left in RTL, model, bench (counter cases 1 to 4 in `review_flags` fail on the earlier design and pass) and documents; the register changes of metal revision 1 in the RTL; both revisions laid out again with the revision's outline, pins and macro places equal to the base's (`frozen` 3 of 3, floorplan check); the rate and latency measured as the requirements state them; the window of `axi_clk` against `clk`; `BUSY` over a working solver (DR-57 closed, no fix needed); the figures of the line queue, the solver, `INIT_DONE`, partners across a reset and `repairable`.
 
-Open: the sustained rate on short sessions and the revision's waiting-word latency (both missed, above); the revision's sign-off, the clock report's misses (`clock_spread` 93.0 / 103.3 ps, `sram_lead`, `clock_power` 97.05 mW with 3.81 mW of clock, `standard_cells` 57,389 / 58,412 against release 1.0's counts), DR-49 (a waiting word keeps `BUSY` at 1) and DR-56. The unit benches in `tb/unit` date from the first RTL; no target runs them, and they no longer match the counter bank, the classifier and the register map. `--release` was not run, since the goals are open.
+Open: the sustained rate on short sessions and the revision's waiting-word latency (both missed, above);  the clock report's misses (`clock_spread` 93.0 / 103.3 ps, `sram_lead`, `clock_power` 97.05 mW with 3.81 mW of clock, `standard_cells` 57,389 / 58,412 against release 1.0's counts), DR-49 (a waiting word keeps `BUSY` at 1) and DR-56. The unit benches in `tb/unit` date from the first RTL; no target runs them, and they no longer match the counter bank, the classifier and the register map. `--release` was not run, since the goals are open.
 
 ## Use
 
