@@ -297,49 +297,60 @@ for release 1.1) give the reports behind these figures, and the run table
 
 .. list-table:: Targets of the specification
    :header-rows: 1
-   :widths: 16 18 22 30 14
+   :widths: 14 14 16 18 16 22
 
    * - Target
      - Specification
      - 1.0 (run 015, d35e1ae)
      - 1.1 (run 019, 7a1e027)
      - 1.2 (run 020)
+     - 1.4 (run 022, 9750975), not signed off
    * - Core clock, setup slack, worst over SS, TT and FF and both modes
      - 850 MHz (1.176 ns) at SS, extracted, 5% OCV
      - +15.9 / +9.2 ps
      - +17.3 / +19.1 ps
      - +25.4 / +22.3 ps
+     - +19.7 / +17.8 ps
    * - Core clock, hold slack, worst over corners and modes
      - as setup
      - +4.1 / +1.4 ps
      - +7.2 / +6.6 ps
-     - +4.6 / +6.3 ps (base 2.6 ps below 1.1's: a bank 3 path between
-       two branches 39 ps apart)
+     - +4.6 / +6.3 ps (base 2.6 ps below 1.1's: a bank 3 path between two
+       branches 39 ps apart)
+     - +6.8 / +4.8 ps
    * - Fail word rate
      - at least 500 a kcycle
-     - 500 / 500
-     - 500 (bench ``workload``) / 500 (bench ``ecc_workload``)
-     - 500 / 500
+     - 500 / 500 on sessions of 150 to 350 words
+     - 500 / 500 on sessions of 150 to 350 words
+     - 500 / 500 on sessions of 150 to 350 words
+     - **missed on short sessions**: 106.5 / 262.4 (``CTRL.ECC`` set) a kcycle
+       at about 19 words a session, 500 / 500 from about 100, one solver
    * - Fail word to must-repair flag
      - at most 5 cycles
-     - 5 / 5
-     - 5 / 5
-     - 5 / 5
+     - 5 / 5, waiting words counted from the next word
+     - 5 / 5, waiting words counted from the next word
+     - 5 / 5, waiting words counted from the next word
+     - **missed for waiting words**: 5 / 5 for every other word, the
+       revision's waiting words 75 cycles in its workload and without bound
    * - Spare assignments while matching
      - 1,000 a kcycle per solver
+     - 1,000 / 1,000
      - 1,000 / 1,000
      - 1,000 / 1,000
      - 1,000 / 1,000
    * - Cells
      - about 49,000 (ceiling 98,000)
      - 55,621 / 58,200 routed, taps and fill aside
-     - 45,744 / 46,611 synthesized (the revision 1.9% over the base),
-       53,764 / 55,432 routed, taps and fill aside
+     - 45,744 / 46,611 synthesized (the revision 1.9% over the base), 53,764 /
+       55,432 routed, taps and fill aside
      - 45,744 / 46,611 synthesized, 54,022 / 55,689 routed with 378 spare
+       cells each, taps and fill aside
+     - 48,359 / 49,854 synthesized, 57,389 / 58,412 routed with 378 spare
        cells each, taps and fill aside
    * - Solvers
      - 1 to 3, nearest 49,000 cells
      - 1 (run 001) / 1
+     - 1 / 1
      - 1 / 1
      - 1 / 1
    * - Utilization (cells without fill over the core less macros)
@@ -347,53 +358,64 @@ for release 1.1) give the reports behind these figures, and the run table
      - 50.71% / 51.47% at the floorplan, 60.79% / 62.86% routed
      - 50.71% / 51.47% at the floorplan (the revision's target 52%, since it
        adds 1.9% of logic rather than 8%), 59.36% / 60.85% routed
-     - 50.71% / 51.47% at the floorplan without spare cells, 51.07% /
-       51.83% with them, 59.60% / 61.11% routed
+     - 50.71% / 51.47% at the floorplan without spare cells, 51.07% / 51.83%
+       with them, 59.60% / 61.11% routed
+     - 52.36% / 53.63% at the floorplan, 61.97% / 62.78% routed
    * - Outline and pins
-     - five times taller than wide, the final revision's outline and every
-       pin identical to the base's
+     - five times taller than wide, the final revision's outline and every pin
+       identical to the base's
      - core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at
        RTL freeze / ``frozen`` passes (3 of 3)
-     - core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen
-       at RTL freeze, goal ``die_area_um2`` met / ``frozen`` passes (3 of 3):
-       outline, every pin position and the pin order unchanged from the
-       base's final database, and the floorplan check finds all 14 macro
-       places and orientations equal
+     - core 70.47 x 352.08 um, die 74.79 x 356.40 um (26,655 um2), frozen at
+       RTL freeze, goal ``die_area_um2`` met / ``frozen`` passes (3 of 3):
+       outline, every pin position and the pin order unchanged from the base's
+       final database, and the floorplan check finds all 14 macro places and
+       orientations equal
      - ``frozen`` 3 of 3, the floorplan check finds all 14 macro places and
-       orientations and every pin equal, and the 378 spare cells at the
-       same places in both
+       orientations and every pin equal, and the 378 spare cells at the same
+       places in both
+     - ``frozen`` 3 of 3, the floorplan check finds all 14 macro places and
+       orientations and every pin equal
    * - SLVT share
      - at most 32% of cells
      - 15.5% / 15.8% routed
      - 16.2% / 16.7% routed
      - 16.2% / 16.5% routed
+     - 15.4% / 15.0% routed
    * - Signal routing
      - M1 to M7
      - ``routing`` and ``drc`` pass / pass
      - M2 to M7 with M1 for pin access, no overflow, no router violation,
        ``routing`` and ``drc`` pass / as the base
      - as 1.1, ``routing`` and ``drc`` pass / pass
+     - as 1.1, ``routing`` and ``drc`` pass / pass
    * - Static IR drop
      - 2.5% per rail, 4 mW an SRAM
      - 0.43% VDD, 0.46% VSS at 96.8 mW / 0.43% VDD, 0.46% VSS at 96.4 mW
-     - 0.44% VDD, 0.49% VSS (3.1 and 3.4 mV, at the south tap driver) at
-       97.1 mW / 0.65% VDD, 0.56% VSS (4.5 and 3.9 mV, at the north tap
-       driver) at 97.0 mW
+     - 0.44% VDD, 0.49% VSS (3.1 and 3.4 mV, at the south tap driver) at 97.1
+       mW / 0.65% VDD, 0.56% VSS (4.5 and 3.9 mV, at the north tap driver) at
+       97.0 mW
      - 0.45% VDD, 0.53% VSS (3.2 mV at the south tap driver, 3.7 mV at a
-       centre tap driver copy) at 97.2 mW / 0.56% VDD, 0.62% VSS (3.9 mV
-       at the north tap driver, 4.3 mV at an SRAM clock driver) at 97.0 mW
+       centre tap driver copy) at 97.2 mW / 0.56% VDD, 0.62% VSS (3.9 mV at
+       the north tap driver, 4.3 mV at an SRAM clock driver) at 97.0 mW
+     - 0.48% VDD, 0.51% VSS (3.4 mV at the north tap driver, 3.6 mV at the
+       south tap driver) at 97.05 mW / 0.48% VDD, 0.56% VSS (3.4 mV at a
+       centre tap driver copy, 3.9 mV at an SRAM clock driver) at 97.25 mW
    * - Clock slew and electrical limits
      - 60 ps on clock pins at TT, Liberty's 320 ps on data
      - 42.8 / 40.7 ps on register clock pins (run 015's record)
-     - 44.7 / 39.6 ps at most on register clock pins, SRAM clock pins
-       30.3 / 30.3 ps, ``electrical`` passes
-     - 44.5 / 45.1 ps at most on register clock pins, SRAM clock pins
-       30.8 / 30.2 ps, ``electrical`` passes
+     - 44.7 / 39.6 ps at most on register clock pins, SRAM clock pins 30.3 /
+       30.3 ps, ``electrical`` passes
+     - 44.5 / 45.1 ps at most on register clock pins, SRAM clock pins 30.8 /
+       30.2 ps, ``electrical`` passes
+     - 44.4 / 40.2 ps at most on register clock pins, SRAM clock pins 30.2 /
+       30.5 ps, ``electrical`` passes
    * - DRC and LVS
      - no error beyond a stock block's
      - pass / pass
      - pass / pass (LVS traces metal to the cells' pins, since the kit has no
        LVS deck)
+     - pass / pass
      - pass / pass
    * - Mutants
      - 26 of 30 and 14 of 20
@@ -401,39 +423,46 @@ for release 1.1) give the reports behind these figures, and the run table
      - 28 of 30 and 20 of 20 (the two survivors argued equivalent in the
        bench) / the same
      - 28 of 30 and 20 of 20 / the same
+     - 28 of 30 and 19 of 20 / 28 of 30 and 20 of 20
    * - Coverage
      - 90% of lines and branches
      - 99.4% of lines, 98.0% / 98.1% of branches
      - 99.4% of lines, 98.0% / 98.1% of branches
      - 99.4% of lines, 98.0% / 98.1% of branches
+     - 99.4% of lines, 98.3% / 98.3% of branches
    * - No output unknown after reset
      - four-state simulation
      - 300 of 300 cycles / the same
      - 300 of 300 cycles, and the run without resets fails, as it must / the
        same
      - 300 of 300 cycles, and the run without resets fails / the same
+     - 300 of 300 cycles, and the run without resets fails / the same
    * - Scan
      - 8 balanced chains, shifted through
      - 8 chains of 1,119 or 1,120 flops / 8 chains of 1,133, all shifted
-     - 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist
-       with ``scan_en`` changing only while the clocks are stopped, and the
-       runs with ``scan_en`` low and with ``scan_en`` changed next to an
-       edge fail, as they must / 8 chains of 1,133 flops, all shifted, both
-       failing cases fail
+     - 8 chains of 1,119 or 1,120 flops, all shifted in the final netlist with
+       ``scan_en`` changing only while the clocks are stopped, and the runs
+       with ``scan_en`` low and with ``scan_en`` changed next to an edge fail,
+       as they must / 8 chains of 1,133 flops, all shifted, both failing cases
+       fail
      - 8 chains of 1,119 or 1,120 flops / 8 chains of 1,133 flops, all
        shifted, spare flip-flops in none, both failing cases fail
+     - 8 chains of 1,119 or 1,120 flops / 8 chains of 1,132 or 1,133 flops,
+       all shifted, both failing cases fail
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS with ``--record``, 28 passed, ``--release`` 29 passed /
        ``--record`` 29 passed, ``--release`` 30 passed (run 015's record)
      - SIGNOFF PASS, 27 passed, with ``lock``, ``frozen``, ``antenna``,
        ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (the
-       run wrote ``runs/signoff.csv``), ``--release`` 28 passed (``record``
-       21 of 21) / SIGNOFF PASS with ``--record``, 28 passed, with ``lock``,
+       run wrote ``runs/signoff.csv``), ``--release`` 28 passed (``record`` 21
+       of 21) / SIGNOFF PASS with ``--record``, 28 passed, with ``lock``,
        ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
        applicable, ``--release`` 29 passed (``record`` 21 of 21)
      - SIGNOFF PASS with ``--record``, 27 passed / 28 passed, and with
        ``--release`` 28 / 29 passed (``record`` 21 of 21)
+     - **SIGNOFF OPEN**, ``--record`` 26 / 27 passed with ``goals`` open on
+       the two misses above, ``--release`` not run
 
 Release 1.1 was measured also against targets of its own for the clock
 distribution, each set against release 1.0. The 1.0 column here is the clock
@@ -594,8 +623,9 @@ own workload and a ``[frozen]`` table that compares its outline, pins and
 pin order with the base's final database.
 
 The revision needs 1.9% more logic than the base (46,611 synthesized cells
-against 45,744), not the 8% that the requirements expected, so its
-utilization target is 52% rather than 55%.
+against 45,744 in release 1.2), not the 8% that the requirements expected.
+The revision's flow setting is 52%, and the floorplan check holds it to 54%
+in the frozen outline (specification, section Floorplan).
 
 RTL freeze
 ----------

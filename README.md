@@ -8,7 +8,7 @@ Routed layouts of release 1.4, base and revision with ECC allowance (run 022).
 
 ## Targets and results
 
-Release 1.4 is built but not signed off, and not tagged: run 022 laid out both revisions from RTL that flags must-repair lines against the spares left (specification, section Counters; cause 2 is never raised) and takes in metal revision 1's register changes (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Its sign-off of the base is SIGNOFF OPEN: every check passes but `goals`, where the sustained rate misses, as listed in `signoff/pending`. The revision's sign-off (repeated after a first run read a stale bench, run 022's record) reads SIGNOFF OPEN derbylite_ra_ecc, with bench_fail_words_per_kcycle, bench_mrf_latency_cycles outside the listed misses. The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Metal revision 1 itself (release 1.3) was never released. See [run 022's record](runs/022-release-1.4.rst) and the [release notes](doc/release_notes.rst).
+Release 1.4 is built but not signed off, and not tagged: run 022 laid out both revisions from RTL that flags must-repair lines against the spares left (specification, section Counters; cause 2 is never raised) and takes in metal revision 1's register changes (ID 0x4452_0101 and 0x4452_0102, OKAY for unmapped reads, `BUSY` over words in flight). Its sign-off of the base is SIGNOFF OPEN: every check passes but `goals`, where the sustained rate misses, as listed in `signoff/pending`. The revision's sign-off is SIGNOFF OPEN: every check passes but `goals`, where the sustained rate and the waiting words' latency miss, as listed in `signoff/pending`. The released design is still release 1.2 (tag v1.2, run 020; v1.1 and v1.0 stay). Metal revision 1 itself (release 1.3) was never released. See [run 022's record](runs/022-release-1.4.rst) and the [release notes](doc/release_notes.rst).
 
 | Figure (run 022) | Base | Revision with ECC allowance |
 |---|---|---|
